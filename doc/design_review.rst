@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a second time later, by reviewers who had no part in it. Each finding below came with a failing case. The fixes are in the plan and the interface note. The last column names the testbench run or flow run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Hits to bins 20 and 21 of one bank word in consecutive cycles. Forwarding the whole replicated write word makes bin 21 read 102 where it should read 8. The centre SPADs 12 and 13 of a count word fail alike.
+     - high
+     - Forward bit by bit under the previous write mask.
+     - bench run ``test=same_word``
+   * - R2
+     - At depth 4 the pointer round trip (4 to 6 lane words) leaves the writer seeing a full FIFO at full rate, so one word in five is dropped. A 12-entry ring with a 5-bit Gray count changes three bits at the wrap.
+     - high
+     - Storage of ``LANE_FIFO_DEPTH`` plus a six-entry round-trip allowance, on an even ring whose Gray code changes one bit at the wrap. Flags straight from the second synchronizer stage.
+     - bench runs ``test=workload`` and ``test=burst``. Only the chosen depth is built in the bench, since it can't override the parameter. Depths 4 and 16 were run in the FIFO's own test, which is not part of sign-off.
+   * - R3
+     - A subframe marker meets lane 3's full FIFO and is dropped like a photon. The other lanes then pair different subframes at every later barrier.
+     - high
+     - Control words are never dropped. A one-word holding register takes a control word that meets a full FIFO.
+     - bench run ``test=contention``
+   * - R4
+     - A lane reset released 5 ns before a marker, or lanes reopening apart after a core reset, make the barrier wait a whole subframe for a marker that was lost.
+     - high
+     - A lane takes part in barriers only once admitted. It discards until it reads a frame end and is admitted at that frame barrier.
+     - bench run ``test=resets``
+   * - R5
+     - With bank = s mod 8 a floor in spot rows 6 and 7 puts 1.01 updates per cycle on count macro 3 at full rate. Its queue fills and every lane backs up.
+     - high
+     - Bank = (s + s div 8) mod 8, one spot of each band in each bank.
+     - bench run ``test=floor``
+   * - R6
+     - Position held in 1/16 SPAD and updated by a truncating shift: a steady +8/16 offset never moves the window at shift 2, and -8/16 moves it after six subframes.
+     - medium
+     - Three extra fraction bits (the largest shift), symmetric rounding before the half-SPAD test.
+     - bench run ``test=tracker``
+   * - R7
+     - A lane reset clears the write pointer before the core side knows, so the core reads eleven stale words, among them an old configuration write. A core reset in mid-flush either withdraws ``hist_valid`` or leaves the frame without its end.
+     - medium
+     - Two-way reset handshake on every asynchronous FIFO. The dsp side survives a core reset, pads the open frame and ends it with an abort trailer.
+     - bench runs ``test=resets`` and ``test=abort``
+   * - R8
+     - ``lane_valid`` counted from the rising edge allowed 1.526 ns from pin to flop where 0.350 ns is real.
+     - medium
+     - The limits hold ``lane_valid*`` to 0.350 to 2.002 ns from the previous rising edge.
+     - sign-off sdc and slack checks on the lane inputs
+   * - R9
+     - A ``hist_last`` pin is not in the depth processor's frozen pin order.
+     - medium
+     - No framing pin. Frames have a fixed length of 1,092 words with type codes in the header and trailer.
+     - bench runs ``test=abort`` and ``test=workload`` frame checks
+   * - R10
+     - The throughput goal has no headroom: a window counted from the first word, a slower lane clock or markers in the window read 3,199.
+     - medium
+     - Photon hits only, lanes at exactly 2.352 ns, a steady window of at least 20,000 core cycles, every drop counter zero.
+     - bench run ``test=workload`` and the sign-off goal
+   * - R11
+     - The cell limit of 100,000 lets synthesis hold up to 150,000 cells.
+     - low
+     - Not changed: the limit is a ceiling against gross error. The depth is chosen to come nearest 50,000 cells, and the outline at 53% starting utilization bounds the area.
+     - first synthesis in the runs record, floorplan check
+   * - S1
+     - Lane 0's FIFO is full under bank contention. A configuration word takes the holding register and the subframe marker behind it has nowhere to go, so lanes 1 to 7 pair marker m with lane 0's m+1.
+     - high
+     - Four FIFO entries are reserved for control words, besides the holding register, and lane 0 may have at most five control words outstanding. A control word lost beyond that is flagged in the trailer.
+     - bench run ``test=contention``
+   * - S2
+     - A lane reset asserted asynchronously reaches synchronous-reset pointer flops inside their setup window while the pointer steps from 0111 to 1000, so the Gray pointer jumps and the core reads unwritten entries.
+     - high
+     - Reset assertion is synchronized as well as release, through two plain flops in each domain.
+     - structure of ``reset_sync``, crossings check, bench run ``test=resets``
+   * - S3
+     - Configuration sent after a core reset, before the first frame end, is discarded by the admission rule, so the block runs with reset windows.
+     - medium
+     - Lane 0's configuration words are executed whatever the lane's state. Before admission only photons and subframe markers are discarded.
+     - bench run ``test=config``
