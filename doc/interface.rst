@@ -191,7 +191,7 @@ The core reads each lane FIFO at up to one word a cycle. What it does with a wor
      - lane waits at the barrier
      - executed
 
-Every discarded word is counted in the discard counter. A lane that waits (joining, or admitted and at a marker) reads nothing until it is released.
+Every discarded photon and marker is counted in the discard counter. Reserved words are counted in the reserved-word counter in every state. A lane that waits (joining, or admitted and at a marker) reads nothing until it is released.
 
 A barrier is released when every admitted lane waits at a marker and the pipeline holds no hit.
 
@@ -255,7 +255,7 @@ Configuration writes are executed in lane 0's stream order, whatever lane 0's st
      - [0]
      - 1
 
-Other bits of these registers are ignored. A write to any other address is counted in the reserved-word counter. Writing ``WINDOW[s]`` also sets the spot's filtered position to the new centre. Clearing a lane's bit in ``BAND_ENABLE`` makes it off at once. Setting it makes the lane discarding, so a lane enabled in mid-frame joins at the next frame barrier.
+Other bits of these registers are ignored. A write to any other address is counted in the reserved-word counter. Writing ``WINDOW[s]`` also sets the spot's filtered position to the new centre. Clearing a lane's bit in ``BAND_ENABLE`` makes it off at once. Setting it makes an off lane discarding, so a lane enabled in mid-frame joins at the next frame barrier. Writing a bit that is already set changes nothing.
 
 Tracker
 -------
@@ -265,7 +265,7 @@ At each barrier the tracker reads and clears the 25 counts of every spot and for
 1. The measured offset in 1/16 SPAD is ``q = sign(Sx) floor(16 |Sx| / C)`` (-32 to +32), and the measured position ``m = 16 cx + q``.
 2. The position p is held in 1/128 SPAD, so that shifts up to 3 keep every fraction bit. With ``d = 8 m - p`` and k = ``FILTER_SHIFT``, p becomes ``p + d`` for k = 0 and ``p + sign(d) floor((|d| + 2^(k-1)) / 2^k)`` otherwise.
 3. With ``e = p - 128 cx``, when ``|e| >= 64`` (half a SPAD) the centre moves to ``cx + sign(e) floor((|e| + 64) / 128)``.
-4. The centre is clamped so that the window's five columns stay inside bands b-1 to b+1: cx to ``[max(0, 32 (b - 1)) + 2, min(255, 32 (b + 2) - 1) - 2]`` and cy to ``[2, 253]``.
+4. A centre that moves is clamped so that the window's five columns stay inside bands b-1 to b+1: cx to ``[max(0, 32 (b - 1)) + 2, min(255, 32 (b + 2) - 1) - 2]`` and cy to ``[2, 253]``.
 
 Rounding in steps 2 and 3 is symmetric, so a steady offset of +n/16 and one of -n/16 move the window after the same number of subframes. The tracker takes at most 192 core cycles.
 
@@ -342,7 +342,7 @@ The flush reads and clears every histogram word. Histogram word ``1 + 128 k + a`
      - [55:0]
      - photon-drop counters of lanes 7 to 4
 
-Unlisted bits are 0. The counters count from one trailer to the next, saturate, and are cleared when the trailer is formed. A drop is counted once the lane writes its next word, so drops just before a barrier may be reported one frame later.
+Unlisted bits are 0. The counters count from one trailer to the next, saturate, and are cleared when the trailer is formed, also for a frame that is not sent. Such a frame still uses up its frame number. A drop is counted once the lane writes its next word, so drops just before a barrier may be reported one frame later.
 
 With ``hist_ready`` held at 1 the frame takes about 1,100 ``dsp_clk`` cycles, and the flush about 1,500 core cycles.
 

@@ -39,7 +39,7 @@ Eight lanes each carry one 32-bit word per lane clock, so the block must take 8 
      - forward, increment, write
      - ``hist_bank``
 
-A hit is written seven edges after the FIFO read, within the bound of eight cycles. The far crossing of the crossbar (lane 0 to bank 7, about 280 um) is register to register, with two credits for each lane and bank, so a lane can send to one bank every cycle and a bank can take one hit every cycle.
+A hit is written seven edges after the FIFO read, within the bound of eight cycles. The far crossing of the crossbar (lane 0 to bank 7, about 280 um) is register to register, with two credits for each lane and bank. A credit comes back four cycles after its hit was launched, so one lane can send to one bank every other cycle, which is above the lane's rate of 0.4, and a bank can take one hit every cycle from two or more lanes.
 
 Units
 -----
