@@ -55,9 +55,6 @@ module count_pair #(
 
       assign waiting[queue] = write_pointer[queue] != read_pointer[queue];
       assign head[queue]    = entry[queue][read_pointer[queue][1:0]];
-
-      queue_not_full: assert property (@(posedge clk) disable iff (rst) !count_valid[queue] || (write_pointer[queue] ^ read_pointer[queue]) != 3'b100);
-      bank_bit_matches: assert property (@(posedge clk) disable iff (rst) !count_valid[queue] || count_address[7*queue+6] == queue[0]);
     end
   endgenerate
 
@@ -172,7 +169,25 @@ module count_pair #(
   assign idle = ~serve & ~update_valid;
 
   // CHECKS
-  update_written_next_cycle: assert property (@(posedge clk) disable iff (rst) !$past(serve) || (write && !clear));
-  update_alone_on_ports: assert property (@(posedge clk) disable iff (rst) !((serve || update_valid) && clear));
+  // Registers start unknown, so the checks wait for a reset to have acted.
+  logic checks_armed;            // assertions only
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  generate
+    for (queue = 0; queue < 2; queue++) begin : g_queue_check
+      queue_not_full: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !count_valid[queue] || (write_pointer[queue] ^ read_pointer[queue]) != 3'b100);
+      bank_bit_matches: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !count_valid[queue] || count_address[7*queue+6] == queue[0]);
+    end
+  endgenerate
+
+  update_written_next_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !$past(serve) || (write && !clear));
+  update_alone_on_ports: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !((serve || update_valid) && clear));
 
 endmodule

@@ -30,6 +30,17 @@ module crossbar (
   logic [63:0]             credit_return;     // [8*bank + lane]
   logic [63:0]             arrival_pending;   // [8*bank + lane]
 
+  // Registers start unknown, so the checks wait for a reset to have acted.
+  logic checks_armed;            // assertions only
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // LANE SIDE (STAGE 4)
   genvar lane;
   genvar bank;
@@ -57,7 +68,7 @@ module crossbar (
         assign take[bank]             = lane_hit_valid[lane] && (target == 3'(bank)) && credit_available[bank];
 
         always_ff @(posedge clk) begin
-          if (!rst) begin
+          if (!rst && checks_armed) begin
             credit_bounded: assert (credit <= 2'd2);
           end
         end
@@ -83,7 +94,7 @@ module crossbar (
 
       always_ff @(posedge clk) begin
         accepted <= !rst && lane_hit_valid[lane] && lane_hit_ready[lane];
-        if (!rst && accepted) begin
+        if (!rst && checks_armed && accepted) begin
           hit_in_stage_4: assert (launch_valid[8*lane +: 8] != 8'd0);
         end
       end
@@ -155,7 +166,7 @@ module crossbar (
         assign head[HIT_WIDTH*lane +: HIT_WIDTH]      = read_pointer ? entry_1 : entry_0;
 
         always_ff @(posedge clk) begin
-          if (!rst) begin
+          if (!rst && checks_armed) begin
             arrival_no_overflow: assert (!(write && count == 2'd2));
           end
         end
@@ -205,10 +216,10 @@ module crossbar (
       always_ff @(posedge clk) begin
         lone_arrival <= !rst && (arriving != 8'd0) && ((arriving & (arriving - 8'd1)) == 8'd0) && (request == 8'd0);
         lone_granted <= !rst && lone_arrival && bank_ready[bank];
-        if (!rst && lone_arrival) begin
+        if (!rst && checks_armed && lone_arrival) begin
           hit_in_stage_5: assert (request != 8'd0);
         end
-        if (!rst && lone_granted) begin
+        if (!rst && checks_armed && lone_granted) begin
           hit_in_stage_6: assert (bank_hit_valid[bank]);
         end
       end

@@ -212,7 +212,18 @@ module frame_flush (
   end
 
   // CHECKS
-  push_within_room: assert property (@(posedge clk) disable iff (rst) !push_valid || write_held || push_free != 4'd0);
-  start_when_idle: assert property (@(posedge clk) disable iff (rst) !start || !busy);
+  // Registers start unknown, so the checks wait for a reset to have acted.
+  logic checks_armed;            // assertions only
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  push_within_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !push_valid || write_held || push_free != 4'd0);
+  start_when_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !start || !busy);
 
 endmodule

@@ -139,9 +139,20 @@ module hist_bank #(
   assign idle = ~hit_valid & ~update_valid;
 
   // CHECKS
-  hit_written_next_cycle: assert property (@(posedge clk) disable iff (rst) !$past(hit_valid) || (write && !clear));
-  hit_has_credit: assert property (@(posedge clk) disable iff (rst) !hit_valid || credits != 3'd0);
-  credits_bounded: assert property (@(posedge clk) disable iff (rst) credits <= 3'd4);
-  hit_alone_on_ports: assert property (@(posedge clk) disable iff (rst) !((hit_valid || update_valid) && clear));
+  // Registers start unknown, so the checks wait for a reset to have acted.
+  logic checks_armed;            // assertions only
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  hit_written_next_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !$past(hit_valid) || (write && !clear));
+  hit_has_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !hit_valid || credits != 3'd0);
+  credits_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) credits <= 3'd4);
+  hit_alone_on_ports: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !((hit_valid || update_valid) && clear));
 
 endmodule

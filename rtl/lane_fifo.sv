@@ -365,9 +365,28 @@ module lane_fifo #(
   write_no_overflow : assert property (@(posedge wclk) disable iff (wrst !== 1'b0) !write_enable || slot_free);
   photon_under_limit : assert property (@(posedge wclk) disable iff (wrst !== 1'b0) !(write_direct && in_photon) || photon_room);
   read_no_underflow : assert property (@(posedge rclk) disable iff (rrst !== 1'b0) !pop || valid);
-  write_gray_one_bit : assert property (@(posedge wclk) write_phase[1] || $past(write_gray) != to_gray($past(write_index)) || $countones(write_gray ^ $past(write_gray)) <= 1);
-  read_gray_one_bit : assert property (@(posedge rclk) read_phase[1] || $past(read_gray) != to_gray($past(read_index)) || $countones(read_gray ^ $past(read_gray)) <= 1);
-  write_phase_one_bit : assert property (@(posedge wclk) $countones(write_phase ^ $past(write_phase)) <= 1);
-  read_phase_one_bit : assert property (@(posedge rclk) $countones(read_phase ^ $past(read_phase)) <= 1);
+  // Registers start unknown, so the step checks wait for a reset to have acted.
+  logic write_checks_armed;      // assertions only
+  logic read_checks_armed;       // assertions only
+
+  initial write_checks_armed = 1'b0;
+  initial read_checks_armed = 1'b0;
+
+  always @(posedge wclk) begin
+    if (wrst) begin
+      write_checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (rrst) begin
+      read_checks_armed <= 1'b1;
+    end
+  end
+
+  write_gray_one_bit : assert property (@(posedge wclk) disable iff (wrst !== 1'b0 || !write_checks_armed) write_phase[1] || $past(write_gray) != to_gray($past(write_index)) || $countones(write_gray ^ $past(write_gray)) <= 1);
+  read_gray_one_bit : assert property (@(posedge rclk) disable iff (rrst !== 1'b0 || !read_checks_armed) read_phase[1] || $past(read_gray) != to_gray($past(read_index)) || $countones(read_gray ^ $past(read_gray)) <= 1);
+  write_phase_one_bit : assert property (@(posedge wclk) disable iff (wrst !== 1'b0 || !write_checks_armed) $countones(write_phase ^ $past(write_phase)) <= 1);
+  read_phase_one_bit : assert property (@(posedge rclk) disable iff (rrst !== 1'b0 || !read_checks_armed) $countones(read_phase ^ $past(read_phase)) <= 1);
 
 endmodule

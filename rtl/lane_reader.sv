@@ -239,11 +239,22 @@ module lane_reader #(
   endgenerate
 
   // LATENCY
+  // Registers start unknown, so the checks wait for a reset to have acted.
+  logic checks_armed;            // assertions only
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic photon_taken;
 
   always_ff @(posedge clk) begin
     photon_taken <= !rst && photon_take;
-    if (!rst && photon_taken) begin
+    if (!rst && checks_armed && photon_taken) begin
       photon_in_stage_1: assert (photon_valid);
     end
   end

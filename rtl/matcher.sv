@@ -179,16 +179,27 @@ module matcher #(
   assign idle = !compare_valid && !hit_valid;
 
   // LATENCY
+  // Registers start unknown, so the checks wait for a reset to have acted.
+  logic checks_armed;            // assertions only
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic compare_loaded;
   logic pick_loaded;
 
   always_ff @(posedge clk) begin
     compare_loaded <= !rst && photon_valid && photon_ready;
     pick_loaded    <= !rst && compare_valid && any_match && advance_pick;
-    if (!rst && compare_loaded) begin
+    if (!rst && checks_armed && compare_loaded) begin
       photon_in_stage_2: assert (compare_valid);
     end
-    if (!rst && pick_loaded) begin
+    if (!rst && checks_armed && pick_loaded) begin
       hit_in_stage_3: assert (hit_valid);
     end
   end

@@ -249,9 +249,28 @@ module out_fifo (
   // A reset that is still unknown at power-up disables them too.
   push_no_overflow : assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) write_held || !push_valid || used_seen < 4'(ENTRIES));
   pop_no_underflow : assert property (@(posedge dsp_clk) disable iff (dsp_rst !== 1'b0) !pop || pop_valid);
-  write_gray_one_bit : assert property (@(posedge core_clk) write_phase[1] || $past(write_gray) != to_gray($past(write_index)) || $countones(write_gray ^ $past(write_gray)) <= 1);
-  read_gray_one_bit : assert property (@(posedge dsp_clk) read_phase[1] || $past(read_gray) != to_gray($past(read_index)) || $countones(read_gray ^ $past(read_gray)) <= 1);
-  write_phase_one_bit : assert property (@(posedge core_clk) $countones(write_phase ^ $past(write_phase)) <= 1);
-  read_phase_one_bit : assert property (@(posedge dsp_clk) $countones(read_phase ^ $past(read_phase)) <= 1);
+  // Registers start unknown, so the step checks wait for a reset to have acted.
+  logic write_checks_armed;      // assertions only
+  logic read_checks_armed;       // assertions only
+
+  initial write_checks_armed = 1'b0;
+  initial read_checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      write_checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge dsp_clk) begin
+    if (dsp_rst) begin
+      read_checks_armed <= 1'b1;
+    end
+  end
+
+  write_gray_one_bit : assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !write_checks_armed) write_phase[1] || $past(write_gray) != to_gray($past(write_index)) || $countones(write_gray ^ $past(write_gray)) <= 1);
+  read_gray_one_bit : assert property (@(posedge dsp_clk) disable iff (dsp_rst !== 1'b0 || !read_checks_armed) read_phase[1] || $past(read_gray) != to_gray($past(read_index)) || $countones(read_gray ^ $past(read_gray)) <= 1);
+  write_phase_one_bit : assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !write_checks_armed) $countones(write_phase ^ $past(write_phase)) <= 1);
+  read_phase_one_bit : assert property (@(posedge dsp_clk) disable iff (dsp_rst !== 1'b0 || !read_checks_armed) $countones(read_phase ^ $past(read_phase)) <= 1);
 
 endmodule

@@ -335,6 +335,7 @@ module saharsa_mpr #(
   window_table u_window_table (
     .clk             (core_clock),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .config_write    (window_write),
     .config_spot     (window_spot),
     .config_data     (window_data),

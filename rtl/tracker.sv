@@ -215,6 +215,17 @@ module tracker (
   endgenerate
 
   // CHECKS
-  start_when_idle: assert property (@(posedge clk) disable iff (rst) !start || !busy);
+  // Registers start unknown, so the checks wait for a reset to have acted.
+  logic checks_armed;            // assertions only
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  start_when_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !start || !busy);
 
 endmodule

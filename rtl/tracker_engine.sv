@@ -311,6 +311,17 @@ module tracker_engine #(
   end
 
   // CHECKS
-  ring_turns_in_runs: assert property (@(posedge clk) disable iff (rst) !post_stage[4] || run);
+  // Registers start unknown, so the checks wait for a reset to have acted.
+  logic checks_armed;            // assertions only
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  ring_turns_in_runs: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !post_stage[4] || run);
 
 endmodule

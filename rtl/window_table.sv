@@ -2,6 +2,7 @@
 module window_table (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   // configuration writes
   input  logic             config_write,
@@ -19,6 +20,33 @@ module window_table (
   output logic [64*17-1:0] windows
 );
 
+  // ENABLE WORDS
+  // An enable write sets all 16 bits of its word, so one gate serves the word.
+  logic [63:0] enable;
+
+  genvar word;
+  generate
+    for (word = 0; word < 4; word++) begin : g_word
+      logic        word_clock;
+      logic [15:0] word_enable;
+
+      // open in reset, which is synchronous
+      clock_gate u_word_gate (
+        .clk     (clk),
+        .enable  (rst || (enable_write && enable_word == 2'(word))),
+        .scan_en (scan_en),
+        .gclk    (word_clock)
+      );
+
+      always_ff @(posedge word_clock) begin
+        word_enable <= rst ? 16'hffff : enable_data;
+      end
+
+      assign enable[16*word +: 16] = word_enable;
+    end
+  endgenerate
+
+  // CENTRES
   genvar spot;
   generate
     for (spot = 0; spot < 64; spot++) begin : g_spot
@@ -28,38 +56,47 @@ module window_table (
 
       logic        config_hit;
       logic        tracker_hit;
-      logic        enable_hit;
+      logic        centre_clock;
       logic [15:0] centre;         // {cy, cx}
-      logic        enable;
 
       assign config_hit  = config_write && (config_spot == 6'(spot));
       assign tracker_hit = tracker_write[PAIR] && (tracker_spot[6*PAIR +: 6] == 6'(spot));
-      assign enable_hit  = enable_write && (enable_word == 2'(spot / 16));
+
+      // open in reset, which is synchronous
+      clock_gate u_centre_gate (
+        .clk     (clk),
+        .enable  (rst || config_hit || tracker_hit),
+        .scan_en (scan_en),
+        .gclk    (centre_clock)
+      );
 
       // A configuration write wins over a tracker move of the same spot in the same cycle.
-      always_ff @(posedge clk) begin
+      always_ff @(posedge centre_clock) begin
         if (rst) begin
           centre <= RESET_CENTRE;
         end else if (config_hit) begin
           centre <= config_data;
-        end else if (tracker_hit) begin
+        end else begin
           centre <= tracker_centre[16*PAIR +: 16];
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          enable <= 1'b1;
-        end else if (enable_hit) begin
-          enable <= enable_data[spot % 16];
-        end
-      end
-
-      assign windows[17*spot +: 17] = {enable, centre};
+      assign windows[17*spot +: 17] = {enable[spot], centre};
     end
   endgenerate
 
-  // engine to pair check
+  // ASSERTIONS
+  // Registers start unknown, so the checks wait for a reset to have acted.
+  logic checks_armed;            // assertions only
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   generate
     for (genvar pair = 0; pair < 4; pair++) begin : g_pair_check
       logic [5:0] moved;
@@ -69,7 +106,7 @@ module window_table (
       assign moved_bank = moved[2:0] + moved[5:3];
 
       always_ff @(posedge clk) begin
-        if (!rst && tracker_write[pair]) begin
+        if (!rst && checks_armed && tracker_write[pair]) begin
           move_in_own_pair: assert ((moved_bank == 3'(2 * pair)) || (moved_bank == 3'(2 * pair + 1)));
         end
       end
