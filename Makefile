@@ -1,0 +1,122 @@
+TOP := saharsa_mpr
+
+include tools/tools.mk
+
+# SOURCES
+RTL_LIST  := rtl/files.f
+RTL_FILES := $(shell sed -e 's://.*::' -e '/^[[:space:]]*\#/d' $(RTL_LIST) 2>/dev/null)
+FUNC_SDC  := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SIGNOFF   := signoff/$(TOP).toml
+
+# Empty keeps the RTL's default.
+LANE_FIFO_DEPTH ?=
+
+# LAYOUT FLOW
+LAYOUT_MK           ?= flow/flow.mk
+PLACE_TARGET        ?= layout-place
+FINAL_TARGET        ?= final
+VIEWS_TARGET        ?= views
+FLOW_CHECK_TARGET   ?= check-place
+FLOORPLAN_TARGET    ?= check-floorplan
+PLACED_DIR          ?= build/layout/3_place
+PLACED_DEF          ?= $(PLACED_DIR)/$(TOP).def
+PLACED_NETLIST      ?= $(PLACED_DIR)/$(TOP).v
+
+SYNTH_DIR     := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
+SYNTH_WORDS   := $(SYNTH_DIR)/$(TOP).words.v
+EQ_DIR        := build/equivalence
+VIEWS_DIR     := build/views
+
+.PHONY: all synth synth-trial place check-place check-floorplan equivalence early signoff views design ci tool-versions clean FORCE
+.DELETE_ON_ERROR:
+.PRECIOUS: $(SYNTH_DIR)/depth%/inputs.sha256 $(SYNTH_DIR)/depth%/$(TOP).synth.v
+
+all: synth
+
+# $(call stamp,FILE,INPUTS,WORDS) rewrites FILE only when the content of the inputs or the words change.
+define stamp
+mkdir -p $(dir $(1))
+{ sha256sum $(2); echo '$(3)'; $(TOOL_VERSIONS); } > $(1).new
+if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+endef
+
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@$(call stamp,$@,$(SYNTH_INPUTS),depth=$(LANE_FIFO_DEPTH) vt=$(SYNTH_VT))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(call synth_netlist,$(SYNTH_DIR),$(LANE_FIFO_DEPTH),$(RTL_LIST),$(FUNC_SDC))
+
+$(SYNTH_WORDS): $(SYNTH_NETLIST)
+
+# Trial builds at another lane FIFO depth: make synth-trial DEPTH=10
+synth-trial:
+	@test -n "$(DEPTH)" || { echo "give DEPTH, an even number from 4 to 16"; exit 1; }
+	$(MAKE) $(SYNTH_DIR)/depth$(DEPTH)/$(TOP).synth.v
+
+$(SYNTH_DIR)/depth%/inputs.sha256: FORCE
+	@$(call stamp,$@,$(SYNTH_INPUTS),depth=$* vt=$(SYNTH_VT))
+
+$(SYNTH_DIR)/depth%/$(TOP).synth.v: $(SYNTH_DIR)/depth%/inputs.sha256
+	$(call synth_netlist,$(SYNTH_DIR)/depth$*,$*,$(RTL_LIST),$(FUNC_SDC))
+
+# LAYOUT
+place: synth
+	$(MAKE) -f $(LAYOUT_MK) $(PLACE_TARGET)
+
+# The flow log holds no unconstrained endpoint, unmatched constraint, illegal macro or unconnected supply.
+check-place:
+	$(MAKE) -f $(LAYOUT_MK) $(FLOW_CHECK_TARGET)
+
+check-floorplan:
+	$(MAKE) -f $(LAYOUT_MK) $(FLOORPLAN_TARGET)
+
+# EQUIVALENCE of the placed, scan-stitched netlist with the RTL
+equivalence: $(EQ_DIR)/passed
+
+$(EQ_DIR)/inputs.sha256: FORCE
+	@test -f $(PLACED_NETLIST) || { echo "$(PLACED_NETLIST) is missing: run make place"; exit 1; }
+	@$(call stamp,$@,$(PLACED_NETLIST) $(SYNTH_WORDS) $(EQUIV_JOB) tools/tools.mk scripts/ci_remove_ports.py,budget=$(EQUIV_BUDGET_S))
+
+$(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
+	rm -f $@
+	$(call equiv_inputs,$(EQ_DIR),$(SYNTH_WORDS),$(PLACED_NETLIST),$(TOP))
+	$(call equiv_run,$(EQ_DIR))
+	touch $@
+
+# SIGN-OFF
+early:
+	signoff run $(SIGNOFF) --early $(PLACED_DEF)
+
+signoff:
+	$(MAKE) -f $(LAYOUT_MK) $(FINAL_TARGET)
+	signoff run $(SIGNOFF)
+
+design:
+	python3 scripts/ci_design_json.py
+
+# HAND-OFF VIEWS: SDC per mode here, the layout views from the flow
+views:
+	mkdir -p $(VIEWS_DIR)/sdc
+	cp $(FUNC_SDC) $(VIEWS_DIR)/sdc/$(TOP).func.sdc
+	cp $(SHIFT_SDC) $(VIEWS_DIR)/sdc/$(TOP).shift.sdc
+	$(MAKE) -f $(LAYOUT_MK) $(VIEWS_TARGET) VIEWS_DIR=$(abspath $(VIEWS_DIR))
+
+ci:
+	bash scripts/ci_steps.sh
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(VIEWS_DIR) build/ci build/signoff
+	-$(MAKE) -f $(LAYOUT_MK) clean
+
+# TARGET CHECKS
+include checks.mk

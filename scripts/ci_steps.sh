@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# Runs the CI steps in order, each with its log in build/ci, and ends with the count of passed and failed steps.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+declare -A result
+
+# step NAME NEEDS COMMAND..: NEEDS lists steps that must have passed, or '-'.
+step() {
+    local name=$1 needs=$2
+    shift 2
+    local log=build/ci/$name.log
+    if [ "$needs" != - ]; then
+        local need
+        for need in ${needs//,/ }; do
+            if [ "${result[$need]:-}" != pass ]; then
+                echo "FAIL  $name (not run: $need did not pass)"
+                result[$name]=fail
+                failed=$((failed + 1))
+                return
+            fi
+        done
+    fi
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        echo "PASS  $name ($((SECONDS - start)) s)"
+        result[$name]=pass
+        passed=$((passed + 1))
+    else
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -25 "$log" | sed 's/^/      /'
+        result[$name]=fail
+        failed=$((failed + 1))
+    fi
+}
+
+# collect NAME PID START: the verdict of a step that runs in the background.
+collect() {
+    local name=$1 pid=$2 start=$3
+    local log=build/ci/$name.log
+    if wait "$pid"; then
+        echo "PASS  $name ($((SECONDS - start)) s)"
+        result[$name]=pass
+        passed=$((passed + 1))
+    else
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -25 "$log" | sed 's/^/      /'
+        result[$name]=fail
+        failed=$((failed + 1))
+    fi
+}
+
+toml=signoff/saharsa_mpr.toml
+
+step design       -              python3 scripts/ci_design_json.py --check
+step function     design         signoff run $toml --only lock,design,bench
+step synthesis    -              make synth
+step placement    synthesis      make place
+
+# The early sign-off run is the longest step, so it goes beside the others on the placed design.
+if [ "${result[placement]}" = pass ]; then
+    early_start=$SECONDS
+    make early > build/ci/early.log 2>&1 &
+    early_pid=$!
+fi
+step flow-checks  placement      make check-place
+step equivalence  placement      make equivalence
+step floorplan    placement      make check-floorplan
+if [ "${result[placement]}" = pass ]; then
+    collect early "$early_pid" "$early_start"
+else
+    step early placement true
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
