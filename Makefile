@@ -96,7 +96,7 @@ early:
 
 signoff:
 	$(MAKE) -f $(LAYOUT_MK) $(FINAL_TARGET)
-	signoff run $(SIGNOFF)
+	signoff run $(SIGNOFF); status=$$?; $(MAKE) checks || status=1; exit $$status
 
 design:
 	python3 scripts/ci_design_json.py
