@@ -1,0 +1,492 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage 3_place $corners
+set_dont_use $dont_use
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+
+# The clock mux of a domain is the one cell that its clock port drives.
+proc clock_mux {port} {
+  set cells {}
+  foreach iterm [[[find_port $port] getNet] getITerms] {
+    lappend cells [$iterm getInst]
+  }
+  set cells [lsort -unique $cells]
+  if {[llength $cells] != 1} {
+    error "clock port $port drives [llength $cells] cells, expected its clock mux alone"
+  }
+  return [lindex $cells 0]
+}
+
+proc add_cell {name master net location} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect [odb::dbNet_create $block $name]
+  $inst setLocation [dbu [lindex $location 0]] [dbu [lindex $location 1]]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Buffers and inverters of the tree that drive nothing once their loads have moved.
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      set driver [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+  }
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc box_centre {box} {
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set clock_ports {core_clk dsp_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 lane_clk4 lane_clk5 lane_clk6 lane_clk7}
+
+# CLOCK MUXES AT THEIR PINS
+# Placement left the muxes near their loads' centre, up to 107 um from the clock pin, so
+# each is moved next to its pin and every tree starts at the edge. A lane's mux joins the
+# lane's fence with the capture flops.
+set die [$block getDieArea]
+foreach port $clock_ports {
+  set mux [clock_mux $port]
+  lassign [box_centre [[find_port $port] getBBox]] x y
+  set x [expr {min(max($x, [microns [$die xMin]] + 3), [microns [$die xMax]] - 3)}]
+  set y [expr {min(max($y, [microns [$die yMin]] + 3), [microns [$die yMax]] - 3)}]
+  $mux setLocation [dbu $x] [dbu $y]
+  if {[regexp {^lane_clk(\d)$} $port -> lane]} {
+    [lindex [[$block findRegion lane${lane}_capture] getGroups] 0] addInst $mux
+  }
+  puts "MUX $port [$mux getName] to $x $y"
+}
+detailed_placement
+
+# LANE CAPTURE REGISTERS
+# The capture registers of a lane sample its pins, directly or through one gate, and the
+# word register behind them is the rest of the capture module. Each is split by the edge
+# that clocks it, taken now while a falling-edge flop still sits behind its own inverter.
+proc samples_port {flop} {
+  set net [[$flop findITerm D] getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set captures {}
+foreach inst [$block getInsts] {
+  if {[is_flop [$inst getMaster]] &&
+      [regexp {^g_lane\[(\d)\]\.u_lane\.u_capture\.} [string map {\\ ""} [$inst getName]] -> lane]} {
+    set role [expr {[samples_port $inst] ? "capture" : "word"}]
+    set edge [expr {[falling_edge $inst] ? "fall" : "rise"}]
+    dict lappend captures $lane,$role,$edge $inst
+    set group [lindex [[$block findRegion lane${lane}_capture] getGroups] 0]
+    if {$role eq "capture" && [$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      puts "LANE $lane: [$inst getName] joins the fence"
+    }
+  }
+}
+detailed_placement
+
+# SRAM CLOCK PINS
+# The tree builder would give the macros a tree of their own and clock them well before the
+# flops, so their clock pins leave the net now and join the register tree afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    dict lappend sram_clocks $inst $iterm
+    set sram_net [$iterm getNet]
+    $iterm disconnect
+  }
+}
+set core_mux_net [[[clock_mux core_clk] findITerm Y] getNet]
+if {$sram_net ne $core_mux_net} {
+  error "SRAM clock pins were on [$sram_net getName], not on the core clock mux output"
+}
+
+# LANE INPUTS
+# The lane inputs run straight to their capture registers. Hold repair in shift mode would
+# buffer some of them and spread the data pins' arrivals, so they are left untouched.
+foreach bterm [$block getBTerms] {
+  if {[regexp {^lane_(data|valid)\d} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
+  }
+}
+
+# CLOCK TREES
+# A clock port feeds its mux alone, so the port nets are kept as they are. A tree there
+# only adds two buffers ahead of the mux.
+foreach port $clock_ports {
+  set_dont_touch [get_nets [[[find_port $port] getNet] getName]]
+}
+set cts_options {}
+run_hook cts
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none {*}$cts_options
+
+# SRAM CLOCKS ON THE REGISTER TREE
+# Leaf buffers of the ungated core tree are those reached from the mux through buffers
+# alone that drive flops. Each SRAM clock pin gets a leaf buffer of its own beside the
+# macro's nearest leaf, fed from the same net, so it sits at the depth of the flops.
+set leaves {}
+set pending [list $core_mux_net]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  set drives_flops 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^BUF} [$master getName]]} {
+      lappend pending [[[$iterm getInst] findITerm Y] getNet]
+    } elseif {[is_flop $master]} {
+      set drives_flops 1
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$drives_flops && $driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    lappend leaves [$driver getInst]
+  }
+}
+puts "SRAM CLOCKS [llength $leaves] leaf buffers on the ungated core tree"
+
+set sram_buffers {}
+set sram_leaves {}
+dict for {macro pins} $sram_clocks {
+  lassign [pin_centre [lindex $pins 0]] pin_x pin_y
+  set nearest ""
+  set best 1e9
+  foreach leaf $leaves {
+    lassign [box_centre [$leaf getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  # A wire that joined rclk and wclk would run along the macro edge and crowd its pins.
+  regsub -all {[^A-Za-z0-9]+} [$macro getName] _ stem
+  foreach iterm $pins {
+    set pin [[$iterm getMTerm] getName]
+    set buffer [add_cell ${stem}_$pin $sram_clock_buffer [[$nearest findITerm A] getNet] [box_centre [$nearest getBBox]]]
+    $iterm connect [[$buffer findITerm Y] getNet]
+    lappend sram_buffers $buffer
+    dict set sram_leaves $buffer [list $nearest $macro $pin]
+  }
+  puts [format "SRAM CLOCKS %s beside leaf %s, %.1f um away" [$macro getName] [$nearest getName] $best]
+}
+
+# The wire to the macro and its 25 fF clock pin make a new leaf slower than its neighbour,
+# so it moves up the tree a level at a time while it is late.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach buffer $sram_buffers {
+  lassign [dict get $sram_leaves $buffer] leaf macro pin
+  set flop_pin ""
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set flop_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      break
+    }
+  }
+  set target [get_property [get_pins $flop_pin] arrival_max_rise]
+  set sram_pin [get_pins "[$macro getName]/$pin"]
+  for {set level 0} {$level < 3} {incr level} {
+    set arrival [get_property $sram_pin arrival_max_rise]
+    if {$arrival < $target + $sram_clock_late} {
+      break
+    }
+    set input [$buffer findITerm A]
+    set parent [[[$input getNet] getFirstOutput] getInst]
+    if {![regexp {^BUF} [[$parent getMaster] getName]]} {
+      break
+    }
+    $input disconnect
+    $input connect [[$parent findITerm A] getNet]
+    estimate_parasitics -placement
+  }
+  puts [format "SRAM CLOCKS %s: %.1f ps against %.1f ps at its neighbours, %d levels up" \
+    [$buffer getName] [get_property $sram_pin arrival_max_rise] $target $level]
+}
+
+# LANE CAPTURE BRANCHES
+# The capture registers leave the lane tree for branches of their own at the mux, one per
+# edge, in the fence, so the pin-to-flop latency stays short and alike across the lane.
+# The mux is slower to rise than to fall, so the falling-edge branch has the extra stage.
+# The word register gets a branch of its own beside them, which keeps its hold against
+# the capture registers.
+set capture_cells {}
+foreach lane [lsort -unique [lmap key [dict keys $captures] {lindex [split $key ,] 0}]] {
+  set region [$block findRegion lane${lane}_capture]
+  set group [lindex [$region getGroups] 0]
+  set mux_net [[[clock_mux lane_clk$lane] findITerm Y] getNet]
+  lassign [box_centre [lindex [$region getBoundaries] 0]] x y
+
+  # The mux rises slowly into a heavy load, so the lane tree's root gets a smaller buffer.
+  foreach iterm [$mux_net getITerms] {
+    set root [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$root getMaster] getName]]} {
+      $root swapMaster [[ord::get_db] findMaster $lane_root_buffer]
+    }
+  }
+
+  foreach {role edge masters} [list capture rise $capture_rise_cells capture fall $capture_fall_cells word rise [list $word_clock_buffer]] {
+    if {![dict exists $captures $lane,$role,$edge]} {
+      continue
+    }
+    set flops [dict get $captures $lane,$role,$edge]
+    set net $mux_net
+    set stage 0
+    foreach master $masters {
+      set cell [add_cell lane${lane}_${role}_${edge}_clock$stage $master $net [list $x $y]]
+      set net [[$cell findITerm Y] getNet]
+      if {$role eq "capture"} {
+        $group addInst $cell
+      }
+      lappend capture_cells $cell
+      incr stage
+    }
+    set old_nets {}
+    foreach flop $flops {
+      set clock_pin [$flop findITerm CLK]
+      lappend old_nets [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    foreach old_net [lsort -unique $old_nets] {
+      remove_unloaded $old_net
+    }
+    puts "LANE $lane: [llength $flops] $edge-edge $role registers behind $masters"
+  }
+}
+
+global_connect
+detailed_placement
+check_placement
+foreach cell [concat $sram_buffers $capture_cells] {
+  set_dont_touch [get_cells [$cell getName]]
+  set_dont_touch [get_nets [[[$cell findITerm Y] getNet] getName]]
+}
+
+# TREE AS BUILT
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -scenes slow
+report_clock_latency -scenes fast
+report_lane_clocks
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# CONSTRAINTS WITH THE TREE
+# Port delays count from the mean clock arrival once the tree stands, so the constraints
+# are read again, shift mode with them.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+# SCAN CLOCK
+# In shift mode every tree hangs from scan_clk through its mux, and the chains hop between
+# trees, so the scan clock must reach the registers of every tree at one time. Each mux
+# gets a buffer chain of its own from the pin, and the chains into shallow trees get delay
+# stages until their registers' mean arrival at the fast corner meets the deepest tree's.
+set scan_net [[find_port scan_clk] getNet]
+set scan_pins {}
+foreach port $clock_ports {
+  set mux [clock_mux $port]
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set inverters 0
+    while {$net ne $scan_net} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      incr inverters [regexp {^INV} [[[$driver getInst] getMaster] getName]]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net eq $scan_net} {
+      if {$inverters % 2} {
+        error "scan_clk reaches [$mux getName]/[[$iterm getMTerm] getName] inverted"
+      }
+      dict lappend scan_pins $port $iterm
+    }
+  }
+}
+foreach {port pins} $scan_pins {
+  foreach iterm $pins {
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    if {$old_net ne $scan_net} {
+      remove_unloaded $old_net
+    }
+  }
+}
+
+proc domain_registers {mux} {
+  set pins {}
+  set pending [list [[$mux findITerm Y] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_flop $master]} {
+        lappend pins "[$inst getName]/CLK"
+      } elseif {![$master isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_shift_arrival {pins} {
+  set total 0.0
+  set count 0
+  set step [expr {max(1, [llength $pins] / $::scan_clock_samples)}]
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    # Falling-edge registers behind an inverter are left out.
+    if {[catch {arrival_at [get_pins [lindex $pins $index]] ^ shift_fast} arrival]} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+lassign [box_centre [[find_port scan_clk] getBBox]] pin_x pin_y
+set scan_chain_end {}
+set scan_registers {}
+set scan_cells {}
+foreach {port pins} $scan_pins {
+  set mux [clock_mux $port]
+  lassign [box_centre [$mux getBBox]] mux_x mux_y
+  set length [expr {abs($mux_x - $pin_x) + abs($mux_y - $pin_y)}]
+  set stages [expr {max(1, int(ceil($length / $scan_clock_step)))}]
+  set net $scan_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    # Stages follow the horizontal leg first, then the vertical one.
+    set run [expr {$length * $stage / $stages}]
+    set leg [expr {abs($mux_x - $pin_x)}]
+    if {$run <= $leg} {
+      set location [list [expr {$pin_x + ($mux_x > $pin_x ? $run : -$run)}] $pin_y]
+    } else {
+      set location [list $mux_x [expr {$pin_y + ($mux_y > $pin_y ? 1 : -1) * ($run - $leg)}]]
+    }
+    set cell [add_cell ${port}_scan_clock$stage $scan_clock_buffer $net $location]
+    set net [[$cell findITerm Y] getNet]
+    lappend scan_cells $cell
+  }
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  dict set scan_chain_end $port $cell
+  dict set scan_registers $port [domain_registers $mux]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+set_mode shift
+for {set round 1} {$round <= 4} {incr round} {
+  set arrivals {}
+  foreach port [dict keys $scan_registers] {
+    dict set arrivals $port [mean_shift_arrival [dict get $scan_registers $port]]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set added 0
+  foreach {port arrival} $arrivals {
+    # A lane tree is kept a little early, so that the tester's inputs meet hold at the
+    # capture registers without buffers on the lane inputs.
+    set target [expr {[string match lane_clk* $port] ? $latest - $scan_lane_lead : $latest}]
+    puts [format "SCAN CLOCK round %d: %s registers at %.1f ps, aimed at %.1f ps" $round $port $arrival $target]
+    set stages [expr {int(($target - $arrival) / $scan_delay_step)}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set last [dict get $scan_chain_end $port]
+      set output [[$last findITerm Y] getNet]
+      set cell [add_cell ${port}_scan_delay${round}_$stage $scan_delay_buffer $output [box_centre [$last getBBox]]]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $cell} {
+          $iterm disconnect
+          $iterm connect [[$cell findITerm Y] getNet]
+        }
+      }
+      dict set scan_chain_end $port $cell
+      lappend scan_cells $cell
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+set_mode func
+
+# The scan clock is held low in functional mode, so repair would see these as idle.
+foreach cell $scan_cells {
+  set_dont_touch [get_cells [$cell getName]]
+  set_dont_touch [get_nets [[[$cell findITerm Y] getNet] getName]]
+}
+
+# TIMING REPAIR
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_latency -scenes slow
+report_lane_clocks
+report_check_types -max_slew -max_capacitance -max_fanout
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+write_stage 4_cts

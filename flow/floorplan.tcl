@@ -1,0 +1,178 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries
+read_verilog $::env(SYNTH_NETLIST)
+link_design $design
+read_sdc $::env(FUNC_SDC)
+set_wire_values
+set block [ord::get_db_block]
+
+# OUTLINE
+# The core holds the netlist's cells, the growth of every flop into its scan twin (swapped
+# after this stage) and the macros at the starting utilization. Taps, buffers and the
+# clock tree come on top of that.
+set cell_area 0.0
+set scan_growth 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set twin_master [[ord::get_db] findMaster $twin]
+    set twin_area [expr {[microns [$twin_master getWidth]] * [microns [$twin_master getHeight]]}]
+    set scan_growth [expr {$scan_growth + $twin_area - $area}]
+  }
+}
+set core_area [expr {($cell_area + $scan_growth + $macro_area) / ($utilization / 100.0)}]
+
+# The die is the 2.5:1 outline and the core sits a margin inside it, so with height h the
+# core is (2.5 h + 3 margin) wide: solve 2.5 h^2 + 3 margin h = core area, round the height
+# to whole rows and the width to whole sites.
+set core_height [expr {(-3 * $core_margin + sqrt(9 * $core_margin ** 2 + 4 * $aspect_ratio * $core_area)) / (2 * $aspect_ratio)}]
+set rows [expr {round($core_height / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set sites [expr {round(($aspect_ratio * $die_height - 2 * $core_margin) / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+puts [format "OUTLINE cells %.1f um2, scan growth %.1f um2, macros %.1f um2" $cell_area $scan_growth $macro_area]
+puts [format "OUTLINE die %.3f x %.3f um, aspect %.4f; core %.3f x %.3f um (%d rows, %d sites), utilization %.2f%%" \
+  $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $rows $sites \
+  [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
+
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 $die_width
+set die_y1 $die_height
+initialize_floorplan -die_area [list 0 0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# MACROS
+# Four tiles share the north edge, one per bank pair p, holding histogram banks 2p and 2p+1
+# and count macro p. The two banks face each other across the tile's first channel, and the
+# count macro stands back to back with bank 2p+1, facing the second channel. The macro pins
+# are on one long edge (west in R0), so MY turns them east.
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {bank(?:\\?\[|_)(\d+)} $name -> bank]} {
+    dict set tiles [expr {$bank / 2}] bank[expr {$bank % 2}] $inst
+  } elseif {[regexp {(?:pair|count)(?:\\?\[|_)(\d+)} $name -> pair]} {
+    dict set tiles $pair count $inst
+  } else {
+    error "macro $name is neither a histogram bank nor a count macro"
+  }
+}
+if {[dict size $tiles] != 4} {
+  error "expected four bank-pair tiles, found [dict size $tiles]"
+}
+
+set macro_master_db [[ord::get_db] findMaster $macro_master]
+set macro_width [microns [$macro_master_db getWidth]]
+set macro_height [microns [$macro_master_db getHeight]]
+set tile_width [expr {ceil($core_width / 4 / $site_width) * $site_width}]
+set channels [expr {$tile_width - 3 * $macro_width - $macro_pair_gap}]
+set bank_channel [expr {0.55 * $channels}]
+
+# Snap to the sites in x, and to both the rows and the M4 tracks in y, so that every macro
+# pin lies on a track.
+proc snap {value origin step} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-9) * $step}]
+}
+set macro_y [snap [expr {$core_y1 - $macro_height}] $core_y0 $macro_grid]
+
+foreach pair [lsort -integer [dict keys $tiles]] {
+  set tile_x0 [expr {$core_x0 + $pair * $tile_width}]
+  set bank_even_x [snap $tile_x0 $core_x0 $site_width]
+  set bank_odd_x [snap [expr {$bank_even_x + $macro_width + $bank_channel}] $core_x0 $site_width]
+  set count_x [snap [expr {$bank_odd_x + $macro_width + $macro_pair_gap}] $core_x0 $site_width]
+  place_macro -macro_name [[dict get $tiles $pair bank0] getName] -location [list $bank_even_x $macro_y] -orientation MY -exact
+  place_macro -macro_name [[dict get $tiles $pair bank1] getName] -location [list $bank_odd_x $macro_y] -orientation R0 -exact
+  place_macro -macro_name [[dict get $tiles $pair count] getName] -location [list $count_x $macro_y] -orientation MY -exact
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# PINS
+source [file join [file dirname [info script]] pins.tcl]
+
+# LANE FENCES
+# The capture flops of a lane are those whose D pin a lane input drives. Each lane gets an
+# exclusive region right above its own pins, so the pin-to-flop wires stay short and alike.
+foreach lane [lsort -integer [dict keys $lane_pin_span]] {
+  set pattern [format {^(lane_data%d\[\d+\]|lane_valid%d)$} $lane $lane]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp $pattern [string map {\\ ""} [$bterm getName]]]} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  set captures {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_flop $master] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend captures $inst
+      } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $captures] == 0} {
+    error "no capture flops found for lane $lane"
+  }
+  set capture_area 0.0
+  foreach inst $captures {
+    set master [[ord::get_db] findMaster [scan_twin [[$inst getMaster] getName]]]
+    set capture_area [expr {$capture_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  lassign [dict get $lane_pin_span $lane] span_x0 span_x1
+  set fence_height [expr {$lane_fence_rows * $row_height}]
+  set fence_width [expr {max($span_x1 - $span_x0, $capture_area / $lane_fence_fill / $fence_height)}]
+  set centre [expr {($span_x0 + $span_x1) / 2.0}]
+  set fence_x0 [snap [expr {$centre - $fence_width / 2.0}] $core_x0 $site_width]
+  set fence_x1 [snap [expr {$centre + $fence_width / 2.0 + $site_width}] $core_x0 $site_width]
+  set fence_y1 [expr {$core_y0 + $fence_height}]
+
+  set region [odb::dbRegion_create $block lane${lane}_capture]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [dbu $fence_x0] [dbu $core_y0] [dbu $fence_x1] [dbu $fence_y1]
+  set group [odb::dbGroup_create $region lane${lane}_capture]
+  foreach inst $captures {
+    $group addInst $inst
+  }
+  puts [format "FENCE lane %d: %d capture flops in %.2f x %.2f um at x %.2f" \
+    $lane [llength $captures] [expr {$fence_x1 - $fence_x0}] $fence_height $fence_x0]
+}
+
+# KEEP-OUTS AND TAPS
+# Rows are cut around each macro, which keeps cells out of its halo.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_side_halo -halo_width_y $macro_end_halo
+
+# POWER GRID
+source [file join [file dirname [info script]] power_grid.tcl]
+
+write_stage 1_floorplan

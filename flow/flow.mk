@@ -1,0 +1,126 @@
+ifndef PNR
+include tools/tools.mk
+endif
+
+# LAYOUT SETTINGS
+DESIGN          ?= saharsa_mpr
+LAYOUT_DIR      ?= build/layout
+SYNTH_NETLIST   ?= build/synth/$(DESIGN).synth.v
+FUNC_SDC        ?= constraints/func.sdc
+SHIFT_SDC       ?= constraints/shift.sdc
+PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_THREADS  ?= 8
+LAYOUT_CPUS     ?= 0-7
+PYTHON          ?= python3
+
+export LAYOUT_DIR SYNTH_NETLIST FUNC_SDC SHIFT_SDC PLATFORM_DIR LAYOUT_THREADS PNR_HOOKS
+
+# Each stage is one batch run of the router on pinned cores, with its log in logs/.
+define run_layout
+	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "layout: $(1)"
+	@taskset -c $(LAYOUT_CPUS) $(PNR) -exit flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -30 $(LAYOUT_DIR)/logs/$(1).log; echo "layout: $(1) failed, see $(LAYOUT_DIR)/logs/$(1).log"; exit 1; }
+endef
+
+LAYOUT_COMMON = flow/settings.tcl flow/common.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+
+# STAGES
+FLOORPLAN_ODB = $(LAYOUT_DIR)/1_floorplan/$(DESIGN).odb
+SCAN_ODB      = $(LAYOUT_DIR)/2_scan/$(DESIGN).odb
+PLACE_ODB     = $(LAYOUT_DIR)/3_place/$(DESIGN).odb
+PLACE_DEF     = $(LAYOUT_DIR)/3_place/$(DESIGN).def
+PLACE_CHECKED = $(LAYOUT_DIR)/3_place/checks.passed
+
+$(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(FUNC_SDC) $(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.tcl flow/power_grid.tcl
+	$(call run_layout,floorplan)
+
+$(SCAN_ODB): $(FLOORPLAN_ODB) flow/scan_swap.tcl
+	$(call run_layout,scan_swap)
+
+$(PLACE_ODB): $(SCAN_ODB) flow/place.tcl flow/scan_stitch.tcl
+	$(call run_layout,place)
+
+$(PLACE_DEF): $(PLACE_ODB)
+
+CTS_ODB   = $(LAYOUT_DIR)/4_cts/$(DESIGN).odb
+ROUTE_ODB = $(LAYOUT_DIR)/5_route/$(DESIGN).odb
+ECO_ODB   = $(LAYOUT_DIR)/6_eco/$(DESIGN).odb
+FINAL_DEF = $(LAYOUT_DIR)/final/$(DESIGN).def
+FINAL_GDS = $(LAYOUT_DIR)/final/$(DESIGN).gds
+LAYOUT_PNG = doc/layout.png
+
+$(CTS_ODB): $(PLACE_ODB) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_COMMON) flow/cts.tcl
+	$(call run_layout,cts)
+
+$(ROUTE_ODB): $(CTS_ODB) $(LAYOUT_COMMON) flow/route.tcl
+	$(call run_layout,route)
+
+$(ECO_ODB): $(ROUTE_ODB) $(LAYOUT_COMMON) flow/eco.tcl
+	$(call run_layout,eco)
+
+$(FINAL_DEF): $(ECO_ODB) $(LAYOUT_COMMON) flow/final.tcl
+	$(call run_layout,final)
+
+# GDS
+# The router's own database format is not read by the open tools, so the GDS and the
+# picture start from the DEF. The SRAM has no layout and stays an empty cell.
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+KLAYOUT_PYTHON ?= $(PYTHON)
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
+	taskset -c $(LAYOUT_CPUS) $(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fakeregfile_.*' --out $@
+
+$(LAYOUT_PNG): $(FINAL_GDS) scripts/layout_picture.py
+	taskset -c $(LAYOUT_CPUS) $(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $(FINAL_GDS) \
+	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --out $@
+
+# CHECKS
+# The placed design stops the flow on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an open supply.
+$(PLACE_CHECKED): $(PLACE_ODB) $(FUNC_SDC) flow/place_checks.tcl
+	@rm -f $@
+	$(call run_layout,place_checks)
+	@touch $@
+
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+  --start $(LAYOUT_DIR)/2_scan/$(DESIGN).def $(PLACE_DEF)
+
+.PHONY: layout-floorplan layout-scan layout-place layout-cts layout-route layout-eco final layout-picture check-place ci-place check-floorplan check-floorplan-bad clean
+
+layout-floorplan: $(FLOORPLAN_ODB)
+layout-scan: $(SCAN_ODB)
+layout-place: $(PLACE_ODB)
+layout-cts: $(CTS_ODB)
+layout-route: $(ROUTE_ODB)
+layout-eco: $(ECO_ODB)
+final: $(FINAL_GDS)
+layout-picture: $(LAYOUT_PNG)
+check-place: $(PLACE_CHECKED)
+
+ci-place: $(PLACE_CHECKED)
+	$(CHECK_FLOORPLAN)
+
+check-floorplan: $(PLACE_DEF)
+	$(CHECK_FLOORPLAN)
+
+# The floorplan check must reject a small hand-written layout that breaks its targets.
+BAD_FLOORPLAN = tests/cases/layout/floorplan_bad.def
+
+check-floorplan-bad:
+	@test -f $(BAD_FLOORPLAN) || { echo "$(BAD_FLOORPLAN) is missing"; exit 1; }
+	@if $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	    --start $(BAD_FLOORPLAN) $(BAD_FLOORPLAN); then \
+	  echo "check_floorplan.py passed a bad layout"; exit 1; \
+	else \
+	  echo "check_floorplan.py rejected the bad layout, as it must"; \
+	fi
+
+clean:
+	rm -rf $(LAYOUT_DIR)/1_floorplan $(LAYOUT_DIR)/2_scan $(LAYOUT_DIR)/3_place $(LAYOUT_DIR)/4_cts \
+	  $(LAYOUT_DIR)/5_route $(LAYOUT_DIR)/6_eco $(LAYOUT_DIR)/final $(LAYOUT_DIR)/logs

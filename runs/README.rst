@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is a run of the layout flow from the placed database that decided something. Slack
+is the worst over both corners of the functional mode and, from run 004 on, the fast corner
+of shift mode, in ps, on extracted wires where the route was reached. Area is the cell area
+that the flow reports, macros included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 001
+     - clock tree
+     - +6.9
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - 16,776
+     - `001_lane_capture_branches.rst <001_lane_capture_branches.rst>`_
+   * - 002
+     - detailed route
+     - +7.9 (estimated)
+     - 0
+     - +9.5 (estimated)
+     - 0
+     - 642, then 4
+     - 16,776
+     - `002_macro_pin_access.rst <002_macro_pin_access.rst>`_
+   * - 003
+     - GDS
+     - +16.0
+     - 0
+     - +12.8
+     - 0
+     - 4
+     - 17,008
+     - `003_first_pass.rst <003_first_pass.rst>`_
+   * - 004
+     - GDS
+     - +19.9
+     - 0
+     - +9.7
+     - 0
+     - 4
+     - 17,239
+     - `004_shift_mode.rst <004_shift_mode.rst>`_
+   * - 005
+     - GDS
+     - +20.7
+     - 0
+     - +8.0
+     - 0
+     - 10
+     - 17,935
+     - `005_new_netlist.rst <005_new_netlist.rst>`_
