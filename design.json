@@ -142,13 +142,36 @@
       "tb/saharsa_mpr_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/workload.stim",
+      "tests/cases/workload.exp",
+      "tests/cases/drift.stim",
+      "tests/cases/drift.exp",
+      "tests/cases/fields.stim",
+      "tests/cases/fields.exp",
+      "tests/cases/neighbours.stim",
+      "tests/cases/neighbours.exp",
+      "tests/cases/stall.stim",
+      "tests/cases/stall.exp",
+      "tests/cases/fullfifo.stim",
+      "tests/cases/fullfifo.exp",
+      "tests/cases/holding.stim",
+      "tests/cases/holding.exp",
+      "tests/cases/join.stim",
+      "tests/cases/join.exp",
+      "tests/cases/tracker.stim",
+      "tests/cases/tracker.exp",
+      "tests/cases/resets.stim",
+      "tests/cases/resets.exp"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=drift +seed=3",
       "+test=fields +seed=1",
+      "+test=neighbours +seed=6",
       "+test=stall",
       "+test=fullfifo +seed=2",
+      "+test=holding +seed=7",
       "+test=join +seed=4",
       "+test=tracker",
       "+test=resets +seed=5"

@@ -38,7 +38,7 @@ class Case:
         self.name = name
         self.model = mpr.Model(DEPTH)
         self.records = [record(TIMEOUT, data=timeout_us * 1000)]
-        self.clocks = [(LANE_PS, (293 * lane) % LANE_PS) for lane in range(8)]
+        self.clocks = [(LANE_PS, LANE_PS // 8 * lane) for lane in range(8)]
         self.start = 0
         self.steps = 0
         self.open_segment()
@@ -113,6 +113,10 @@ class Case:
                 self.items.append((lane, time, value, group))
         self.lane_time[lane] += count
 
+    def dropped(self, lane, value, count):
+        """Photons that meet a full FIFO, while the lane is stopped and the writer sees every entry in use."""
+        self.repeat(lane, value, count, "dropped")
+
     def repeat(self, lane, value, count, group=None):
         self.burst(lane, REPEAT, value, count, group)
 
@@ -161,10 +165,11 @@ class Case:
         groups = [mpr.Group("lost", lane) for lane in range(8)]
         self.reset_windows.append((-10 ** 9, 49, 76, groups))
 
-    def dsp_reset_now(self, cycles=20):
+    def dsp_reset_now(self, cycles=20, cuts=True):
         self.records.append(record(RESET, DSP, 0, cycles))
-        self.model.frames[-1].kind = "lost"
-        self.model.pending_loss = True
+        if cuts:
+            self.model.frames[-1].kind = "lost"
+            self.model.pending_loss = True
 
     def abort_last_frame(self):
         frame = self.model.frames[-1]
@@ -175,8 +180,9 @@ class Case:
         frame.masks = [(1 << 64) - 1] * mpr.FRAME_WORDS
         frame.checks = []
 
-    def ready(self, mode, percent=100):
-        self.records.append(record(READY, {"high": 0, "low": 1, "random": 2}[mode], 0, percent))
+    def ready(self, mode, percent=100, low=0):
+        """Ready high, low, random with percent high, or in turns of percent cycles high and low cycles low."""
+        self.records.append(record(READY, {"high": 0, "low": 1, "random": 2, "turns": 3}[mode], 0, (low << 16) | percent))
 
     def measure_at(self, time, stop):
         self.events.append((time, [record(MEASURE, 1 if stop else 0)], None))
@@ -260,6 +266,29 @@ def default_centre(spot):
 def spread(case, count, seed, lanes=range(8), pattern=UNIFORM):
     for lane in lanes:
         case.burst(lane, pattern, seed * 16 + lane + 1, count)
+
+
+def shuffled(items, seed):
+    items = list(items)
+    state = seed
+    for index in range(len(items) - 1, 0, -1):
+        state = mpr.xorshift(state)
+        other = state % (index + 1)
+        items[index], items[other] = items[other], items[index]
+    return items
+
+
+def around(case, spot, reach, seed, keep=10):
+    """Photons at offsets up to reach from the spot's centre, about keep in ten of them."""
+    cx, cy = case.model.centre[spot]
+    words = []
+    state = seed
+    for dy in range(-reach, reach + 1):
+        for dx in range(-reach, reach + 1):
+            state = mpr.xorshift(state)
+            if state % 10 < keep and 0 <= cx + dx < 256 and 0 <= cy + dy < 256:
+                words.append(photon_word(cx + dx, cy + dy, state >> 20))
+    return words
 
 
 # RUNS
@@ -376,6 +405,120 @@ def fields():
         case.wait_lanes()
     spread(case, 150, 0x82)
     frame_end(case)
+    return case
+
+
+def neighbours():
+    case = Case("neighbours", 60)
+    case.ready("random", 80)
+    start(case)
+
+    # every lane against the windows of its own band and both neighbours, inside and one SPAD beyond
+    for lane in range(8):
+        words = []
+        for spot in range(max(0, 8 * (lane - 1)), min(64, 8 * (lane + 2))):
+            words += around(case, spot, 3, 0x3100 + 64 * lane + spot, keep=7)
+        for word in shuffled(words, 0x4100 + lane):
+            case.word(lane, word)
+    frame_end(case)
+    case.step()
+
+    # windows that overlap across bands, so that the lowest spot within a lane's three bands wins
+    case.configure([(3, (200 << 8) | 70), (10, (200 << 8) | 70), (17, (201 << 8) | 71), (26, (201 << 8) | 72)])
+    case.idle(0, 4)
+    case.configure([(mpr.ADDR_WINDOW_ENABLE + 1, 0xA5C3), (mpr.ADDR_WINDOW_ENABLE + 2, 0x3C5A), (mpr.ADDR_WINDOW_ENABLE + 3, 0x0FF0)])
+    case.align(70)
+    for lane in range(5):
+        words = around(case, 17, 3, 0x5100 + lane)
+        for word in shuffled(words, 0x5200 + lane):
+            case.word(lane, word)
+    for lane in range(8):
+        for spot in range(max(16, 8 * (lane - 1)), min(64, 8 * (lane + 2))):
+            for word in around(case, spot, 2, 0x5300 + 64 * lane + spot, keep=3):
+                case.word(lane, word)
+    case.align(10)
+    case.configure([(mpr.ADDR_WINDOW_ENABLE, 0xFFF7)])
+    case.align(70)
+    for lane in range(3):
+        for word in shuffled(around(case, 3, 2, 0x5400 + lane), 0x5500 + lane):
+            case.word(lane, word)
+    subframe_end(case)
+    case.wait_lanes()
+    case.step()
+
+    # reserved addresses, ignored upper bits and writes that change nothing
+    reserved = [0x044, 0x07F, 0x084, 0x08F, 0x090, 0x0A0, 0x0C0, 0x100, 0x200, 0x400, 0x800, 0xFFF]
+    for index in range(0, len(reserved), 4):
+        case.configure([(address, 0x5A5A) for address in reserved[index:index + 4]])
+        case.idle(0, 4)
+    case.configure([(mpr.ADDR_FILTER_SHIFT, 0xFFFD), (mpr.ADDR_BIN_OFFSET, 0xF040), (mpr.ADDR_BAND_ENABLE, 0xAAFF), (mpr.ADDR_WINDOW_ENABLE, 0xFFFF)])
+    case.align(70)
+
+    # reserved types on every lane, and configuration words on lanes 1 to 7
+    for lane in range(8):
+        for kind in range(4, 16):
+            case.word(lane, (kind << 28) | (0x0123457 * (lane + 1) & 0xFFFFFFF), gap=1)
+        if lane:
+            case.word(lane, config_word(mpr.ADDR_FILTER_SHIFT, 0), gap=1)
+            case.word(lane, config_word(8 * lane, 0x4040), gap=1)
+    case.align(10)
+    for lane in range(8):
+        for spot in range(max(0, 8 * (lane - 1)), min(64, 8 * (lane + 2))):
+            for word in around(case, spot, 2, 0x5600 + 64 * lane + spot, keep=2):
+                case.word(lane, word)
+    frame_end(case)
+    case.step()
+
+    # lanes 3 and 6 switched off: photons and markers are discarded and counted, reserved words still counted
+    case.configure([(mpr.ADDR_BAND_ENABLE, 0xB7)])
+    case.align(70)
+    for lane in range(8):
+        for spot in range(max(0, 8 * (lane - 1)), min(64, 8 * (lane + 2))):
+            for word in around(case, spot, 2, 0x5700 + 64 * lane + spot, keep=2):
+                case.word(lane, word)
+        case.word(lane, (9 << 28) | lane)
+    subframe_end(case)
+    spread(case, 40, 0x58)
+    case.align(20)
+    case.markers(FRAME_END, [0, 1, 2, 4, 5, 7])
+    frame_end_guard(case)
+    return case
+
+
+def holding():
+    case = Case("holding", 60)
+    start(case)
+
+    # Each stopped lane waits until its writer sees the FIFO empty, so every kept photon and every drop is
+    # known. The drop counts before, at and behind the held marker differ in their bits between rounds.
+    rounds = ((0, 40, 21, 10, None), (7, 23, 10, 37, 3))
+    for pacer, over, before, after, losing in rounds:
+        stopped = [lane for lane in range(8) if lane != pacer]
+        case.align()
+        for lane in stopped:
+            word = centre_photon(8 * lane + (lane + pacer) % 8, 40 + lane)
+            case.word(lane, marker_word(SUBFRAME_END))
+            case.idle(lane, 20)
+            case.repeat(lane, word, DEPTH + 6)
+            case.dropped(lane, word, over + lane)
+            case.markers(SUBFRAME_END, [lane] * 4)
+            case.dropped(lane, word, before)
+            case.word(lane, marker_word(SUBFRAME_END))
+            if lane == losing:
+                case.lost_control(lane, marker_word(SUBFRAME_END))
+            case.dropped(lane, word, after)
+        case.idle(pacer, 150)
+        for index in range(6):
+            case.word(pacer, marker_word(SUBFRAME_END))
+            case.idle(pacer, 110)
+
+        # the next word on each lane carries the last drops
+        case.align()
+        for lane in stopped:
+            case.word(lane, centre_photon(8 * lane + (lane + pacer) % 8, 20 + lane))
+        spread(case, 60, 0x71 + pacer)
+        frame_end(case)
+        case.step()
     return case
 
 
@@ -638,6 +781,58 @@ def resets():
     case.wait_ns(200)
     case.markers(FRAME_END)
     frame_end_guard(case)
+    case.step()
+
+    # every lane reset alone with its FIFO pointers at a different place, words on the first four edges after each
+    for lane in range(8):
+        case.repeat(lane, centre_photon(8 * lane + 3, 10 + lane), 3 + 5 * lane)
+    case.align(30)
+    for lane in range(8):
+        case.idle(lane, 40 * lane)
+        case.lane_reset(lane, 20)
+        case.repeat(lane, centre_photon(8 * lane + 4, 30), 4)
+    case.align(40)
+    case.markers(FRAME_END)
+    frame_end_guard(case)
+    case.step()
+
+    # lane 5 reset again and silent at the next frame end, so the barrier goes ahead without it
+    case.ready("turns", 1, 1)
+    spread(case, 50, 0xD8)
+    case.align(10)
+    case.lane_reset(5, 20)
+    case.align(30)
+    case.markers(FRAME_END, [0, 1, 2, 3, 4, 6, 7])
+    frame_end_guard(case)
+    case.step()
+
+    # lane 5 discards until it joins at the following frame end
+    case.ready("turns", 6, 2)
+    spread(case, 50, 0xD9)
+    frame_end(case)
+    case.step()
+
+    # dsp reset between frames, which loses nothing
+    case.ready("high")
+    case.dsp_reset_now(cuts=False)
+    case.wait_ns(100)
+    spread(case, 50, 0xDA)
+    frame_end(case)
+    case.step()
+
+    # dsp reset with the end of a frame still in the output FIFO
+    spread(case, 50, 0xDB)
+    case.align(20)
+    case.markers(FRAME_END)
+    case.align(0)
+    case.wait_words(1086)
+    case.ready("low")
+    case.wait_ns(200)
+    case.dsp_reset_now()
+    case.ready("high")
+    case.wait_ns(100)
+    spread(case, 50, 0xDC)
+    frame_end(case)
     return case
 
 
@@ -646,11 +841,32 @@ def saturate():
     start(case, [(mpr.ADDR_FILTER_SHIFT, 0)])
     case.step()
 
+    # lanes 6 and 7 stop at a marker and drop photons past their 14-bit counters
+    for lane in (6, 7):
+        word = centre_photon(8 * lane + 1, 7)
+        case.word(lane, marker_word(SUBFRAME_END))
+        case.idle(lane, 20)
+        case.repeat(lane, word, DEPTH + 6)
+        case.dropped(lane, word, 16400)
+
+    # lanes 2 and 5 discard after a reset, and lanes 0 and 1 send reserved words, both past 65,535
+    for lane in (2, 5):
+        case.lane_reset(lane, 20)
+        case.repeat(lane, centre_photon(8 * lane + 2, 8), 33100)
+    for lane in (0, 1):
+        case.repeat(lane, (5 << 28) | lane, 33100)
+
     # spot 27 from lanes 3 and 4: SPAD 12 past saturation, SPAD 13 just enough to tell 65535 from 66000
     for lane in (3, 4):
         case.repeat(lane, centre_photon(27, 5), 33000)
         case.repeat(lane, centre_photon(27, 6, dx=1), 2190)
-    case.wait_lanes()
+    case.align(20)
+    case.markers(SUBFRAME_END, [0, 1, 3, 4])
+    case.align(96)
+
+    # the next word on lanes 6 and 7 carries their last drops
+    for lane in (6, 7):
+        case.word(lane, centre_photon(8 * lane + 1, 9))
     frame_end(case)
     case.step()
 
@@ -663,6 +879,8 @@ RUNS = {
     "workload": workload,
     "drift": drift,
     "fields": fields,
+    "neighbours": neighbours,
+    "holding": holding,
     "stall": stall,
     "fullfifo": full_fifo,
     "join": join,

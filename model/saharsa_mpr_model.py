@@ -119,7 +119,7 @@ def track_axis(total_weighted, count, centre, position, shift, low, high):
     distance = position - 128 * centre
     if abs(distance) >= 64:
         centre += sign(distance) * ((abs(distance) + 64) // 128)
-    centre = min(max(centre, low), high)
+        centre = min(max(centre, low), high)
     return centre, position
 
 
@@ -318,6 +318,9 @@ class Model:
         if group == "lost control":
             self.flags |= FLAG_CONTROL_LOSS
             return
+        if group == "dropped":
+            self.drops[lane.number] += 1
+            return
         if group is not None:
             if kind != PHOTON and (kind != SUBFRAME_END or group.kind != "lost" or lane.state == "admitted"):
                 raise ModelError("unsure control word on lane %d" % lane.number)
@@ -331,8 +334,6 @@ class Model:
             self.configure(word, time)
             return
         if kind >= CONFIGURATION:
-            if lane.state != "admitted":
-                raise ModelError("reserved word on lane %d while it is %s" % (lane.number, lane.state))
             self.count_reserved(time)
             return
         if lane.state in ("off", "discarding"):
@@ -579,6 +580,8 @@ def self_test():
     expect(moves_after(8, 0) == (1, 1), "shift 0 must move at once for 8/16")
     expect(moves_after(8, 1) == (7, 1), "shift 1 must move after seven subframes for 8/16")
     expect(moves_after(8, 2) == (None, 0), "shift 2 must settle short of half a SPAD for 8/16")
+    expect(track_axis(0, 16, 70, 128 * 70, 2, 2, 61) == (70, 128 * 70), "a centre outside the clamp range must stay while it does not move")
+    expect(track_axis(16, 16, 70, 128 * 70, 0, 2, 61) == (61, 128 * 71), "a centre that moves must be clamped")
 
     for spot in range(64):
         expect(spot_in_bank(bank_of(spot), spot // 8) == spot, "bank map of spot %d" % spot)

@@ -511,11 +511,18 @@ module saharsa_mpr_tb;
   end
 
   logic [31:0] ready_state = 32'h1234_5678;
+  int ready_phase = 0;
 
   always @(negedge dsp_clk)
     case (ready_mode)
       0: hist_ready <= 1'b1;
       1: hist_ready <= 1'b0;
+      3: begin
+        hist_ready <= ready_phase < (ready_percent & 16'hFFFF);
+        ready_phase++;
+        if (ready_phase >= (ready_percent & 16'hFFFF) + (ready_percent >> 16))
+          ready_phase = 0;
+      end
       default: begin
         ready_state = xorshift(ready_state);
         hist_ready <= (ready_state % 100) < ready_percent;
@@ -634,6 +641,7 @@ module saharsa_mpr_tb;
         OP_READY: begin
           ready_mode = int'(entry[87:80]);
           ready_percent = int'(entry[31:0]);
+          ready_phase = 0;
           if (ready_mode == 0)
             hist_ready = 1'b1;
         end
