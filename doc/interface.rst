@@ -143,7 +143,7 @@ Markers and configuration writes are control words. Lane L carries the SPADs of 
 Lane FIFO and drops
 ~~~~~~~~~~~~~~~~~~~
 
-Each lane writes its words into an asynchronous FIFO of ``LANE_FIFO_DEPTH + 10`` entries (18 at the chosen depth of 8). The writer sees a slot that the core has read only about five lane clocks later, so six entries are an allowance for that round trip, and four more are reserved for control words.
+Each lane writes its words into an asynchronous FIFO of ``LANE_FIFO_DEPTH + 10`` entries (14 at the chosen depth of 4). The writer sees a slot that the core has read only about five lane clocks later, so six entries are an allowance for that round trip, and four more are reserved for control words.
 
 - A photon is written only while the writer sees fewer than ``LANE_FIFO_DEPTH + 6`` entries in use. Otherwise it is dropped and counted in the lane's photon-drop counter.
 - A control word may use every entry. One that meets a FIFO with all entries in use waits in a one-word holding register and is written at the first free slot. Photons that arrive meanwhile are dropped and counted.

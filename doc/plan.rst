@@ -119,7 +119,7 @@ A lane cannot be stalled, so the writer must never see the FIFO full at full rat
 
 The slot written at lane edge 0 is seen free at edge 5 at the latest, so up to five words are in flight as the writer counts them. We allow six entries for this round trip. Four more are reserved for control words, so that a marker or configuration write that meets a FIFO full of photons is never lost. The storage is ``LANE_FIFO_DEPTH + 10`` entries, an even number, and the pointers count over twice that many states in a reflected Gray code centred in its binary range, which changes one bit at the wrap as well.
 
-Photons use up to ``LANE_FIFO_DEPTH + 6`` entries as the writer counts them, of which at most five are in flight, so a lane whose reader stops keeps ``LANE_FIFO_DEPTH`` photons or more. That is ``LANE_FIFO_DEPTH`` lane clocks, or 2.5 x ``LANE_FIFO_DEPTH`` core cycles of stall without loss. The planned depth is 8 (18 entries). The depth that brings the block nearest 50,000 cells is set at the first synthesis (see the runs).
+Photons use up to ``LANE_FIFO_DEPTH + 6`` entries as the writer counts them, of which at most five are in flight, so a lane whose reader stops keeps ``LANE_FIFO_DEPTH`` photons or more. That is ``LANE_FIFO_DEPTH`` lane clocks, or 2.5 x ``LANE_FIFO_DEPTH`` core cycles of stall without loss. The plan's depth was 8 (18 entries). The first synthesis gave 62,739 cells at depth 4, 65,437 at 8 and 70,306 at 16, so depth 4 (14 entries) comes nearest 50,000 cells and is the built depth. It still keeps every photon at full rate and rides out 10 core cycles of stall (runs, record 000).
 
 Barrier, tracker and flush
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

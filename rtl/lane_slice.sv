@@ -1,7 +1,7 @@
 // Capture, FIFO, reader and matcher of one lane.
 module lane_slice #(
   parameter int LANE            = 0,
-  parameter int LANE_FIFO_DEPTH = 8
+  parameter int LANE_FIFO_DEPTH = 4
 ) (
   // lane domain
   input  logic             lane_clk,

@@ -1,6 +1,6 @@
 // Spot-tracking macropixel router: eight DDR lanes in, 64 spot histograms out.
 module saharsa_mpr #(
-  parameter int LANE_FIFO_DEPTH = 8
+  parameter int LANE_FIFO_DEPTH = 4
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
