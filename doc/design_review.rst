@@ -16,27 +16,27 @@ The plan was reviewed against the requirements before design work, and a second 
      - Hits to bins 20 and 21 of one bank word in consecutive cycles. Forwarding the whole replicated write word makes bin 21 read 102 where it should read 8. The centre SPADs 12 and 13 of a count word fail alike.
      - high
      - Forward bit by bit under the previous write mask.
-     - bench run ``test=same_word``
+     - bench run ``test=fields`` (bank and count pair)
    * - R2
      - At depth 4 the pointer round trip (4 to 6 lane words) leaves the writer seeing a full FIFO at full rate, so one word in five is dropped. A 12-entry ring with a 5-bit Gray count changes three bits at the wrap.
      - high
      - Storage of ``LANE_FIFO_DEPTH`` plus a six-entry round-trip allowance, on an even ring whose Gray code changes one bit at the wrap. Flags straight from the second synchronizer stage.
-     - bench runs ``test=workload`` and ``test=burst``. Only the chosen depth is built in the bench, since it can't override the parameter. Depths 4 and 16 were run in the FIFO's own test, which is not part of sign-off.
+     - bench runs ``test=workload``, ``test=drift`` and ``test=stall`` at the built depth of 4, which the bench can't override. Depths 4, 6, 8 and 16 were run in the FIFO's own unit test during design, which is not committed and not part of sign-off.
    * - R3
      - A subframe marker meets lane 3's full FIFO and is dropped like a photon. The other lanes then pair different subframes at every later barrier.
      - high
      - Control words are never dropped. A one-word holding register takes a control word that meets a full FIFO.
-     - bench run ``test=contention``
+     - bench runs ``test=fullfifo`` and ``test=holding``
    * - R4
      - A lane reset released 5 ns before a marker, or lanes reopening apart after a core reset, make the barrier wait a whole subframe for a marker that was lost.
      - high
      - A lane takes part in barriers only once admitted. It discards until it reads a frame end and is admitted at that frame barrier.
-     - bench run ``test=resets``
+     - bench runs ``test=join`` and ``test=resets``
    * - R5
      - With bank = s mod 8 a floor in spot rows 6 and 7 puts 1.01 updates per cycle on count macro 3 at full rate. Its queue fills and every lane backs up.
      - high
      - Bank = (s + s div 8) mod 8, one spot of each band in each bank.
-     - bench run ``test=floor``
+     - bench run ``test=drift`` (rows 6 and 7 at 1.38 times the rate)
    * - R6
      - Position held in 1/16 SPAD and updated by a truncating shift: a steady +8/16 offset never moves the window at shift 2, and -8/16 moves it after six subframes.
      - medium
@@ -46,7 +46,7 @@ The plan was reviewed against the requirements before design work, and a second 
      - A lane reset clears the write pointer before the core side knows, so the core reads eleven stale words, among them an old configuration write. A core reset in mid-flush either withdraws ``hist_valid`` or leaves the frame without its end.
      - medium
      - Two-way reset handshake on every asynchronous FIFO. The dsp side survives a core reset, pads the open frame and ends it with an abort trailer.
-     - bench runs ``test=resets`` and ``test=abort``
+     - bench run ``test=resets``
    * - R8
      - ``lane_valid`` counted from the rising edge allowed 1.526 ns from pin to flop where 0.350 ns is real.
      - medium
@@ -56,7 +56,7 @@ The plan was reviewed against the requirements before design work, and a second 
      - A ``hist_last`` pin is not in the depth processor's frozen pin order.
      - medium
      - No framing pin. Frames have a fixed length of 1,092 words with type codes in the header and trailer.
-     - bench runs ``test=abort`` and ``test=workload`` frame checks
+     - every bench run frames the stream by length and type codes, ``test=resets`` after dsp resets and an aborted frame
    * - R10
      - The throughput goal has no headroom: a window counted from the first word, a slower lane clock or markers in the window read 3,199.
      - medium
@@ -71,14 +71,14 @@ The plan was reviewed against the requirements before design work, and a second 
      - Lane 0's FIFO is full under bank contention. A configuration word takes the holding register and the subframe marker behind it has nowhere to go, so lanes 1 to 7 pair marker m with lane 0's m+1.
      - high
      - Four FIFO entries are reserved for control words, besides the holding register, and lane 0 may have at most five control words outstanding. A control word lost beyond that is flagged in the trailer.
-     - bench run ``test=contention``
+     - bench runs ``test=fullfifo`` and ``test=holding``
    * - S2
      - A lane reset asserted asynchronously reaches synchronous-reset pointer flops inside their setup window while the pointer steps from 0111 to 1000, so the Gray pointer jumps and the core reads unwritten entries.
      - high
      - Reset assertion is synchronized as well as release, through two plain flops in each domain.
-     - structure of ``reset_sync``, crossings check, bench run ``test=resets``
+     - structure of ``reset_sync`` and the sign-off crossings check. The bench and RTL simulation cannot show a setup-window hazard.
    * - S3
      - Configuration sent after a core reset, before the first frame end, is discarded by the admission rule, so the block runs with reset windows.
      - medium
      - Lane 0's configuration words are executed whatever the lane's state. Before admission only photons and subframe markers are discarded.
-     - bench run ``test=config``
+     - bench run ``test=join``
