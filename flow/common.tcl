@@ -168,6 +168,24 @@ proc falling_edge {inst} {
   return $falling
 }
 
+# A lane capture register samples a pin directly or through one gate.
+proc samples_port {flop} {
+  set net [[$flop findITerm D] getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc is_flop {master} {
   return [regexp {^(DFF|SDF)} [$master getName]]
 }

@@ -22,7 +22,7 @@ proc add_cell {name master net location} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect [odb::dbNet_create $block $name]
+  [$inst findITerm Y] connect [odb::dbNet_create $block ${name}_net]
   $inst setLocation [dbu [lindex $location 0]] [dbu [lindex $location 1]]
   $inst setPlacementStatus PLACED
   return $inst
@@ -80,23 +80,6 @@ detailed_placement
 # The capture registers of a lane sample its pins, directly or through one gate, and the
 # word register behind them is the rest of the capture module. Each is split by the edge
 # that clocks it, taken now while a falling-edge flop still sits behind its own inverter.
-proc samples_port {flop} {
-  set net [[$flop findITerm D] getNet]
-  if {[llength [$net getBTerms]] > 0} {
-    return 1
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  foreach iterm [[$driver getInst] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
-      return 1
-    }
-  }
-  return 0
-}
-
 set captures {}
 foreach inst [$block getInsts] {
   if {[is_flop [$inst getMaster]] &&
@@ -104,10 +87,23 @@ foreach inst [$block getInsts] {
     set role [expr {[samples_port $inst] ? "capture" : "word"}]
     set edge [expr {[falling_edge $inst] ? "fall" : "rise"}]
     dict lappend captures $lane,$role,$edge $inst
+    if {$role ne "capture"} {
+      continue
+    }
+
+    # A capture register outside the fence joins it, and so does the gate ahead of it, which
+    # placement may leave tens of um from the pin.
     set group [lindex [[$block findRegion lane${lane}_capture] getGroups] 0]
-    if {$role eq "capture" && [$inst getGroup] eq "NULL"} {
-      $group addInst $inst
-      puts "LANE $lane: [$inst getName] joins the fence"
+    set members [list $inst]
+    set gate [[[$inst findITerm D] getNet] getFirstOutput]
+    if {$gate ne "NULL"} {
+      lappend members [$gate getInst]
+    }
+    foreach member $members {
+      if {[$member getGroup] eq "NULL"} {
+        $group addInst $member
+        puts "LANE $lane: [$member getName] joins the fence"
+      }
     }
   }
 }
@@ -134,11 +130,19 @@ if {$sram_net ne $core_mux_net} {
 }
 
 # LANE INPUTS
-# The lane inputs run straight to their capture registers. Hold repair in shift mode would
-# buffer some of them and spread the data pins' arrivals, so they are left untouched.
+# The lane inputs run to their capture registers straight or through one gate. Hold repair in
+# shift mode would buffer some of them and spread the data pins' arrivals, so the nets from
+# the pins and into the capture registers are left untouched.
 foreach bterm [$block getBTerms] {
   if {[regexp {^lane_(data|valid)\d} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
     set_dont_touch [get_nets [[$bterm getNet] getName]]
+  }
+}
+dict for {key flops} $captures {
+  if {[lindex [split $key ,] 1] eq "capture"} {
+    foreach flop $flops {
+      set_dont_touch [get_nets [[[$flop findITerm D] getNet] getName]]
+    }
   }
 }
 
@@ -248,15 +252,40 @@ set capture_cells {}
 foreach lane [lsort -unique [lmap key [dict keys $captures] {lindex [split $key ,] 0}]] {
   set region [$block findRegion lane${lane}_capture]
   set group [lindex [$region getGroups] 0]
-  set mux_net [[[clock_mux lane_clk$lane] findITerm Y] getNet]
+  set mux [clock_mux lane_clk$lane]
+  set mux_net [[$mux findITerm Y] getNet]
   lassign [box_centre [lindex [$region getBoundaries] 0]] x y
 
   # The mux rises slowly into a heavy load, so the lane tree's root gets a smaller buffer.
+  # Where the tree builder put the root far off, the mux drove that wire too and the capture
+  # registers came past 110 ps: a buffer beside the mux takes the wire over, and the capture
+  # and word branches start one buffer later, so that they do not run further ahead of the
+  # tree (the word register's hold into the FIFO and the capture registers' port skew).
+  lassign [box_centre [$mux getBBox]] mux_x mux_y
+  set branch_net $mux_net
+  set roots 0
   foreach iterm [$mux_net getITerms] {
     set root [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^BUF} [[$root getMaster] getName]]} {
-      $root swapMaster [[ord::get_db] findMaster $lane_root_buffer]
+    if {![$iterm isInputSignal] || ![regexp {^BUF} [[$root getMaster] getName]]} {
+      continue
     }
+    $root swapMaster [[ord::get_db] findMaster $lane_root_buffer]
+    lassign [box_centre [$root getBBox]] root_x root_y
+    if {abs($root_x - $mux_x) + abs($root_y - $mux_y) <= $lane_root_reach} {
+      continue
+    }
+    set cell [add_cell lane${lane}_tree_clock$roots $lane_root_buffer $mux_net [list $mux_x $mux_y]]
+    $iterm disconnect
+    $iterm connect [[$cell findITerm Y] getNet]
+    $group addInst $cell
+    lappend capture_cells $cell
+    incr roots
+  }
+  if {$roots > 0} {
+    set cell [add_cell lane${lane}_branch_clock $capture_trunk_buffer $mux_net [list $mux_x $mux_y]]
+    $group addInst $cell
+    lappend capture_cells $cell
+    set branch_net [[$cell findITerm Y] getNet]
   }
 
   foreach {role edge masters} [list capture rise $capture_rise_cells capture fall $capture_fall_cells word rise [list $word_clock_buffer]] {
@@ -264,7 +293,7 @@ foreach lane [lsort -unique [lmap key [dict keys $captures] {lindex [split $key 
       continue
     }
     set flops [dict get $captures $lane,$role,$edge]
-    set net $mux_net
+    set net $branch_net
     set stage 0
     foreach master $masters {
       set cell [add_cell lane${lane}_${role}_${edge}_clock$stage $master $net [list $x $y]]

@@ -34,7 +34,9 @@ set before [net_pins]
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $eco_hold_margin
+set hold_options [list -hold_margin $eco_hold_margin]
+run_hook eco
+repair_timing -hold {*}$hold_options
 detailed_placement
 set changed 0
 dict for {name entries} [net_pins] {

@@ -94,11 +94,65 @@ proc snap {value origin step} {
 }
 set macro_y [snap [expr {$core_y1 - $macro_height}] $core_y0 $macro_grid]
 
+# The pins are 24 nm squares in one column, and the clock pins sit 24 nm below the ends
+# of wide supply bars. Where an M5 track crosses that column, the router drops its via on
+# the pin, and the via's M4 end reaches past the pin to within the wide-metal spacing of
+# the bar. Each macro therefore moves east by whole sites until its pin column lies
+# midway between two M5 tracks.
+set pin_x0 1e9
+set pin_x1 -1e9
+foreach mterm [$macro_master_db getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set pin_x0 [expr {min($pin_x0, [microns [$box xMin]])}]
+      set pin_x1 [expr {max($pin_x1, [microns [$box xMax]])}]
+    }
+  }
+}
+set access_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $macro_access_layer]] getGridX]
+
+proc track_clearance {x orientation} {
+  global pin_x0 pin_x1 macro_width access_tracks
+  if {$orientation eq "MY"} {
+    set centre [expr {$x + $macro_width - ($pin_x0 + $pin_x1) / 2.0}]
+  } else {
+    set centre [expr {$x + ($pin_x0 + $pin_x1) / 2.0}]
+  }
+  set index [lsearch -sorted -integer -bisect $access_tracks [dbu $centre]]
+  set clearance 1e9
+  foreach track [lrange $access_tracks [expr {max(0, $index)}] [expr {$index + 1}]] {
+    set clearance [expr {min($clearance, abs([microns $track] - $centre))}]
+  }
+  return $clearance
+}
+
+proc align_to_tracks {x orientation} {
+  global site_width
+  set best $x
+  set best_clearance [track_clearance $x $orientation]
+  for {set step 1} {$step < 8} {incr step} {
+    set candidate [expr {$x + $step * $site_width}]
+    set clearance [track_clearance $candidate $orientation]
+    if {$clearance > $best_clearance + 1e-6} {
+      set best $candidate
+      set best_clearance $clearance
+    }
+  }
+  return $best
+}
+
 foreach pair [lsort -integer [dict keys $tiles]] {
   set tile_x0 [expr {$core_x0 + $pair * $tile_width}]
-  set bank_even_x [snap $tile_x0 $core_x0 $site_width]
-  set bank_odd_x [snap [expr {$bank_even_x + $macro_width + $bank_channel}] $core_x0 $site_width]
-  set count_x [snap [expr {$bank_odd_x + $macro_width + $macro_pair_gap}] $core_x0 $site_width]
+  set bank_even_x [align_to_tracks [snap $tile_x0 $core_x0 $site_width] MY]
+  set bank_odd_x [align_to_tracks [snap [expr {$bank_even_x + $macro_width + $bank_channel}] $core_x0 $site_width] R0]
+  set count_x [align_to_tracks [snap [expr {$bank_odd_x + $macro_width + $macro_pair_gap}] $core_x0 $site_width] MY]
+  foreach {role x orientation} [list bank0 $bank_even_x MY bank1 $bank_odd_x R0 count $count_x MY] {
+    puts [format "MACRO %s at x %.3f um, pin column %.3f um from the nearest %s track" \
+      [[dict get $tiles $pair $role] getName] $x [track_clearance $x $orientation] $macro_access_layer]
+  }
   place_macro -macro_name [[dict get $tiles $pair bank0] getName] -location [list $bank_even_x $macro_y] -orientation MY -exact
   place_macro -macro_name [[dict get $tiles $pair bank1] getName] -location [list $bank_odd_x $macro_y] -orientation R0 -exact
   place_macro -macro_name [[dict get $tiles $pair count] getName] -location [list $count_x $macro_y] -orientation MY -exact

@@ -15,13 +15,14 @@ PYTHON          ?= python3
 
 export LAYOUT_DIR SYNTH_NETLIST FUNC_SDC SHIFT_SDC PLATFORM_DIR LAYOUT_THREADS PNR_HOOKS
 
-# Each stage is one batch run of the router on pinned cores, with its log in logs/.
+# Each stage is one batch run of the router on pinned cores, with its log in logs/ under
+# the stage's name or the second argument, and the environment that the third adds.
 define run_layout
 	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
 	@mkdir -p $(LAYOUT_DIR)/logs
-	@echo "layout: $(1)"
-	@taskset -c $(LAYOUT_CPUS) $(PNR) -exit flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
-	  || { tail -30 $(LAYOUT_DIR)/logs/$(1).log; echo "layout: $(1) failed, see $(LAYOUT_DIR)/logs/$(1).log"; exit 1; }
+	@echo "layout: $(or $(2),$(1))"
+	@$(3) taskset -c $(LAYOUT_CPUS) $(PNR) -exit flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(or $(2),$(1)).log 2>&1 \
+	  || { tail -30 $(LAYOUT_DIR)/logs/$(or $(2),$(1)).log; echo "layout: $(or $(2),$(1)) failed, see $(LAYOUT_DIR)/logs/$(or $(2),$(1)).log"; exit 1; }
 endef
 
 LAYOUT_COMMON = flow/settings.tcl flow/common.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
@@ -76,9 +77,38 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
 	taskset -c $(LAYOUT_CPUS) $(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fakeregfile_.*' --out $@
 
-$(LAYOUT_PNG): $(FINAL_GDS) scripts/layout_picture.py
-	taskset -c $(LAYOUT_CPUS) $(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $(FINAL_GDS) \
-	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --out $@
+# The picture shows where each unit's registers were placed, the macros and the clock
+# trunks, drawn from the final DEF without the power grid.
+$(LAYOUT_PNG): $(FINAL_DEF) scripts/layout_picture.py
+	taskset -c $(LAYOUT_CPUS) $(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(FINAL_DEF) \
+	  $(addprefix --lef ,$(GDS_LEFS)) --out $@
+
+# HAND-OFF VIEWS
+# Liberty and SPEF are written one corner a session, the Liberty from the functional
+# constraints without their input drivers, which the parent's own cells replace.
+VIEWS_DIR    ?= $(LAYOUT_DIR)/views
+VIEW_CORNERS ?= slow fast
+VIEW_SDC      = $(LAYOUT_DIR)/final/$(DESIGN).views.sdc
+VIEW_FILES    = $(VIEWS_DIR)/gds/$(DESIGN).gds $(VIEWS_DIR)/lef/$(DESIGN).lef $(VIEWS_DIR)/verilog/$(DESIGN).v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lib/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/spef/$(DESIGN)_$(corner).spef)
+
+$(VIEW_SDC): $(FUNC_SDC)
+	mkdir -p $(dir $@)
+	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $@
+
+$(VIEWS_DIR)/lib/$(DESIGN)_%.lib $(VIEWS_DIR)/spef/$(DESIGN)_%.spef: $(FINAL_DEF) $(VIEW_SDC) $(LAYOUT_COMMON) flow/views.tcl
+	$(call run_layout,views,views_$*,VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC))
+
+$(VIEWS_DIR)/lef/$(DESIGN).lef: $(FINAL_DEF) $(LAYOUT_COMMON) flow/abstract.tcl
+	$(call run_layout,abstract,,VIEWS_DIR=$(VIEWS_DIR))
+
+$(VIEWS_DIR)/gds/$(DESIGN).gds: $(FINAL_GDS)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS_DIR)/verilog/$(DESIGN).v: $(FINAL_DEF)
+	mkdir -p $(dir $@)
+	cp $(LAYOUT_DIR)/final/$(DESIGN).v $@
 
 # CHECKS
 # The placed design stops the flow on an unconstrained endpoint, a constraint that matches
@@ -91,7 +121,7 @@ $(PLACE_CHECKED): $(PLACE_ODB) $(FUNC_SDC) flow/place_checks.tcl
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
   --start $(LAYOUT_DIR)/2_scan/$(DESIGN).def $(PLACE_DEF)
 
-.PHONY: layout-floorplan layout-scan layout-place layout-cts layout-route layout-eco final layout-picture check-place ci-place check-floorplan check-floorplan-bad clean
+.PHONY: layout-floorplan layout-scan layout-place layout-cts layout-route layout-eco final layout-picture views check-place ci-place check-floorplan check-floorplan-bad clean
 
 layout-floorplan: $(FLOORPLAN_ODB)
 layout-scan: $(SCAN_ODB)
@@ -101,6 +131,7 @@ layout-route: $(ROUTE_ODB)
 layout-eco: $(ECO_ODB)
 final: $(FINAL_GDS)
 layout-picture: $(LAYOUT_PNG)
+views: $(VIEW_FILES)
 check-place: $(PLACE_CHECKED)
 
 ci-place: $(PLACE_CHECKED)

@@ -63,8 +63,8 @@ place_pin_row north {core_clk core_rst_n} [expr {$centre - $side_pin_pitch / 2.0
 place_pin_row east {dsp_clk dsp_rst_n} [expr {$core_y0 + 1.0}] $side_pin_pitch
 
 # WEST: LANE RESETS AT THE SOUTH END, THEN SCAN
-# Chain c runs in the c-th band of flops from the south, so its input and output sit at the
-# height of that band. The test controls go between the bands of chains 3 and 4.
+# Chain c runs mostly in the c-th band of flops from the south, so its input and output sit
+# at the height of that band. The test controls go between the bands of chains 3 and 4.
 set names {}
 for {set lane 0} {$lane < 8} {incr lane} {
   lappend names lane_rst_n$lane

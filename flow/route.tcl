@@ -8,6 +8,7 @@ file mkdir $route_dir
 # The SRAM pins are small squares at 0.144 um pitch on the macro's edge. Vias dropped right
 # at their ends crowd M5 between the macro's straps and break the cut and end-of-line
 # rules, so M5 is blocked in a strip outside the pin edge and each pin leaves on M4 first.
+# The timer marks rclk and wclk as clock pins, and the strip must reach them too.
 set block [ord::get_db_block]
 set access_layer [[ord::get_db_tech] findLayer $macro_access_layer]
 foreach inst [$block getInsts] {
@@ -19,7 +20,7 @@ foreach inst [$block getInsts] {
   set y0 1e12
   set y1 -1e12
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
       continue
     }
     set box [$iterm getBBox]

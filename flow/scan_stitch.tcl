@@ -29,7 +29,7 @@ proc output_net {inst pin} {
 proc add_buffer {name master location} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  [$inst findITerm Y] connect [odb::dbNet_create $block $name]
+  [$inst findITerm Y] connect [odb::dbNet_create $block ${name}_net]
   $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
   return $inst
@@ -69,57 +69,124 @@ proc mean_location {insts} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
-# FLOPS BY BAND
-# Chain c takes the c-th of eight bands of flops counted from the south, so each chain has
-# about the same length and starts and ends near its pins on the west edge.
-set flops {}
-foreach inst [$block getInsts] {
-  if {[regexp {^SDF} [[$inst getMaster] getName]]} {
-    lappend flops [list $inst {*}[centre $inst]]
+# Clock port whose tree reaches a flop, found through the buffers, inverters and clock gates
+# ahead of its clock pin and the clock mux that heads every tree.
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [string map {\\ ""} [$bterm getName]]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB[0-9]|INV)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach bterm [[$iterm getNet] getBTerms] {
+          set port [string map {\\ ""} [$bterm getName]]
+          if {[regexp {^(core|dsp|lane)_clk} $port]} {
+            return $port
+          }
+        }
+      }
+      break
+    }
   }
+  error "no clock port found ahead of [$inst getName]"
 }
-set flops [lsort -integer -index 2 $flops]
-set flop_count [llength $flops]
+
+# Flops in strips about three rows high, in a serpentine from the south.
+proc serpentine {entries} {
+  if {[llength $entries] == 0} {
+    return {}
+  }
+  set entries [lsort -integer -index 2 $entries]
+  set height [expr {[lindex $entries end 2] - [lindex $entries 0 2]}]
+  set strips [expr {max(1, round($height / [dbu 3.0]))}]
+  set count [llength $entries]
+  set order {}
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set part [lrange $entries [expr {$strip * $count / $strips}] [expr {($strip + 1) * $count / $strips - 1}]]
+    set direction [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
+    foreach entry [lsort -integer -index 1 $direction $part] {
+      lappend order [lindex $entry 0]
+    }
+  }
+  return $order
+}
+
+# FLOPS BY CLOCK
+# A hop from one tree into a later one misses hold by the difference of their arrivals, so
+# flops are chained tree by tree, each in a serpentine, from late to early clocks: the core
+# and DSP trees, the lane trees, then the lanes' word and capture registers, which hang on
+# short branches at the lane muxes. Falling-edge flops lead, so each bit waits half a cycle
+# before the first rising-edge flop takes it. The sequence is then cut into equal chains.
+set groups {}
+set falling {}
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set entry [list $inst {*}[centre $inst]]
+  incr flop_count
+  if {[falling_edge $inst]} {
+    lappend falling $entry
+    continue
+  }
+  set domain [clock_domain $inst]
+  if {[regexp {^g_lane\[\d\]\.u_lane\.u_capture\.} [string map {\\ ""} [$inst getName]]]} {
+    set domain [expr {[samples_port $inst] ? "capture" : "word"}]
+  }
+  dict lappend groups $domain $entry
+}
 if {$flop_count < $scan_chains} {
   error "only $flop_count scan flops"
 }
 
-set chains {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {$chain * $flop_count / $scan_chains}]
-  set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
-  set band [lrange $flops $first $last]
-
-  # Falling-edge flops lead, so in shift mode each bit waits half a cycle before the first
-  # rising-edge flop takes it.
-  set falling {}
-  set rising {}
-  foreach entry $band {
-    if {[falling_edge [lindex $entry 0]]} {
-      lappend falling $entry
-    } else {
-      lappend rising $entry
-    }
+set sequence {}
+foreach entry [lsort -integer -index 1 $falling] {
+  lappend sequence [lindex $entry 0]
+}
+set lanes [lsort -dictionary [lsearch -all -inline -regexp [dict keys $groups] {^lane_clk}]]
+set domains [concat core_clk dsp_clk $lanes word capture]
+foreach domain [dict keys $groups] {
+  if {$domain ni $domains} {
+    error "scan flops on the unexpected clock $domain"
   }
-  set order {}
-  foreach entry [lsort -integer -index 1 $falling] {
-    lappend order [lindex $entry 0]
+}
+foreach domain $domains {
+  if {![dict exists $groups $domain]} {
+    continue
   }
-
-  # The rising-edge flops run in a serpentine of strips about three rows high.
-  set band_height [expr {[lindex $band end 2] - [lindex $band 0 2]}]
-  set strips [expr {max(1, round($band_height / [dbu 3.0]))}]
-  set eastward [expr {[llength $falling] == 0}]
-  set count [llength $rising]
-  for {set strip 0} {$strip < $strips} {incr strip} {
-    set part [lrange $rising [expr {$strip * $count / $strips}] [expr {($strip + 1) * $count / $strips - 1}]]
-    set direction [expr {$eastward ? "-increasing" : "-decreasing"}]
-    set part [lsort -integer -index 1 $direction $part]
-    foreach entry $part {
+  set members [dict get $groups $domain]
+  if {$domain in {word capture}} {
+    set order {}
+    foreach entry [lsort -integer -index 1 $members] {
       lappend order [lindex $entry 0]
     }
-    set eastward [expr {!$eastward}]
+  } else {
+    set order [serpentine $members]
   }
+  lappend sequence {*}$order
+  puts "SCAN $domain: [llength $order] flops"
+}
+puts "SCAN falling edge: [llength $falling] flops lead"
+
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set order [lrange $sequence [expr {$chain * $flop_count / $scan_chains}] \
+    [expr {($chain + 1) * $flop_count / $scan_chains - 1}]]
 
   # The chain must not end on the first stage of a synchronizer.
   set tail [llength $order]
@@ -131,7 +198,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set order [concat [lrange $order 0 $tail-2] [lrange $order $tail end] [list [lindex $order $tail-1]]]
   lappend chains $order
-  puts "SCAN band $chain: [llength $falling] falling-edge flops lead"
 }
 
 # STITCHING

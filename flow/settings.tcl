@@ -20,6 +20,7 @@ set macro_side_halo 2.16           ;# keep-out beside the long edges, room for 2
 set macro_end_halo 1.08            ;# keep-out above and below
 set macro_pair_gap 1.08            ;# bank 2p+1 and count macro p stand back to back
 set macro_pin_layer M4
+set macro_access_layer M5          ;# first layer above the pins, whose tracks must miss them
 set macro_grid 2.16                ;# row pitch and M4 pitch meet every 2.16 um
 set tap_distance 25
 
@@ -64,6 +65,8 @@ set capture_rise_cells {BUFx4_ASAP7_75t_L}
 set capture_fall_cells {BUFx2_ASAP7_75t_L INVx3_ASAP7_75t_L}
 set word_clock_buffer BUFx4_ASAP7_75t_L
 set lane_root_buffer BUFx6f_ASAP7_75t_SL
+set lane_root_reach 10             ;# um from the mux past which a lane tree's root gets a buffer there
+set capture_trunk_buffer BUFx4f_ASAP7_75t_SL
 set sram_clock_buffer BUFx6f_ASAP7_75t_SL
 set sram_clock_late 10             ;# ps that a macro clock may trail its neighbouring flops
 set scan_clock_buffer BUFx4_ASAP7_75t_L
@@ -76,7 +79,6 @@ set hold_margin 10                 ;# ps at the fast corner, for extraction afte
 
 # ROUTING STAGES
 set route_adjustment 0.25          ;# share of every signal layer's tracks held back in global routing
-set macro_access_layer M5
 set macro_access_strip 0.6         ;# um of M5 kept clear outside the SRAM pin edge
-set eco_hold_margin 3              ;# ps at the fast corner, on extracted wires
+set eco_hold_margin 0              ;# ps at the fast corner, on extracted wires
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

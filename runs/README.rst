@@ -63,3 +63,12 @@ that the flow reports, macros included.
      - 10
      - 17,935
      - `005_new_netlist.rst <005_new_netlist.rst>`_
+   * - 007
+     - GDS
+     - +34.1
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 17,604
+     - `007_pin_access_scan_order.rst <007_pin_access_scan_order.rst>`_

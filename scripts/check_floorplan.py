@@ -82,7 +82,7 @@ def read_lef(paths):
 
 
 def read_def(path):
-    layout = {"components": {}, "pins": {}, "nets": {}, "rows": [], "tracks": {}, "wire_layers": set()}
+    layout = {"components": {}, "pins": {}, "nets": {}, "rows": [], "tracks": {}, "tracks_x": {}, "wire_layers": set()}
     with open(path) as handle:
         tokens = handle.read().split()
     position = 0
@@ -99,9 +99,10 @@ def read_def(path):
                 x, y = int(tokens[position + 3]), int(tokens[position + 4])
                 count, step = int(tokens[position + 7]), int(tokens[position + 11])
                 layout["rows"].append((x, y, x + count * step))
-            elif token == "TRACKS" and tokens[position + 1] == "Y":
+            elif token == "TRACKS":
                 start, count, step, layer = tokens[position + 2], tokens[position + 4], tokens[position + 6], tokens[position + 8]
-                layout["tracks"][layer] = (int(start), int(count), int(step))
+                axis = "tracks" if tokens[position + 1] == "Y" else "tracks_x"
+                layout[axis][layer] = (int(start), int(count), int(step))
             elif token in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
                 section = token
                 position = tokens.index(";", position)
@@ -325,6 +326,22 @@ def check_macros(check, layout, cells, settings):
             off_track = [centre for centre in centres
                          if (component["y"] + round((cell["size"][1] - centre if flipped_y else centre) * dbu) - start) % step]
             check.expect(not off_track, f"macro {name} has {len(off_track)} pins off the {settings['macro_pin_layer']} tracks")
+        # A track of the layer above the pins must not cross their column, or the router
+        # lands vias on the pins that reach the supply bars beside them.
+        access = layout["tracks_x"].get(settings.get("macro_access_layer", ""))
+        if check.expect(access is not None, f"no vertical {settings.get('macro_access_layer')} tracks"):
+            start, count, step = access
+            cell = cells[MACRO]
+            left = min(rect[0] for rect in cell["pin_rects"])
+            right = max(rect[2] for rect in cell["pin_rects"])
+            if component["orient"] in ("FN", "S"):
+                left, right = cell["size"][0] - right, cell["size"][0] - left
+            column = (component["x"] + round(left * dbu), component["x"] + round(right * dbu))
+            first = -(-(column[0] + 1 - start) // step)
+            crossing = start + first * step
+            check.expect(not (first < count and crossing < column[1]),
+                         f"macro {name} has a {settings.get('macro_access_layer')} track at x {crossing / dbu:.3f} um "
+                         f"across its pin column")
         for other_name, other in macros.items():
             if other_name < name:
                 check.expect(not overlaps(box, box_of(other, cells, dbu)), f"macros {name} and {other_name} overlap")

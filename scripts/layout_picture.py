@@ -1,28 +1,36 @@
 import argparse
 import os
+import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-# Routing layers of the picture, with their colours. Rails, the top supply straps and the
-# cells' inner layers would hide the routing.
-SHOWN = {
-    (20, 0): 0x2850a0,
-    (30, 0): 0x2f9a4a,
-    (40, 0): 0xc08a20,
-    (50, 0): 0xb03030,
-    (60, 0): 0x8a48b0,
-    (70, 0): 0x20a8a8,
-}
-OUTLINE = 0xffffff
+# Registers are coloured by the unit that their names place them in. Gates lose their
+# hierarchy in flat synthesis and are drawn in one dim colour beneath them.
+UNITS = [
+    ("lane capture and FIFO", r"g_lane\[\d\]\.u_lane\.u_(capture|fifo|reader|lane_reset_sync)\.", 0xe8902a),
+    ("matchers", r"g_lane\[\d\]\.u_lane\.u_matcher\.", 0xd8c840),
+    ("window table", r"u_window_table\.", 0x9ad04a),
+    ("crossbar", r"u_crossbar\.", 0x3cc8d8),
+    ("histogram banks and counts", r"g_(bank|pair)\[\d\]\.", 0x4a8ae8),
+    ("tracker", r"u_tracker\.", 0xc860d0),
+    ("output FIFO and port", r"u_(out_fifo|hist_port|dsp_reset_sync)\.", 0xe85050),
+]
+OTHER_REGISTER = 0xa0a0a8
+GATE = 0x343848
+MACRO = 0x6878a0
+MACRO_EDGE = 0xe0e4f0
+FENCE = 0xffffff
+CLOCK = 0xb8bcc8
+HIDDEN = re.compile(r"(FILLER|TAPCELL|DECAP)")
 
 
-def macro_sizes(lef_files):
+def read_lef_sizes(paths):
     sizes = {}
-    for lef in lef_files:
-        name = None
-        with open(lef) as lines:
+    name = None
+    for path in paths:
+        with open(path) as lines:
             for line in lines:
                 words = line.split()
                 if words[:1] == ["MACRO"]:
@@ -32,54 +40,166 @@ def macro_sizes(lef_files):
     return sizes
 
 
+def read_def(path):
+    """Components, fences and clock connections of a DEF, skipping the wiring."""
+    units = 1000.0
+    components = {}
+    fences = []
+    clock_nets = []
+    section = None
+    net = None
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] == "UNITS":
+                    units = float(words[3])
+                elif words[0] == "DIEAREA":
+                    die = [int(word) / units for word in words if re.fullmatch(r"-?\d+", word)]
+                elif words[0] in ("COMPONENTS", "REGIONS", "NETS"):
+                    section = words[0]
+                continue
+            if words[0] == "END" and words[1:2] == [section]:
+                section = None
+            elif section == "COMPONENTS" and words[0] == "-":
+                for index, word in enumerate(words):
+                    if word in ("PLACED", "FIXED"):
+                        components[words[1].replace("\\", "")] = (
+                            words[2], int(words[index + 2]) / units, int(words[index + 3]) / units, words[index + 5])
+            elif section == "REGIONS" and words[0] == "-":
+                numbers = [int(word) / units for word in words if re.fullmatch(r"-?\d+", word)]
+                fences.append(numbers[:4])
+            elif section == "NETS":
+                if words[0] == "-":
+                    net = {"pins": [], "clock": False, "open": True}
+                    words = words[2:]
+                if net is None:
+                    continue
+                for index, word in enumerate(words):
+                    if word == "+":
+                        net["open"] = False
+                        if words[index + 1:index + 3] == ["USE", "CLOCK"]:
+                            net["clock"] = True
+                    elif word == "(" and net["open"] and index + 2 < len(words):
+                        net["pins"].append((words[index + 1].replace("\\", ""), words[index + 2]))
+                if words[-1] == ";":
+                    if net["clock"]:
+                        clock_nets.append(net["pins"])
+                    net = None
+    return die, components, fences, clock_nets
+
+
+def footprint(component, sizes):
+    master, x, y, orient = component
+    width, height = sizes.get(master, (0.0, 0.0))
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return db.DBox(x, y, x + width, y + height)
+
+
+def add_layer(view, layout, number, colour, frame=None, dither=0, width=1):
+    node = lay.LayerPropertiesNode()
+    node.source = f"{number}/0@1"
+    node.fill_color = colour
+    node.frame_color = colour if frame is None else frame
+    node.dither_pattern = dither
+    node.width = width
+    view.insert_layer(view.end_layers(), node)
+    return layout.layer(db.LayerInfo(number, 0))
+
+
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--gds", required=True)
-    parser.add_argument("--lef", action="append", default=[], help="LEF of the macros that have no layout")
+    parser = argparse.ArgumentParser(description="Draws the placed units, macros and clock trunks of a layout.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", default=[], help="LEF of the cells and macros")
+    parser.add_argument("--macro", default="fakeregfile_128x64")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--max-bytes", type=int, default=300_000)
     args = parser.parse_args()
 
+    sizes = read_lef_sizes(args.lef)
+    die, components, fences, clock_nets = read_def(args.def_file)
+    if not components or args.macro not in sizes:
+        print(f"layout_picture: no components in {args.def_file} or no LEF of {args.macro}", file=sys.stderr)
+        return 1
+
     view = lay.LayoutView()
-    view.set_config("background-color", "#000000")
+    view.set_config("background-color", "#10121a")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
-    view.load_layout(args.gds, False)
+    view.create_layout(True)
     layout = view.cellview(0).layout()
-    top = view.cellview(0).cell
+    layout.dbu = 0.001
+    top = layout.create_cell("picture")
+    view.select_cell(top.cell_index(), 0)
 
-    # Macros without a layout are drawn as their outlines, in the view's copy alone.
-    sizes = macro_sizes(args.lef)
-    outline = layout.layer(db.LayerInfo(10000, 0))
-    for instance in top.each_inst():
-        name = instance.cell.name
-        if instance.cell.bbox().empty() and name in sizes:
-            box = db.DBox(0, 0, *sizes[name]).transformed(instance.dcplx_trans)
-            top.shapes(outline).insert(box)
-
+    # LAYERS, BOTTOM FIRST
     view.clear_layers()
-    for (number, datatype), colour in SHOWN.items():
-        node = lay.LayerPropertiesNode()
-        node.source = f"{number}/{datatype}@1"
-        node.fill_color = colour
-        node.frame_color = colour
-        node.dither_pattern = 3
-        view.insert_layer(view.end_layers(), node)
-    node = lay.LayerPropertiesNode()
-    node.source = "10000/0@1"
-    node.frame_color = OUTLINE
-    node.fill_color = OUTLINE
-    node.dither_pattern = 1
-    node.width = 2
-    view.insert_layer(view.end_layers(), node)
-    view.max_hier()
-    view.zoom_fit()
+    die_layer = add_layer(view, layout, 1, 0x1a1e2a, frame=0x5a6070)
+    gate_layer = add_layer(view, layout, 2, GATE)
+    other_layer = add_layer(view, layout, 3, OTHER_REGISTER)
+    unit_layers = [add_layer(view, layout, 10 + index, colour) for index, (_, _, colour) in enumerate(UNITS)]
+    macro_layer = add_layer(view, layout, 30, MACRO, frame=MACRO_EDGE, width=2)
+    fence_layer = add_layer(view, layout, 31, FENCE, dither=1, width=1)
+    clock_layer = add_layer(view, layout, 32, CLOCK)
 
-    box = view.cellview(0).cell.dbbox()
-    height = max(1, int(args.width * box.height() / box.width()))
+    top.shapes(die_layer).insert(db.DBox(*die))
+    patterns = [re.compile(pattern) for _, pattern, _ in UNITS]
+    counts = [0] * len(UNITS)
+    for name, component in components.items():
+        master = component[0]
+        if HIDDEN.match(master):
+            continue
+        box = footprint(component, sizes)
+        if master == args.macro:
+            top.shapes(macro_layer).insert(box)
+            continue
+        if not re.match(r"(SDF|DFF)", master):
+            top.shapes(gate_layer).insert(box)
+            continue
+        for index, pattern in enumerate(patterns):
+            if pattern.match(name):
+                top.shapes(unit_layers[index]).insert(box)
+                counts[index] += 1
+                break
+        else:
+            top.shapes(other_layer).insert(box)
+    for x0, y0, x1, y1 in fences:
+        top.shapes(fence_layer).insert(db.DBox(x0, y0, x1, y1))
+
+    # CLOCK TRUNKS
+    # Flight lines from each clock mux or buffer to the buffers below it that drive buffers in
+    # turn. Clock gates, leaf buffers and registers are left out.
+    def centre(name):
+        return footprint(components[name], sizes).center()
+
+    def repeater(name):
+        return re.match(r"(BUF|INV|HB)", components[name][0]) is not None
+
+    links = []
+    for pins in clock_nets:
+        cells = [(name, pin) for name, pin in pins if name in components]
+        drivers = [name for name, pin in cells if pin == "Y"]
+        if drivers:
+            links += [(drivers[0], name) for name, pin in cells if name != drivers[0] and repeater(name)]
+    branching = {driver for driver, _ in links}
+    trunks = 0
+    for driver, load in links:
+        if load in branching:
+            top.shapes(clock_layer).insert(db.DPath([centre(driver), centre(load)], 0.2))
+            trunks += 1
+
+    view.max_hier()
+    view.zoom_box(db.DBox(*die).enlarged(1.0, 1.0))
+    height = max(1, int(args.width * (die[3] - die[1] + 2) / (die[2] - die[0] + 2)))
     view.save_image(args.out, args.width, height)
 
+    for (label, _, colour), count in zip(UNITS, counts):
+        print(f"layout_picture: {label}: {count} registers, #{colour:06x}")
+    print(f"layout_picture: {trunks} clock flight lines")
     size = os.path.getsize(args.out)
     print(f"layout_picture: wrote {args.out}, {args.width} x {height} pixels, {size} bytes")
     if size > args.max_bytes:
