@@ -4,7 +4,7 @@ Runs
 Each row is a run of the layout flow from the placed database that decided something. Slack
 is the worst over both corners of the functional mode and, from run 004 on, the fast corner
 of shift mode, in ps, on extracted wires where the route was reached. Area is the cell area
-that the flow reports, macros included.
+that the flow reports, macros included. Run 000 is the first synthesis, timed with ideal clocks, and run 006 is sign-off's own reading, worst over every mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +18,15 @@ that the flow reports, macros included.
      - DRC
      - Area (um2)
      - Record
+   * - 000
+     - synthesis
+     - -209.6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `000_first_synthesis.rst <000_first_synthesis.rst>`_
    * - 001
      - clock tree
      - +6.9
@@ -63,6 +72,15 @@ that the flow reports, macros included.
      - 10
      - 17,935
      - `005_new_netlist.rst <005_new_netlist.rst>`_
+   * - 006
+     - sign-off of run 005
+     - +25.4
+     - 0
+     - -21.2
+     - 0
+     - 10
+     - 17,935
+     - `006_first_signoff.rst <006_first_signoff.rst>`_
    * - 007
      - GDS
      - +34.1
