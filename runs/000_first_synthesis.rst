@@ -41,6 +41,6 @@ An earlier trial, before the window table and output FIFO rows were clock-gated,
 cells at depth 8, with its worst synthesis path from the tracker's spot counter to a count
 macro's write mask through a 128-load net (-326 ps with ideal clocks). In the synthesis of
 commit 9ee03f6 the worst path runs from ``u_tracker.post_spot`` to an engine's ``x_centre``
-(-207 ps with ideal clocks). Timing repair in the layout flow closes both (runs 003 to 005).
+(-207 ps with ideal clocks). At the built depth of 4 (commit 2da3d9c) the same path reads -209.6 ps, the figure in the table of runs. Timing repair in the layout flow closes both (runs 003 to 005).
 
 Not run: synthesis with SLVT, which timing has not needed.
