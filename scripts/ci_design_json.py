@@ -27,8 +27,20 @@ def lines_of(path):
     return entries
 
 
+def case_files(runs):
+    """The stimulus and expectation files that the runs read, in run order."""
+    files = []
+    for run in runs:
+        for word in run.split():
+            if word.startswith("+test="):
+                name = word.split("=", 1)[1]
+                files += [f"tests/cases/{name}.stim", f"tests/cases/{name}.exp"]
+    return files
+
+
 def design(root):
     bench_files = lines_of(root / "tb/files.f") or ["tb/saharsa_mpr_tb.sv"]
+    runs = lines_of(root / "tb/runs.txt")
     return {
         "top": TOP,
         "files": lines_of(root / "rtl/files.f"),
@@ -41,8 +53,8 @@ def design(root):
             "top": f"{TOP}_tb",
             "files": bench_files,
             "inc": [],
-            "data": [],
-            "plusargs": lines_of(root / "tb/runs.txt"),
+            "data": case_files(runs),
+            "plusargs": runs,
         },
         "spec": "doc/plan.rst",
         "model": "model/saharsa_mpr_model.py",
