@@ -56,7 +56,13 @@ collect() {
 toml=signoff/saharsa_mpr.toml
 
 step design       -              python3 scripts/ci_design_json.py --check
-step function     design         signoff run $toml --only lock,design,bench
+
+# The testbench checks, mutants and coverage among them, run beside the layout steps.
+if [ "${result[design]}" = pass ]; then
+    function_start=$SECONDS
+    signoff run $toml --only lock,design,bench,coverage,mutants --out build/ci/function > build/ci/function.log 2>&1 &
+    function_pid=$!
+fi
 step synthesis    -              make synth
 step placement    synthesis      make place
 
@@ -73,6 +79,11 @@ if [ "${result[placement]}" = pass ]; then
     collect early "$early_pid" "$early_start"
 else
     step early placement true
+fi
+if [ "${result[design]}" = pass ]; then
+    collect function "$function_pid" "$function_start"
+else
+    step function design true
 fi
 
 echo "$passed passed, $failed failed"
