@@ -261,6 +261,37 @@ proc report_lane_clocks {} {
   }
 }
 
+# Lead of a lane's earliest capture register over the mean arrival of all the lane's rising-edge
+# registers, at the slow corner, as sign-off's port skew takes it: {lead mean}.
+proc lane_lead {lane} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks lane_clk$lane] -clock_pins] {
+    if {[regexp {^ICG} [get_property [$pin instance] ref_name]] || [catch {arrival_at $pin ^} arrival]} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  set mean [expr {$total / $count}]
+  set earliest 1e9
+  foreach pin [get_pins -quiet "g_lane\\\[$lane\\\].u_lane.u_capture.*/CLK"] {
+    if {![regexp {(low_half|high_half|valid_rise)} [get_name [$pin instance]] -> kind]} {
+      continue
+    }
+    set arrival [expr {$kind eq "high_half" ? [arrival_at $pin v] - 1176.0 : [arrival_at $pin ^]}]
+    set earliest [expr {min($earliest, $arrival)}]
+  }
+  return [list [expr {$mean - $earliest}] $mean]
+}
+
+proc report_lane_leads {} {
+  for {set lane 0} {$lane < 8} {incr lane} {
+    lassign [lane_lead $lane] lead mean
+    puts [format "LANE %d lead %.1f ps over the mean arrival %.1f ps" $lane $lead $mean]
+  }
+}
+
 # Worst setup and hold slack in each scene, and the total of each kind over all.
 proc report_figures {label} {
   puts "FIGURES $label"
@@ -280,13 +311,15 @@ proc report_figures {label} {
   report_tns -min -digits 1
 }
 
-# Both modes are timed once the tree stands: the functional one at both corners and shift at
-# the fast one, where scan chains that hop between clock trees need hold repair.
+# Both modes are timed once the tree stands, at both corners, since scan chains that hop
+# between clock trees need hold repair in shift mode.
 proc read_modes {} {
   read_sdc -mode func $::env(FUNC_SDC)
   # The scene comes first, or the tester's port delays find no register arrival to count from.
   set_mode shift
   define_scene shift_fast -mode shift -liberty [dict get $::corner_liberty FF]
+  # The lane inputs' hold in shift mode is tightest at the slow corner, whose tree is slower.
+  define_scene shift_slow -mode shift -liberty [dict get $::corner_liberty SS]
   read_sdc -mode shift $::env(SHIFT_SDC)
   foreach mode {shift func} {
     set_mode $mode

@@ -249,6 +249,7 @@ foreach buffer $sram_buffers {
 # The word register gets a branch of its own beside them, which keeps its hold against
 # the capture registers.
 set capture_cells {}
+set lane_branches {}
 foreach lane [lsort -unique [lmap key [dict keys $captures] {lindex [split $key ,] 0}]] {
   set region [$block findRegion lane${lane}_capture]
   set group [lindex [$region getGroups] 0]
@@ -256,22 +257,14 @@ foreach lane [lsort -unique [lmap key [dict keys $captures] {lindex [split $key 
   set mux_net [[$mux findITerm Y] getNet]
   lassign [box_centre [lindex [$region getBoundaries] 0]] x y
 
-  # The mux rises slowly into a heavy load, so the lane tree's root gets a smaller buffer.
-  # Where the tree builder put the root far off, the mux drove that wire too and the capture
-  # registers came past 110 ps: a buffer beside the mux takes the wire over, and the capture
-  # and word branches start one buffer later, so that they do not run further ahead of the
-  # tree (the word register's hold into the FIFO and the capture registers' port skew).
+  # The mux rises slowly into a heavy load, so a buffer beside it drives the wire to the tree
+  # builder's root, which keeps its own size. The capture and word branches start at the mux.
   lassign [box_centre [$mux getBBox]] mux_x mux_y
   set branch_net $mux_net
   set roots 0
   foreach iterm [$mux_net getITerms] {
     set root [$iterm getInst]
     if {![$iterm isInputSignal] || ![regexp {^BUF} [[$root getMaster] getName]]} {
-      continue
-    }
-    $root swapMaster [[ord::get_db] findMaster $lane_root_buffer]
-    lassign [box_centre [$root getBBox]] root_x root_y
-    if {abs($root_x - $mux_x) + abs($root_y - $mux_y) <= $lane_root_reach} {
       continue
     }
     set cell [add_cell lane${lane}_tree_clock$roots $lane_root_buffer $mux_net [list $mux_x $mux_y]]
@@ -281,12 +274,7 @@ foreach lane [lsort -unique [lmap key [dict keys $captures] {lindex [split $key 
     lappend capture_cells $cell
     incr roots
   }
-  if {$roots > 0} {
-    set cell [add_cell lane${lane}_branch_clock $capture_trunk_buffer $mux_net [list $mux_x $mux_y]]
-    $group addInst $cell
-    lappend capture_cells $cell
-    set branch_net [[$cell findITerm Y] getNet]
-  }
+  dict set lane_branches $lane [list $mux_net $group [list $mux_x $mux_y] {}]
 
   foreach {role edge masters} [list capture rise $capture_rise_cells capture fall $capture_fall_cells word rise [list $word_clock_buffer]] {
     if {![dict exists $captures $lane,$role,$edge]} {
@@ -297,6 +285,10 @@ foreach lane [lsort -unique [lmap key [dict keys $captures] {lindex [split $key 
     set stage 0
     foreach master $masters {
       set cell [add_cell lane${lane}_${role}_${edge}_clock$stage $master $net [list $x $y]]
+      if {$stage == 0} {
+        dict set lane_branches $lane [lreplace [dict get $lane_branches $lane] 3 3 \
+          [concat [lindex [dict get $lane_branches $lane] 3] [list $cell]]]
+      }
       set net [[$cell findITerm Y] getNet]
       if {$role eq "capture"} {
         $group addInst $cell
@@ -320,6 +312,38 @@ foreach lane [lsort -unique [lmap key [dict keys $captures] {lindex [split $key 
 
 global_connect
 detailed_placement
+
+# LANE BALANCE
+# Sign-off holds a lane's capture registers within 5% of the lane period of the mean arrival
+# over all the lane's registers. A lane whose capture registers lead by more than the limit
+# moves its capture and word branches behind a buffer beside the mux.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set balanced 0
+dict for {lane branch} $lane_branches {
+  lassign $branch mux_net group location heads
+  lassign [lane_lead $lane] lead mean
+  puts [format "LANE %d: capture registers lead the lane's mean arrival (%.1f ps) by %.1f ps" $lane $mean $lead]
+  if {$lead <= $lane_lead_limit} {
+    continue
+  }
+  set cell [add_cell lane${lane}_branch_clock $capture_trunk_buffer $mux_net $location]
+  $group addInst $cell
+  lappend capture_cells $cell
+  foreach head $heads {
+    set input [$head findITerm A]
+    $input disconnect
+    $input connect [[$cell findITerm Y] getNet]
+  }
+  puts "LANE $lane: capture and word branches moved behind [$cell getName]"
+  incr balanced
+}
+if {$balanced > 0} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  report_lane_leads
+}
 check_placement
 foreach cell [concat $sram_buffers $capture_cells] {
   set_dont_touch [get_cells [$cell getName]]
@@ -501,6 +525,127 @@ foreach cell $scan_cells {
   set_dont_touch [get_cells [$cell getName]]
   set_dont_touch [get_nets [[[$cell findITerm Y] getNet] getName]]
 }
+
+# PORT BUFFERS
+# Every port that switches gets a buffer at its pin, the inputs under case analysis too. A
+# clock port's buffer drives its mux. The lane inputs share one cell in every bit and join
+# the lane's fence, and their nets stay out of repair, so that the data spread holds.
+proc port_location {bterm master} {
+  set core [[ord::get_db_block] getCoreArea]
+  lassign [box_centre [$bterm getBBox]] x y
+  set width [microns [$master getWidth]]
+  set height [microns [$master getHeight]]
+  set x [expr {min(max($x - $width / 2, [microns [$core xMin]]), [microns [$core xMax]] - $width)}]
+  set y [expr {min(max($y - $height / 2, [microns [$core yMin]]), [microns [$core yMax]] - $height)}]
+  return [list $x $y]
+}
+
+set port_cells {}
+set port_nets {}
+set kept_port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [string map {\\ ""} [$bterm getName]]
+  regsub -all {[^A-Za-z0-9]+} $name _ stem
+  set stem port_buffer_[string trimright $stem _]
+  set lane ""
+  set fence ""
+  regexp {^lane_(?:data|valid)(\d)} $name -> lane
+  regexp {^lane_(?:data|valid|clk)(\d)} $name -> fence
+  if {$name in $clock_ports} {
+    set master $clock_port_buffer
+  } elseif {$lane ne ""} {
+    set master $lane_port_buffer
+  } else {
+    set master $port_buffer
+  }
+  set location [port_location $bterm [[ord::get_db] findMaster $master]]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    # A port that already meets buffers alone, such as the scan enable's tree, keeps them.
+    if {[llength [lsearch -all -inline -not -regexp [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] {^BUF}]] == 0} {
+      $net setDoNotTouch $kept
+      lappend port_nets $net
+      continue
+    }
+    set cell [add_cell $stem $master $net $location]
+    set output [[$cell findITerm Y] getNet]
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $output
+      $inst setDoNotTouch $held
+    }
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    if {[regexp {^BUF} [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} {
+      lappend port_nets $net
+      continue
+    }
+    # The port's net keeps its name, so the netlist's port and net agree.
+    set net_name [$net getName]
+    $net rename ${stem}_in
+    set output [odb::dbNet_create $block $net_name]
+    $bterm disconnect
+    $bterm connect $output
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $stem]
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $output
+    $cell setLocation [dbu [lindex $location 0]] [dbu [lindex $location 1]]
+    $cell setPlacementStatus PLACED
+  }
+  $net setDoNotTouch $kept
+  lappend port_cells $cell
+  lappend port_nets [$bterm getNet]
+  if {$fence ne ""} {
+    [lindex [[$block findRegion lane${fence}_capture] getGroups] 0] addInst $cell
+  }
+  if {$kept || $lane ne ""} {
+    lappend kept_port_nets $cell
+  }
+}
+global_connect
+detailed_placement
+foreach cell $kept_port_nets {
+  set_dont_touch [get_cells [$cell getName]]
+  foreach iterm [$cell getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      set_dont_touch [get_nets [[$iterm getNet] getName]]
+    }
+  }
+}
+
+# Repair would remove a port buffer to gain setup, or hang logic on the port's net, so each
+# port's net and the buffers on it are kept as they are.
+foreach net $port_nets {
+  set_dont_touch [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    set_dont_touch [get_cells [[$iterm getInst] getName]]
+  }
+}
+puts "PORT BUFFERS [llength $port_cells] ports buffered, [llength $kept_port_nets] of them kept from repair with their nets, [llength $port_nets] port nets kept"
+estimate_parasitics -placement
+report_lane_clocks
+report_lane_leads
 
 # TIMING REPAIR
 repair_design

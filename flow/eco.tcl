@@ -33,7 +33,9 @@ remove_fillers
 set before [net_pins]
 global_route -start_incremental
 repair_design
-repair_timing -setup
+# Setup is mended to a small margin, since the crossing bounds can come out within a few ps.
+set setup_margin 15
+repair_timing -setup -setup_margin $setup_margin
 set hold_options [list -hold_margin $eco_hold_margin]
 run_hook eco
 repair_timing -hold {*}$hold_options

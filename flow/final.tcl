@@ -9,6 +9,7 @@ report_clock_latency -scenes slow
 report_clock_latency -scenes fast
 report_clock_targets
 report_lane_clocks
+report_lane_leads
 report_check_types -max_slew -max_capacitance -max_fanout
 report_design_area
 report_figures "final"

@@ -65,8 +65,11 @@ set capture_rise_cells {BUFx4_ASAP7_75t_L}
 set capture_fall_cells {BUFx2_ASAP7_75t_L INVx3_ASAP7_75t_L}
 set word_clock_buffer BUFx4_ASAP7_75t_L
 set lane_root_buffer BUFx6f_ASAP7_75t_SL
-set lane_root_reach 10             ;# um from the mux past which a lane tree's root gets a buffer there
 set capture_trunk_buffer BUFx4f_ASAP7_75t_SL
+set lane_lead_limit 112            ;# ps, at the tree, that capture registers may lead their lane's mean arrival
+set clock_port_buffer BUFx4f_ASAP7_75t_SL
+set lane_port_buffer BUFx2_ASAP7_75t_R
+set port_buffer BUFx4_ASAP7_75t_R
 set sram_clock_buffer BUFx6f_ASAP7_75t_SL
 set sram_clock_late 10             ;# ps that a macro clock may trail its neighbouring flops
 set scan_clock_buffer BUFx4_ASAP7_75t_L

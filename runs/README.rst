@@ -3,8 +3,8 @@ Runs
 
 Each row is a run of the layout flow from the placed database that decided something. Slack
 is the worst over both corners of the functional mode and, from run 004 on, the fast corner
-of shift mode, in ps, on extracted wires where the route was reached. Area is the cell area
-that the flow reports, macros included. Run 000 is the first synthesis, timed with ideal clocks, and run 006 is sign-off's own reading, worst over every mode and corner.
+of shift mode (both corners from run 008 on), in ps, on extracted wires where the route was
+reached. Area is the cell area that the flow reports, macros included. Run 000 is the first synthesis, timed with ideal clocks, and run 006 is sign-off's own reading, worst over every mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +90,12 @@ that the flow reports, macros included. Run 000 is the first synthesis, timed wi
      - 0
      - 17,604
      - `007_pin_access_scan_order.rst <007_pin_access_scan_order.rst>`_
+   * - 008
+     - GDS
+     - +18.2
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 16,722
+     - `008_port_buffers.rst <008_port_buffers.rst>`_
