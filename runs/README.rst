@@ -99,3 +99,12 @@ reached. Area is the cell area that the flow reports, macros included. Run 000 i
      - 0
      - 16,722
      - `008_port_buffers.rst <008_port_buffers.rst>`_
+   * - 009
+     - sign-off of run 008
+     - +28.9
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 16,606
+     - `009_signoff.rst <009_signoff.rst>`_
