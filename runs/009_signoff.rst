@@ -26,8 +26,8 @@ The slew fault follows run 008's lane change, which starts the capture and word 
 the lane clock mux itself. The 139 pins over the limit are lane capture registers, the worst a
 word register of lane 2. The next step is to drive the word branches through a buffer beside
 the mux, for which the lead of each lane's capture registers over its mean arrival (95 to
-99 ps in the flow against sign-off's 117.6 ps) leaves room. It has not been run. The record
-needs one run with ``--record``, which was started after this run.
+99 ps in the flow against sign-off's 117.6 ps) leaves room. It has not been run. A second whole run with ``--record`` on the same files ended with clocks as the only failure
+and wrote ``runs/signoff.csv``.
 
 Mutant survivors, printed as notes, are those of the bench's record: six of 50 drawn, within
 the bars (26 of 30 and 18 of 20 caught).

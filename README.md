@@ -4,7 +4,7 @@ Saharsa-MPR is the spot-tracking macropixel router of a stacked SPAD depth senso
 
 ![Layout of saharsa_mpr](doc/layout.png)
 
-**Status: not signed off.** The whole design is built at full size, routed, and has been through a whole sign-off run (run 009, on run 008's layout): 27 checks pass, and the clock-pin slew at the typical corner (86.6 ps against 60 ps, on 139 lane capture registers) and the missing run record fail. Both stand in [signoff/pending](signoff/pending). Every target that sign-off does not measure passes in the project's own checks.
+**Status: not signed off.** The whole design is built at full size, routed, and has been through a whole sign-off run (run 009, on run 008's layout): 27 checks pass, and the clock-pin slew at the typical corner (86.6 ps against 60 ps, on 139 lane capture registers) fails and stands in [signoff/pending](signoff/pending). A second whole run with `--record` gave the same verdict and wrote `runs/signoff.csv`. Every target that sign-off does not measure passes in the project's own checks.
 
 The picture shows the four bank-pair tiles of SRAMs (slate) on the north edge, the lane capture and FIFOs (orange) above the lane pins on the south edge, the matchers (yellow), window table (green), crossbar (cyan), banks and count pairs (blue), tracker (magenta) and output FIFO and port (red), with the lane fences outlined in white and the clock trunks in grey.
 
@@ -40,7 +40,6 @@ Closed: the RTL of every unit at full size, the testbench (10 runs, coverage and
 Open:
 
 - the clock-pin slew of the lane capture word registers at the typical corner (run 009);
-- the sign-off run record (`runs/signoff.csv`), which needs a run with `--record`;
 - hold in shift mode at the fast corner is met by 3.3 ps only, and the data spread of lane 7 by 3.3 ps;
 - the handshake phase registers of the FIFOs have no reset of their own. The four-state check passes on the final netlist, but a unit-level four-state test from all-unknown registers fails three of four reset orders. A reworked handshake that resets them exists but is not in the frozen RTL;
 - six mutant survivors, within the bars, are argued unreachable in the bench's record but not proved.
