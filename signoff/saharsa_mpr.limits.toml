@@ -82,3 +82,7 @@ output_ns = [0.0, 0.500]
 [[goal]]
 figure = "bench_events_per_kcycle"  # events histogrammed per 1,000 core cycles at full lane rate
 min = 3200
+
+[[goal]]
+figure = "die_area_um2"             # the 2.5:1 outline at 53% starting utilization of the frozen netlist (30,789 um2), with room for a small reasoned RTL change
+max = 31000
