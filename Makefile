@@ -120,3 +120,7 @@ clean:
 
 # TARGET CHECKS
 include checks.mk
+
+# UNIT AND DEPTH BENCHES
+-include tb/unit/unit.mk
+-include tb/bench.mk
