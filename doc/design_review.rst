@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and a second time later, by reviewers who had no part in it. Each finding below came with a failing case. The fixes are in the plan and the interface note. The last column names the testbench run or flow run that covers the case.
+The plan was reviewed twice against the requirements, and each finding was recorded with its failing case. Rows R1 to R11 are the findings of the first review and rows S1 to S3 those of the second. The fixes are in the plan and the interface note, and the last column names the testbench run or flow run that covers the case.
 
 .. list-table::
    :header-rows: 1
