@@ -20,6 +20,7 @@ CHECK_SDC        ?= constraints/func.sdc
 CHECK_SPEF       ?= $(if $(filter $(CHECK_FINAL_DIR),$(CHECK_STAGE)),$(CHECK_DIR)/$(TOP).spef)
 CHECK_TREE       ?= $(if $(filter $(CHECK_PLACED_DIR),$(CHECK_STAGE)),0,1)
 CHECK_LANE_DOC   ?= doc/lane_capture.rst
+CHECK_LANE_RUN   ?=
 CHECK_SRAM_MODEL ?= sim/fakeregfile_128x64.v
 
 CHECK_THREADS  ?= 4
@@ -105,7 +106,8 @@ check-lanes: $(CHECK_TIMING_INPUTS)
 check-gray: $(CHECK_TIMING_INPUTS)
 	$(call check_verdict,check_gray,$(call check_timing,$(CHECK_DEF),$(CHECK_SPEF),$(CHECK_TREE),$(CHECK_DIR)/gray.txt,check_gray),$(CHECK_DIR)/gray.log,$(CHECK_DEF))
 
-# The hand-off table is written by the lane check, whatever its verdict.
+# The hand-off table is written by the lane check, whatever its verdict. CHECK_LANE_RUN names the
+# layout run in it, as in make lane-table CHECK_LANE_RUN="run 010".
 lane-table:
 	@rm -f $(CHECK_DIR)/lane_capture.rst
 	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-lanes
