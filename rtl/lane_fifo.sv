@@ -147,9 +147,12 @@ module lane_fifo #(
       end
     endcase
 
-    // With both sides in reset neither reads nor writes, so the phase steps straight to CLEAR, one bit at a time. This also gives the phase a known value after power-up.
-    if (wrst && read_reset_seen) begin
+    // While the other side is in reset it neither reads nor writes, so a side in reset steps straight to CLEAR once the other is in reset too or has cleared, and a side out of reset steps straight to OPEN. Both steps change one bit at a time and reach their phase from any phase, so the phases are known after the two resets in any order from power-up.
+    if (wrst && (read_reset_seen || read_phase_seen[1])) begin
       write_phase_next = {write_phase[1] | write_phase[0], 1'b1};
+    end
+    if (!wrst && read_reset_seen) begin
+      write_phase_next = {1'b1, !write_phase[1] & write_phase[0]};
     end
   end
 
@@ -303,8 +306,11 @@ module lane_fifo #(
       endcase
     end
 
-    if (rrst && write_reset_seen) begin
+    if (rrst && (write_reset_seen || write_phase_seen[1])) begin
       read_phase_next = {read_phase[1] | read_phase[0], 1'b1};
+    end
+    if (!rrst && write_reset_seen) begin
+      read_phase_next = {1'b1, !read_phase[1] & read_phase[0]};
     end
   end
 
