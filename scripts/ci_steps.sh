@@ -56,6 +56,7 @@ collect() {
 toml=signoff/saharsa_mpr.toml
 
 step design       -              python3 scripts/ci_design_json.py --check
+step unit         -              make unit UNIT_DIR=build/ci/unit
 
 # The testbench checks, mutants and coverage among them, run beside the layout steps.
 if [ "${result[design]}" = pass ]; then
