@@ -147,7 +147,7 @@ Each lane writes its words into an asynchronous FIFO of ``LANE_FIFO_DEPTH + 10``
 
 - A photon is written only while the writer sees fewer than ``LANE_FIFO_DEPTH + 6`` entries in use. Otherwise it is dropped and counted in the lane's photon-drop counter.
 - A control word may use every entry. One that meets a FIFO with all entries in use waits in a one-word holding register and is written at the first free slot. Photons that arrive meanwhile are dropped and counted.
-- A control word that arrives while the holding register is full is lost. This sets the control-loss flag of the next trailer.
+- A control word that arrives while the holding register is full is lost, unless a slot frees on the same lane clock edge. The held word is then written and the new one takes the holding register, so a run of control words can keep the register occupied while photons behind it are dropped. A lost control word sets the control-loss flag of the next trailer.
 - Rule for the sender: at most five control words may be outstanding on a lane (written but not yet read by the core), counted while the lane waits at a barrier too. A configuration burst is therefore at most four words, followed by a photon or a gap long enough for the core to read it.
 
 With the lane read at full rate, no photon is dropped at any ``LANE_FIFO_DEPTH`` from 4 to 16. A lane whose core side stops reading keeps every photon for ``LANE_FIFO_DEPTH`` lane clocks (2.5 x ``LANE_FIFO_DEPTH`` core cycles) and drops the rest.
