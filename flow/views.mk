@@ -1,26 +1,111 @@
 # HAND-OFF VIEWS
-# Liberty and SPEF are written one corner a session, the Liberty from the functional
+# Liberty and SPEF are written one corner a session, the Liberty of each mode from its
 # constraints without their input drivers, which the parent's own cells replace.
-VIEWS_DIR    ?= $(LAYOUT_DIR)/views
-VIEW_CORNERS ?= slow fast
-VIEW_SDC      = $(LAYOUT_DIR)/final/$(DESIGN).views.sdc
-VIEW_FILES    = $(VIEWS_DIR)/gds/$(DESIGN).gds $(VIEWS_DIR)/lef/$(DESIGN).lef $(VIEWS_DIR)/verilog/$(DESIGN).v \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lib/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/spef/$(DESIGN)_$(corner).spef)
+VIEWS_DIR     ?= $(LAYOUT_DIR)/views
+VIEW_CORNERS  ?= slow typical fast
+SHIFT_CORNERS ?= slow fast
 
-$(VIEW_SDC): $(FUNC_SDC)
-	mkdir -p $(dir $@)
-	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $@
+VIEW_GDS        = $(VIEWS_DIR)/gds/$(DESIGN).gds
+VIEW_LEF        = $(VIEWS_DIR)/lef/$(DESIGN).lef
+VIEW_NETLISTS   = $(VIEWS_DIR)/verilog/$(DESIGN).v $(VIEWS_DIR)/verilog/$(DESIGN)_power.v
+VIEW_LIBS       = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lib/$(DESIGN)_$(corner).lib) \
+  $(foreach corner,$(SHIFT_CORNERS),$(VIEWS_DIR)/lib/$(DESIGN)_shift_$(corner).lib)
+VIEW_SPEFS      = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spef/$(DESIGN)_$(corner).spef)
+VIEW_PARENT_SDC = $(VIEWS_DIR)/sdc/$(DESIGN).parent_func.sdc $(VIEWS_DIR)/sdc/$(DESIGN).parent_shift.sdc
+VIEW_FILES      = $(VIEW_GDS) $(VIEW_LEF) $(VIEW_NETLISTS) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_PARENT_SDC)
 
-$(VIEWS_DIR)/lib/$(DESIGN)_%.lib $(VIEWS_DIR)/spef/$(DESIGN)_%.spef: $(FINAL_DEF) $(VIEW_SDC) $(LAYOUT_COMMON) flow/views.tcl
-	$(call run_layout,views,views_$*,VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC))
+# CONSTRAINTS OF THE TIMING VIEWS
+# The timing model keeps no bound that ignores clock latency and times each raw reset against
+# its own clock instead, so the views' constraints drop that bound, for the block's side of the
+# view check too.
+VIEW_FUNC_SDC   = $(VIEWS_DIR)/work/func.sdc
+VIEW_SHIFT_SDC  = $(VIEWS_DIR)/work/shift.sdc
+VIEW_RESET_LINE = unset_path_exceptions -setup -from [get_ports {core_rst_n dsp_rst_n lane_rst_n*}]
 
-$(VIEWS_DIR)/lef/$(DESIGN).lef: $(FINAL_DEF) $(LAYOUT_COMMON) flow/abstract.tcl
+define view_constraints
+mkdir -p $(dir $@)
+{ grep -v '^ *set_driving_cell' $<; printf '%s\n' '$(VIEW_RESET_LINE)'; } > $@
+endef
+
+$(VIEW_FUNC_SDC): $(FUNC_SDC) flow/views.mk
+	$(view_constraints)
+
+$(VIEW_SHIFT_SDC): $(SHIFT_SDC) flow/views.mk
+	$(view_constraints)
+
+# TIMING AND PARASITICS
+# The shift session of a corner reads the parasitics that the functional one extracted.
+$(VIEWS_DIR)/lib/$(DESIGN)_%.lib $(VIEWS_DIR)/spef/$(DESIGN)_%.spef: $(FINAL_DEF) $(VIEW_FUNC_SDC) $(LAYOUT_COMMON) flow/views.tcl
+	$(call run_layout,views,views_$*,VIEW_CORNER=$* VIEW_MODE=func VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_FUNC_SDC))
+
+$(VIEWS_DIR)/lib/$(DESIGN)_shift_%.lib: $(VIEWS_DIR)/spef/$(DESIGN)_%.spef $(VIEW_SHIFT_SDC) $(LAYOUT_COMMON) flow/views.tcl
+	$(call run_layout,views,views_shift_$*,VIEW_CORNER=$* VIEW_MODE=shift VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SHIFT_SDC))
+
+# ABSTRACT AND NETLISTS
+$(VIEW_LEF) $(VIEW_NETLISTS) &: $(FINAL_DEF) $(LAYOUT_COMMON) flow/abstract.tcl
 	$(call run_layout,abstract,,VIEWS_DIR=$(VIEWS_DIR))
 
-$(VIEWS_DIR)/gds/$(DESIGN).gds: $(FINAL_GDS)
+# LAYOUT
+# The kit gives the SRAM no layout, so the merged GDS of the final stage holds it as an empty cell.
+$(VIEW_GDS): $(FINAL_GDS)
 	mkdir -p $(dir $@)
 	cp $< $@
 
-$(VIEWS_DIR)/verilog/$(DESIGN).v: $(FINAL_DEF)
+# CONSTRAINTS FOR A PARENT
+$(VIEWS_DIR)/sdc/$(DESIGN).parent_%.sdc: flow/parent/block_%.sdc
 	mkdir -p $(dir $@)
-	cp $(LAYOUT_DIR)/final/$(DESIGN).v $@
+	cp $< $@
+
+# VIEW CHECK
+# A parent top level reads the LEF and each Liberty and times lane 0 on both edges, the
+# histogram port and the resets in functional mode, and the scan ports and resets in shift
+# mode. The block times the same pins from its routed DEF with the views' SPEF, and every
+# figure must agree within the tolerance, in ps.
+CHECK_VIEWS_DIR       ?= $(VIEWS_DIR)/check
+CHECK_VIEWS_LIB_DIR   ?= $(VIEWS_DIR)/lib
+CHECK_VIEWS_CASES     ?= $(addprefix func:,$(VIEW_CORNERS)) $(addprefix shift:,$(SHIFT_CORNERS))
+CHECK_VIEWS_TOLERANCE ?= 2
+PARENT_NETLIST         = flow/parent/saharsa_parent.v
+
+check_views_env = CHECK_VIEWS_MODE=$$mode CHECK_VIEWS_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+  CHECK_VIEWS_THREADS=$(LAYOUT_THREADS) CHECK_VIEWS_FIGURES=$(CHECK_VIEWS_DIR)/$(1)_$${mode}_$$corner.tsv
+check_views_session = rm -f $(CHECK_VIEWS_DIR)/$(1)_$${mode}_$$corner.tsv; \
+  $(call check_views_env,$(1)) $(2) taskset -c $(LAYOUT_CPUS) $(PNR) -threads $(LAYOUT_THREADS) \
+  -exit scripts/check_views_$(1).tcl > $(CHECK_VIEWS_DIR)/$(1)_$${mode}_$$corner.log 2>&1 \
+  || { tail -5 $(CHECK_VIEWS_DIR)/$(1)_$${mode}_$$corner.log; echo "the $(1) session of $$mode $$corner failed"; }
+
+.PHONY: check-views check-views-bad
+
+check-views: $(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC)
+	@mkdir -p $(CHECK_VIEWS_DIR)
+	@cases=""; \
+	for case in $(CHECK_VIEWS_CASES); do \
+	  mode=$${case%%:*}; corner=$${case#*:}; \
+	  if [ $$mode = func ]; then lib=$(CHECK_VIEWS_LIB_DIR)/$(DESIGN)_$$corner.lib; sdc=$(VIEW_FUNC_SDC); \
+	  else lib=$(CHECK_VIEWS_LIB_DIR)/$(DESIGN)_$${mode}_$$corner.lib; sdc=$(VIEW_SHIFT_SDC); fi; \
+	  echo "check_views: timing $$mode at $$corner"; \
+	  $(call check_views_session,block,CHECK_VIEWS_DEF=$(FINAL_DEF) CHECK_VIEWS_SPEF=$(VIEWS_DIR)/spef/$(DESIGN)_$$corner.spef CHECK_VIEWS_SDC=$$sdc); \
+	  $(call check_views_session,parent,CHECK_VIEWS_LEF=$(VIEW_LEF) CHECK_VIEWS_LIBERTY=$$lib CHECK_VIEWS_PARENT=$(PARENT_NETLIST) CHECK_VIEWS_SDC=flow/parent/parent_$$mode.sdc); \
+	  cases="$$cases --case $$mode $$corner $$lib $(CHECK_VIEWS_DIR)/block_$${mode}_$$corner.tsv $(CHECK_VIEWS_DIR)/parent_$${mode}_$$corner.tsv flow/parent/parent_$$mode.sdc"; \
+	done; \
+	$(PYTHON) scripts/check_views.py --def $(FINAL_DEF) --lef $(VIEW_LEF) --tolerance $(CHECK_VIEWS_TOLERANCE) \
+	  --table $(CHECK_VIEWS_DIR)/figures.tsv $(addprefix --view ,$(VIEW_GDS) $(VIEW_NETLISTS) $(VIEW_SPEFS) $(VIEW_PARENT_SDC)) $$cases
+
+# The check must reject a copy of the slow Liberty that lacks the setup arc of lane_data0[3]
+# against the falling edge of lane_clk0, both as a missing arc and in the parent's timing.
+CHECK_VIEWS_BAD_DIR = $(CHECK_VIEWS_DIR)/bad
+
+check-views-bad: $(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC)
+	@mkdir -p $(CHECK_VIEWS_BAD_DIR)/lib
+	@$(PYTHON) scripts/check_views_drop_arc.py $(VIEWS_DIR)/lib/$(DESIGN)_slow.lib $(CHECK_VIEWS_BAD_DIR)/lib/$(DESIGN)_slow.lib \
+	  --pin 'lane_data0[3]' --type setup_falling
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views CHECK_VIEWS_CASES=func:slow \
+	    CHECK_VIEWS_LIB_DIR=$(CHECK_VIEWS_BAD_DIR)/lib CHECK_VIEWS_DIR=$(CHECK_VIEWS_BAD_DIR) > $(CHECK_VIEWS_BAD_DIR)/check.log 2>&1; then \
+	  echo "check_views passed a Liberty without an arc, see $(CHECK_VIEWS_BAD_DIR)/check.log"; exit 1; \
+	elif grep -q 'arc missing in the func slow Liberty: lane_data0\[3\] setup_falling' $(CHECK_VIEWS_BAD_DIR)/check.log \
+	    && grep -q 'required late lane_data0\[3\] lane_clk0 rise .* differs by' $(CHECK_VIEWS_BAD_DIR)/check.log; then \
+	  echo "check_views rejected the Liberty without an arc, as it must"; \
+	  grep -E '^(FAIL|check_views: FAIL)' $(CHECK_VIEWS_BAD_DIR)/check.log; \
+	else \
+	  tail -15 $(CHECK_VIEWS_BAD_DIR)/check.log; echo "check_views failed without the expected findings"; exit 1; \
+	fi
