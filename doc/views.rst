@@ -1,0 +1,243 @@
+Hand-off views
+==============
+
+The block is handed to chip integration as a hard macro. ``make views`` writes every view from the final database of the layout flow into ``build/views``, and ``make check-views`` times the block in a small parent from its LEF and Liberty and compares the result with the block's own timing. The LEF and the Liberty files are also kept in ``handoff/``, where sign-off compares them with the ones just built.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File under ``build/views``
+     - Contents
+   * - layout
+     - ``gds/saharsa_mpr.gds``
+     - the final GDS, standard cells merged from the kit, SRAMs as empty cells
+   * - abstract
+     - ``lef/saharsa_mpr.lef``
+     - outline, signal pins as placed, supply pins, obstructions
+   * - netlist
+     - ``verilog/saharsa_mpr.v``
+     - final netlist without supply connections
+   * - netlist with supplies
+     - ``verilog/saharsa_mpr_power.v``
+     - the same with ``VDD`` and ``VSS`` on every cell, fillers and taps included
+   * - timing, functional mode
+     - ``lib/saharsa_mpr_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - one Liberty cell ``saharsa_mpr`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - timing, shift mode
+     - ``lib/saharsa_mpr_shift_slow.lib``, ``_shift_fast.lib``
+     - the same cell at SS and FF, timed on ``scan_clk``
+   * - parasitics
+     - ``spef/saharsa_mpr_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - extracted wires of the routed block, for flat timing with the netlist
+   * - block constraints
+     - ``sdc/saharsa_mpr.func.sdc``, ``sdc/saharsa_mpr.shift.sdc``
+     - the block's own constraints, for flat timing with the netlist and SPEF
+   * - parent constraints
+     - ``sdc/saharsa_mpr.parent_func.sdc``, ``sdc/saharsa_mpr.parent_shift.sdc``
+     - the constraints that a parent applies to the block's instance in each mode
+
+Layout
+------
+
+The GDS is the one that the final stage merges from the routed DEF with the kit's standard-cell layouts. The kit gives the ``fakeregfile_128x64`` SRAM a LEF (8.36 x 33.6 um, 212 pins on M4, obstructions on M1 to M4), a typical-corner Liberty and a Verilog model, but no layout. The GDS therefore holds a cell of that name without any shape, not even pins or an outline, and its 12 instances place that empty cell. DRC and LVS of the block see the SRAMs as black boxes. The chip's GDS merge must supply a real macro of the same footprint and pins, and the block must then be checked and timed again.
+
+Abstract
+--------
+
+The LEF is the router's abstract of the final database, 277.452 x 110.97 um. Every signal pin keeps the shape and layer that it has in the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - south
+     - M5
+     - 210: the eight lanes (``lane_clkL``, ``lane_validL``, ``lane_dataL``) in the TDC array's order, then ``hist_valid``, ``hist_ready`` and ``hist_data``
+   * - north
+     - M5
+     - 2: ``core_clk``, ``core_rst_n``
+   * - east
+     - M4
+     - 2: ``dsp_clk``, ``dsp_rst_n``
+   * - west
+     - M4
+     - 27: ``lane_rst_n0`` to ``lane_rst_n7``, ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+``VDD`` and ``VSS`` are pins of 13 straps each on M9, 1.6 um wide, which run across the core height. M1 to M7 are obstructed over the whole block. The router's abstract also obstructs M8 and M9 whole, which would cover the supply pins, so ``flow/abstract.tcl`` replaces those two with the block's ten M8 straps as obstructions and no obstruction on M9. The parent can then reach the supply pins and route over the block on M8 and M9 between the straps.
+
+Timing views
+------------
+
+Each Liberty view is written in a session of its own, with one corner loaded, from the extracted final database. With several corners loaded, a view takes clock-to-output delays from the wrong corner. The constraints are the mode's own (``constraints/func.sdc`` or ``constraints/shift.sdc``) with two changes:
+
+- the input driving cells are left out, because the model writer would count the driver of the clock port into every arc. The parent's own cells drive the pins;
+- the raw resets' 600 ps bound from the pin is removed. The model writer keeps no bound that ignores clock latency and writes the reset as an input timed against its own clock, so the block's side of the view check is timed the same way.
+
+The functional views hold these arcs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Arcs
+   * - ``lane_dataL``
+     - setup and hold against both edges of ``lane_clkL``
+   * - ``lane_validL``
+     - setup and hold against the rising edge of ``lane_clkL``
+   * - ``hist_ready``
+     - setup and hold against ``dsp_clk``
+   * - ``hist_valid``, ``hist_data``
+     - clock to output from ``dsp_clk``, early and late
+   * - ``core_rst_n``, ``dsp_rst_n``, ``lane_rst_nL``
+     - setup against the reset's own clock. There is no hold arc, because the block's constraints give a raw reset no hold relation
+   * - ``core_clk``, ``dsp_clk``, ``lane_clkL``
+     - insertion to the registers and SRAMs (``min_clock_tree_path``, ``max_clock_tree_path``, inverted too for the lanes' falling-edge capture), minimum period and pulse width
+   * - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - none, since functional mode holds them constant
+
+Shift-mode timing is given as a second Liberty cell at SS and FF rather than as figures in these notes. It has setup and hold arcs of ``scan_in`` against ``scan_clk`` (on both edges, where a chain starts on a falling-edge register), clock to output of ``scan_out``, setup arcs of the resets and the other tester inputs, and the insertion of ``scan_clk``.
+
+Two conventions of the model must be known to the parent's timer:
+
+- Delays (clock to output and insertion) are written without derates, so the parent's 5% early and late derates apply to them as to its own cells. Setup and hold values already hold the block's derates, the SRAM's 10% among them, and are not derated again. The parent must therefore not exempt the block's instance from its derates. A clock-to-output path through an SRAM, if one existed, would get 5% in the parent against 10% in the block, but no output path of the block passes an SRAM.
+- Each clock-to-output arc comes twice. The group with an ``sdf_cond`` holds the early times and the other the late ones, so a timer that takes the least and the greatest arc reads both correctly.
+
+The views are deterministic: two builds from the same DEF gave the same Liberty and LEF files byte for byte. The SPEF is not, since the extraction runs on several threads and the last digit of some capacitances and the numbering of some coupling nodes change between runs. The kit has one set of extraction rules, so the three SPEF files hold the same wires.
+
+Parent constraints
+------------------
+
+``saharsa_mpr.parent_func.sdc`` and ``saharsa_mpr.parent_shift.sdc`` are constraint fragments for a parent that instantiates the block with its LEF and Liberty. The parent sets ``saharsa_mpr_instance`` to the instance's path and sources the fragment of the mode after its own clocks. The fragment applies the mode's case analysis to the instance's pins, as the block's own constraints do at its ports: ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_clk`` at 0 in functional mode, and ``test_mode`` and ``scan_en`` at 1 with the functional clocks at 0 in shift mode.
+
+The rest stays with the parent, because it depends on where the block's pins are driven from:
+
+- each clock pin must get its clock from the parent's tree with the period of the specification, propagated, and the tree must allow for the insertion that the views give;
+- the lane data and valid must arrive within the windows that the specification gives at the block's pins against the forwarded clocks, and the Liberty arcs state what the capture registers need inside them;
+- the histogram port's budgets against ``dsp_clk`` belong to the path to the depth processor, which the parent times through the Liberty arcs;
+- the raw resets are asynchronous. The block resynchronizes both edges, so the parent may leave them untimed against the block's clocks.
+
+View check
+----------
+
+``make check-views`` runs two timer sessions for each mode and corner (functional at SS, TT and FF, shift at SS and FF). The parent session reads the technology LEF, the block's LEF and one Liberty view, links ``flow/parent/saharsa_parent.v`` (the block wired straight to the parent's ports) and reads ``flow/parent/parent_func.sdc`` or ``parent_shift.sdc``. These carry the block's clocks, uncertainties, derates, loads and port budgets to the parent's ports and source the fragment above. The block session reads the routed DEF, the view's SPEF of the corner and the constraints that the view was written from. Both then report, at the block's pins:
+
+- the required times of lane 0 (16 data bits on both edges and valid), ``hist_ready`` and every raw reset, or of ``scan_in`` and the resets in shift mode, for each launch edge and data transition, early (hold) and late (setup);
+- the arrival times of ``hist_valid`` and the 64 ``hist_data`` bits, or of ``scan_out``, early and late.
+
+Required times at an input and arrival times at an output do not depend on the port budgets, which in the block count from the mean register arrival. The clock insertion of each clock pin is compared as well, the Liberty's clock tree arcs at zero input slew with the parent's derates against the block's own latency report. ``scripts/check_views.py`` also reads every Liberty view strictly and checks that each lane input of all eight lanes, the histogram port, the resets and the scan ports have their arcs, and checks the LEF against the layout's pins, supply pins and obstructions. The check fails on any figure outside the tolerance, a figure or arc present on one side only, a line it can't parse, a missing file or a view older than the layout.
+
+The tolerance is 2 ps on every figure. At the block's own boundary conditions (inputs switching at zero slew, 4 fF on outputs) the views reproduce the block's timing up to rounding and the interpolation along the load axis of the output tables. A fault in a view moves a figure by far more: a missing arc by a clock phase, a derate lost or counted twice by 20 ps or more on a 400 ps arc, a view of the wrong corner by over 50 ps. A relative tolerance would be meaningless, because required and arrival times include the clock edge.
+
+Results on run 008's final layout (DEF sha256 62657637883a), with 1,648 figures compared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Figure
+     - Figures
+     - Worst difference (ps)
+   * - ``lane_data0``
+     - required, both edges
+     - 384
+     - 0.005
+   * - ``lane_valid0``
+     - required
+     - 12
+     - 0.005
+   * - ``hist_ready``
+     - required
+     - 12
+     - 0.005
+   * - ``hist_valid``
+     - arrival
+     - 12
+     - 0.522 (TT)
+   * - ``hist_data``
+     - arrival
+     - 768
+     - 0.632 (TT)
+   * - raw resets
+     - required
+     - 60
+     - 0.005
+   * - functional clock pins
+     - insertion
+     - 216
+     - 0.009
+   * - ``scan_in``
+     - required
+     - 64
+     - 0.006
+   * - ``scan_out``
+     - arrival
+     - 64
+     - 1.112 (SS)
+   * - resets in shift mode
+     - required
+     - 40
+     - 0.006
+   * - ``scan_clk``
+     - insertion
+     - 16
+     - 0.007
+
+Some figures of the same run, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Figure
+     - Block
+     - Parent
+   * - SS
+     - ``lane_data0[0]`` late required, launched on the rising edge, rising data (captured on the falling edge)
+     - 1,165.271
+     - 1,165.270
+   * - SS
+     - ``lane_data0[0]`` late required, launched on the falling edge, rising data (captured on the rising edge)
+     - 2,346.996
+     - 2,347.000
+   * - FF
+     - ``lane_data0[0]`` early required, launched on the rising edge, rising data
+     - 52.449
+     - 52.450
+   * - SS
+     - ``hist_ready`` late required, rising data
+     - 817.600
+     - 817.600
+   * - SS
+     - ``hist_valid`` late arrival, rising
+     - 533.731
+     - 534.234
+   * - FF
+     - ``hist_valid`` early arrival, falling
+     - 229.316
+     - 229.281
+   * - SS
+     - ``core_rst_n`` late required, rising data
+     - 1,111.722
+     - 1,111.720
+
+The check took 81 s on two cores, and ``build/views/check/figures.tsv`` lists every figure. ``make check-views-bad`` removes the setup arc of ``lane_data0[3]`` against the falling edge of ``lane_clk0`` from a copy of the SS view and runs the check on it at SS, and passes only if the check fails with that arc missing from the Liberty and the parent's required time of that bit off. It did:
+
+.. code-block:: text
+
+   FAIL: arc missing in the func slow Liberty: lane_data0[3] setup_falling against lane_clk0
+   FAIL: func slow: required late lane_data0[3] lane_clk0 rise fall differs by 1182.855 ps (block 1174.205, parent 2357.060)
+   FAIL: func slow: required late lane_data0[3] lane_clk0 rise rise differs by 1182.721 ps (block 1166.179, parent 2348.900)
+   check_views: FAIL (3 findings, 488 figures compared, tolerance 2 ps)
+
+What the check leaves out:
+
+- the GDS, the netlists and the parent fragments are only required to exist. The SPEF is used only as the block session reads it;
+- the LEF is compared with the DEF, not with the GDS, and no parent has been placed or routed with it;
+- only the required and arrival times at the block's own boundary conditions are compared. Slew and load away from them rest on the model's tables, which the check does not sample;
+- every figure on a path through an SRAM, in the block and in the views, rests on the SRAM's typical-only view and is an estimate.
