@@ -52,8 +52,11 @@ FINAL_DEF = $(LAYOUT_DIR)/final/$(DESIGN).def
 FINAL_GDS = $(LAYOUT_DIR)/final/$(DESIGN).gds
 LAYOUT_PNG = doc/layout.png
 
-$(CTS_ODB): $(PLACE_ODB) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_COMMON) flow/cts.tcl
+# The tree stage and the final stage are timed again one corner a session, the typical one
+# among them, where sign-off judges the clock pins' slew.
+$(CTS_ODB): $(PLACE_ODB) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_COMMON) flow/cts.tcl flow/corner_report.tcl
 	$(call run_layout,cts)
+	$(call run_layout,corner_report,cts_typical,REPORT_CORNER=typical REPORT_STAGE=4_cts)
 
 $(ROUTE_ODB): $(CTS_ODB) $(LAYOUT_COMMON) flow/route.tcl
 	$(call run_layout,route)
@@ -61,8 +64,11 @@ $(ROUTE_ODB): $(CTS_ODB) $(LAYOUT_COMMON) flow/route.tcl
 $(ECO_ODB): $(ROUTE_ODB) $(LAYOUT_COMMON) flow/eco.tcl
 	$(call run_layout,eco)
 
-$(FINAL_DEF): $(ECO_ODB) $(LAYOUT_COMMON) flow/final.tcl
+$(FINAL_DEF): $(ECO_ODB) $(LAYOUT_COMMON) flow/final.tcl flow/corner_report.tcl
 	$(call run_layout,final)
+	$(call run_layout,corner_report,final_slow,REPORT_CORNER=slow REPORT_STAGE=final)
+	$(call run_layout,corner_report,final_typical,REPORT_CORNER=typical REPORT_STAGE=final)
+	$(call run_layout,corner_report,final_fast,REPORT_CORNER=fast REPORT_STAGE=final)
 
 # GDS
 # The router's own database format is not read by the open tools, so the GDS and the

@@ -54,7 +54,8 @@ set sync_first_stage {sync[./]stage1}    ;# first flop of sync_2ff, also inside 
 
 # TIMING CORNERS
 set corners {slow fast}            ;# setup at the first, hold at both
-set corner_process {slow SS fast FF}
+set corner_process {slow SS fast FF typical TT}
+set clock_pin_slew_limit 60        ;# ps at the typical corner
 
 # CLOCK TREE
 set clock_wire_layer M5
