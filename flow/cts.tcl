@@ -47,6 +47,17 @@ proc remove_unloaded {net} {
   }
 }
 
+proc flop_centre {flops} {
+  set x 0.0
+  set y 0.0
+  foreach flop $flops {
+    lassign [box_centre [$flop getBBox]] flop_x flop_y
+    set x [expr {$x + $flop_x}]
+    set y [expr {$y + $flop_y}]
+  }
+  return [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+}
+
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -198,10 +209,12 @@ dict for {macro pins} $sram_clocks {
     }
   }
   # A wire that joined rclk and wclk would run along the macro edge and crowd its pins.
+  # Each buffer stands at its pin, since the leaf lies 12 to 37 um away and that wire with
+  # the 25 fF pin slowed the clock edge at the macro past the typical-corner slew limit.
   regsub -all {[^A-Za-z0-9]+} [$macro getName] _ stem
   foreach iterm $pins {
     set pin [[$iterm getMTerm] getName]
-    set buffer [add_cell ${stem}_$pin $sram_clock_buffer [[$nearest findITerm A] getNet] [box_centre [$nearest getBBox]]]
+    set buffer [add_cell ${stem}_$pin $sram_clock_buffer [[$nearest findITerm A] getNet] [pin_centre $iterm]]
     $iterm connect [[$buffer findITerm Y] getNet]
     lappend sram_buffers $buffer
     dict set sram_leaves $buffer [list $nearest $macro $pin]
@@ -246,8 +259,10 @@ foreach buffer $sram_buffers {
 # The capture registers leave the lane tree for branches of their own at the mux, one per
 # edge, in the fence, so the pin-to-flop latency stays short and alike across the lane.
 # The mux is slower to rise than to fall, so the falling-edge branch has the extra stage.
-# The word register gets a branch of its own beside them, which keeps its hold against
-# the capture registers.
+# The word register gets a branch of its own, which keeps its hold against the capture
+# registers. Its 33 registers follow the FIFO's write side over up to 50 um, so a buffer
+# beside the mux drives the wire to a stronger one at their centre, and the mux and the
+# word registers' clock pins each see one short load.
 set capture_cells {}
 set lane_branches {}
 foreach lane [lsort -unique [lmap key [dict keys $captures] {lindex [split $key ,] 0}]] {
@@ -276,21 +291,25 @@ foreach lane [lsort -unique [lmap key [dict keys $captures] {lindex [split $key 
   }
   dict set lane_branches $lane [list $mux_net $group [list $mux_x $mux_y] {}]
 
-  foreach {role edge masters} [list capture rise $capture_rise_cells capture fall $capture_fall_cells word rise [list $word_clock_buffer]] {
+  foreach {role edge masters} [list capture rise $capture_rise_cells capture fall $capture_fall_cells word rise $word_clock_cells] {
     if {![dict exists $captures $lane,$role,$edge]} {
       continue
     }
     set flops [dict get $captures $lane,$role,$edge]
+    set places [lrepeat [llength $masters] [list $x $y]]
+    if {$role eq "word"} {
+      set places [list [list $mux_x $mux_y] [flop_centre $flops]]
+    }
     set net $branch_net
     set stage 0
-    foreach master $masters {
-      set cell [add_cell lane${lane}_${role}_${edge}_clock$stage $master $net [list $x $y]]
+    foreach master $masters location $places {
+      set cell [add_cell lane${lane}_${role}_${edge}_clock$stage $master $net $location]
       if {$stage == 0} {
         dict set lane_branches $lane [lreplace [dict get $lane_branches $lane] 3 3 \
           [concat [lindex [dict get $lane_branches $lane] 3] [list $cell]]]
       }
       set net [[$cell findITerm Y] getNet]
-      if {$role eq "capture"} {
+      if {$role eq "capture" || $stage == 0} {
         $group addInst $cell
       }
       lappend capture_cells $cell

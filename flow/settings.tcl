@@ -64,7 +64,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 40              ;# ps, the tree's own share of the 80 ps limit
 set capture_rise_cells {BUFx4_ASAP7_75t_L}
 set capture_fall_cells {BUFx2_ASAP7_75t_L INVx3_ASAP7_75t_L}
-set word_clock_buffer BUFx4_ASAP7_75t_L
+set word_clock_cells {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}   ;# beside the mux, then at the word registers
 set lane_root_buffer BUFx6f_ASAP7_75t_SL
 set capture_trunk_buffer BUFx4f_ASAP7_75t_SL
 set lane_lead_limit 112            ;# ps, at the tree, that capture registers may lead their lane's mean arrival
