@@ -369,6 +369,62 @@ foreach cell [concat $sram_buffers $capture_cells] {
   set_dont_touch [get_nets [[[$cell findITerm Y] getNet] getName]]
 }
 
+# SCAN ORDER BY CLOCK LEAF
+# The chains were stitched by location before the tree stood, so a chain crossed each leaf
+# several times, and a hop between two leaves met hold only with buffers (2,994 of the 5,159
+# hold buffers of run 008). Each chain now takes the registers of one leaf in a single run, in
+# the order that the leaf's first register had, and keeps its last register, which drives the
+# scan output and is never a synchronizer's first stage.
+proc chain_registers {chain} {
+  set registers {}
+  set net [[find_port "scan_in\[$chain\]"] getNet]
+  while {[llength [set stop [next_in_chain $net "scan_out\[$chain\]"]]] > 0} {
+    lassign $stop kind object
+    if {$kind eq "port"} {
+      break
+    }
+    lappend registers $object
+    set net [[$object findITerm QN] getNet]
+  }
+  return $registers
+}
+
+set stale_nets {}
+set leaf_hops 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set registers [chain_registers $chain]
+  set last [lindex $registers end]
+  set runs [dict create]
+  foreach inst [lrange $registers 0 end-1] {
+    dict lappend runs [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set order [concat {*}[dict values $runs] [list $last]]
+  set previous [[find_port "scan_in\[$chain\]"] getNet]
+  set previous_leaf ""
+  foreach inst $order {
+    set input [$inst findITerm SI]
+    if {[$input getNet] ne $previous} {
+      lappend stale_nets [[$input getNet] getName]
+      $input disconnect
+      $input connect $previous
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf ne $previous_leaf} {
+      incr leaf_hops
+    }
+    set previous_leaf $leaf
+    set previous [[$inst findITerm QN] getNet]
+  }
+  puts "SCAN chain $chain: [llength $order] registers in [dict size $runs] leaf runs"
+}
+foreach name [lsort -unique $stale_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    remove_unloaded $net
+  }
+}
+puts "SCAN $leaf_hops hops between clock leaves"
+
 # TREE AS BUILT
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -683,3 +739,4 @@ report_worst_slack -min
 report_tns -min
 report_design_area
 write_stage 4_cts
+write_scan_chains 4_cts
