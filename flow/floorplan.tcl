@@ -221,6 +221,112 @@ foreach lane [lsort -integer [dict keys $lane_pin_span]] {
     $lane [llength $captures] [expr {$fence_x1 - $fence_x0}] $fence_height $fence_x0]
 }
 
+# Registers that a clock port reaches through its mux, clock gates and buffers.
+proc clock_registers {port} {
+  set registers {}
+  set nets [list [[find_port $port] getNet]]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_flop $master]} {
+        lappend registers $inst
+      } elseif {![$master isBlock] && [[$iterm getMTerm] getName] ne "D" && [$inst getName] ni $seen} {
+        lappend seen [$inst getName]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+proc scan_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [[ord::get_db] findMaster [scan_twin [[$inst getMaster] getName]]]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# LANE FIFO REGIONS
+# The rest of a lane's registers, which are the word register and the FIFO's write side, stand
+# in an exclusive region right above the lane's fence. Left free, placement took a lane's FIFO
+# up to 140 um from its pins, and its tree then trailed the capture registers past the lead
+# that the port skew allows.
+set lane_centres [lsort -real [lmap lane [dict keys $lane_pin_span] {
+  expr {([lindex [dict get $lane_pin_span $lane] 0] + [lindex [dict get $lane_pin_span $lane] 1]) / 2.0}}]]
+set lane_pitch 1e9
+foreach left [lrange $lane_centres 0 end-1] right [lrange $lane_centres 1 end] {
+  set lane_pitch [expr {min($lane_pitch, $right - $left)}]
+}
+set region_width [expr {$lane_pitch - $lane_region_gap}]
+set region_y0 [expr {$core_y0 + $lane_fence_rows * $row_height}]
+foreach lane [lsort -integer [dict keys $lane_pin_span]] {
+  set members {}
+  foreach inst [clock_registers lane_clk$lane] {
+    if {[$inst getGroup] eq "NULL"} {
+      lappend members $inst
+    }
+  }
+  set rows [expr {int(ceil([scan_area $members] / $lane_region_fill / $region_width / $row_height))}]
+  lassign [dict get $lane_pin_span $lane] span_x0 span_x1
+  set centre [expr {($span_x0 + $span_x1) / 2.0}]
+  set region_x0 [snap [expr {$centre - $region_width / 2.0}] $core_x0 $site_width]
+  set region_x1 [snap [expr {$centre + $region_width / 2.0}] $core_x0 $site_width]
+  set region_y1 [expr {$region_y0 + $rows * $row_height}]
+  set region [odb::dbRegion_create $block lane${lane}_fifo]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [dbu $region_x0] [dbu $region_y0] [dbu $region_x1] [dbu $region_y1]
+  set group [odb::dbGroup_create $region lane${lane}_fifo]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "REGION lane %d FIFO: %d registers in %.2f x %.2f um at x %.2f" \
+    $lane [llength $members] [expr {$region_x1 - $region_x0}] [expr {$region_y1 - $region_y0}] $region_x0]
+}
+
+# HISTOGRAM PORT REGION
+# The registers of the dsp_clk domain, which are the histogram port and the output FIFO's
+# read side, stand in an exclusive region right above the hist_* pins at the east end of the
+# south edge, so the 66 port nets stay short and the dsp_clk tree stays local. The FIFO's
+# storage and write side follow the banks.
+set dsp_registers [clock_registers dsp_clk]
+set hist_x0 1e9
+set hist_x1 -1e9
+foreach bterm [$block getBTerms] {
+  if {[regexp {^hist_} [$bterm getName]]} {
+    set box [$bterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set hist_x0 [expr {min($hist_x0, $x)}]
+    set hist_x1 [expr {max($hist_x1, $x)}]
+  }
+}
+set dsp_area [scan_area $dsp_registers]
+set region_width [expr {$hist_x1 - $hist_x0}]
+set region_rows [expr {max($lane_fence_rows, int(ceil($dsp_area / $hist_region_fill / $region_width / $row_height)))}]
+set region_x0 [snap $hist_x0 $core_x0 $site_width]
+set region_x1 [snap [expr {$hist_x1 + $site_width}] $core_x0 $site_width]
+set region_y1 [expr {$core_y0 + $region_rows * $row_height}]
+set region [odb::dbRegion_create $block hist_port]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [dbu $region_x0] [dbu $core_y0] [dbu $region_x1] [dbu $region_y1]
+set group [odb::dbGroup_create $region hist_port]
+foreach inst $dsp_registers {
+  $group addInst $inst
+}
+puts [format "REGION hist_port: %d dsp_clk registers in %.2f x %.2f um at x %.2f" \
+  [llength $dsp_registers] [expr {$region_x1 - $region_x0}] [expr {$region_y1 - $core_y0}] $region_x0]
+
 # KEEP-OUTS AND TAPS
 # Rows are cut around each macro, which keeps cells out of its halo.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -44,6 +44,9 @@ set clock_layers {M4 M7}
 set place_density 0.62
 set lane_fence_fill 0.45           ;# share of a lane fence that its capture flops fill
 set lane_fence_rows 8
+set lane_region_fill 0.6           ;# share of a lane's FIFO region that its registers fill
+set lane_region_gap 2.16           ;# um between neighbouring lanes' FIFO regions
+set hist_region_fill 0.45          ;# share of the histogram port region that its registers fill
 
 # SCAN
 set scan_chains 8
