@@ -109,3 +109,15 @@ check-views-bad: $(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC)
 	else \
 	  tail -15 $(CHECK_VIEWS_BAD_DIR)/check.log; echo "check_views failed without the expected findings"; exit 1; \
 	fi
+
+# HAND-OFF COPY
+# The LEF and Liberty views are committed in handoff/, where sign-off compares them with the
+# ones just built.
+HANDOFF_DIR ?= handoff
+
+.PHONY: handoff
+
+handoff: $(VIEW_LEF) $(VIEW_LIBS)
+	mkdir -p $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib
+	cp $(VIEW_LEF) $(HANDOFF_DIR)/lef/
+	cp $(VIEW_LIBS) $(HANDOFF_DIR)/lib/
