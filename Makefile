@@ -29,7 +29,7 @@ SYNTH_WORDS   := $(SYNTH_DIR)/$(TOP).words.v
 EQ_DIR        := build/equivalence
 VIEWS_DIR     := build/views
 
-.PHONY: all synth synth-trial place check-place check-floorplan equivalence early signoff views design ci tool-versions clean FORCE
+.PHONY: all synth synth-trial place check-place check-floorplan equivalence early signoff views check-views check-views-bad handoff design ci tool-versions clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(SYNTH_DIR)/depth%/inputs.sha256 $(SYNTH_DIR)/depth%/$(TOP).synth.v
 
@@ -96,6 +96,7 @@ early:
 
 signoff:
 	$(MAKE) -f $(LAYOUT_MK) $(FINAL_TARGET)
+	$(MAKE) views
 	signoff run $(SIGNOFF); status=$$?; $(MAKE) checks || status=1; exit $$status
 
 design:
@@ -107,6 +108,10 @@ views:
 	cp $(FUNC_SDC) $(VIEWS_DIR)/sdc/$(TOP).func.sdc
 	cp $(SHIFT_SDC) $(VIEWS_DIR)/sdc/$(TOP).shift.sdc
 	$(MAKE) -f $(LAYOUT_MK) $(VIEWS_TARGET) VIEWS_DIR=$(abspath $(VIEWS_DIR))
+
+# The views timed in a parent against the routed block, its bad input, and the committed copy.
+check-views check-views-bad handoff:
+	$(MAKE) --no-print-directory -f $(LAYOUT_MK) $@ VIEWS_DIR=$(abspath $(VIEWS_DIR)) LAYOUT_CPUS=$(CHECK_CPUS) LAYOUT_THREADS=$(CHECK_THREADS)
 
 ci:
 	bash scripts/ci_steps.sh

@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] common.tcl]
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 set views_dir $::env(VIEWS_DIR)
-dict set corner_process typical TT
 set ::clock_tree_built 1
 read_libraries [list $corner]
 read_db $layout_dir/final/$design.odb
