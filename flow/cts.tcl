@@ -108,7 +108,18 @@ foreach inst [$block getInsts] {
     set members [list $inst]
     set gate [[[$inst findITerm D] getNet] getFirstOutput]
     if {$gate ne "NULL"} {
-      lappend members [$gate getInst]
+      set gate [$gate getInst]
+      lappend members $gate
+
+      # The gate ahead of the valid register added 40 ps to that one pin's path and set
+      # the lane's data spread (up to 40.6 ps in run 012), so it takes its fastest flavour
+      # and stands at the register.
+      set fast [regsub {_ASAP7_75t_(R|L)$} [[$gate getMaster] getName] {_ASAP7_75t_SL}]
+      if {$fast ne [[$gate getMaster] getName]} {
+        $gate swapMaster [[ord::get_db] findMaster $fast]
+      }
+      $gate setLocation {*}[$inst getLocation]
+      puts "LANE $lane: [$gate getName] ahead of [$inst getName] is $fast"
     }
     foreach member $members {
       if {[$member getGroup] eq "NULL"} {
