@@ -4,7 +4,7 @@ Runs
 Each row is a run of the layout flow from the placed database that decided something. Slack
 is the worst over both corners of the functional mode and, from run 004 on, the fast corner
 of shift mode (both corners from run 008 on), in ps, on extracted wires where the route was
-reached. Area is the cell area that the flow reports, macros included. Run 000 is the first synthesis, timed with ideal clocks, and run 006 is sign-off's own reading, worst over every mode and corner.
+reached. From run 010 on they come from the flow's report of each corner alone in its session, over SS, TT and FF. Overflow counts the global route's gcell edges short of tracks. Area is the cell area that the flow reports, macros included. Run 000 is the first synthesis, timed with ideal clocks, and run 006 is sign-off's own reading, worst over every mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +108,30 @@ reached. Area is the cell area that the flow reports, macros included. Run 000 i
      - 0
      - 16,606
      - `009_signoff.rst <009_signoff.rst>`_
+   * - 010
+     - GDS
+     - +17.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 16,751
+     - `010_typical_corner.rst <010_typical_corner.rst>`_
+   * - 011
+     - GDS, lane check failed
+     - +22.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 16,554
+     - `011_scan_order_regions.rst <011_scan_order_regions.rst>`_
+   * - 012
+     - GDS, lane check failed
+     - +26.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 16,622
+     - `012_lane_fifo_regions.rst <012_lane_fifo_regions.rst>`_
