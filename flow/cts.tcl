@@ -113,12 +113,13 @@ foreach inst [$block getInsts] {
 
       # The gate ahead of the valid register added 40 ps to that one pin's path and set
       # the lane's data spread (up to 40.6 ps in run 012), so it takes its fastest flavour
-      # and stands at the register.
+      # and stands at the register, kept from repair, which otherwise sizes it back.
       set fast [regsub {_ASAP7_75t_(R|L)$} [[$gate getMaster] getName] {_ASAP7_75t_SL}]
       if {$fast ne [[$gate getMaster] getName]} {
         $gate swapMaster [[ord::get_db] findMaster $fast]
       }
       $gate setLocation {*}[$inst getLocation]
+      set_dont_touch [get_cells [$gate getName]]
       puts "LANE $lane: [$gate getName] ahead of [$inst getName] is $fast"
     }
     foreach member $members {
