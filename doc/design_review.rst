@@ -21,7 +21,7 @@ The plan was reviewed twice against the requirements, and each finding was recor
      - At depth 4 the pointer round trip (4 to 6 lane words) leaves the writer seeing a full FIFO at full rate, so one word in five is dropped. A 12-entry ring with a 5-bit Gray count changes three bits at the wrap.
      - high
      - Storage of ``LANE_FIFO_DEPTH`` plus a six-entry round-trip allowance, on an even ring whose Gray code changes one bit at the wrap. Flags straight from the second synchronizer stage.
-     - bench runs ``test=workload``, ``test=drift`` and ``test=stall`` at the built depth of 4, which the bench can't override. Depths 4, 6, 8 and 16 were run in the FIFO's own unit test during design, which is not committed and not part of sign-off.
+     - bench runs ``test=workload``, ``test=drift`` and ``test=stall`` at the built depth of 4; the lane FIFO unit bench ``tb/unit/lane_fifo_depths_tb.sv`` (``make unit-fifo``) at depths 4, 6, 8 and 16
    * - R3
      - A subframe marker meets lane 3's full FIFO and is dropped like a photon. The other lanes then pair different subframes at every later barrier.
      - high
@@ -76,7 +76,7 @@ The plan was reviewed twice against the requirements, and each finding was recor
      - A lane reset asserted asynchronously reaches synchronous-reset pointer flops inside their setup window while the pointer steps from 0111 to 1000, so the Gray pointer jumps and the core reads unwritten entries.
      - high
      - Reset assertion is synchronized as well as release, through two plain flops in each domain.
-     - structure of ``reset_sync`` and the sign-off crossings check. The bench and RTL simulation cannot show a setup-window hazard.
+     - structure of ``reset_sync`` and the sign-off crossings check; the four-state unit bench ``tb/unit/fifo_xprop_tb.sv`` (``make unit-xprop``), which applies the two resets of each FIFO in four orders from all-unknown registers. The bench and RTL simulation cannot show a setup-window hazard.
    * - S3
      - Configuration sent after a core reset, before the first frame end, is discarded by the admission rule, so the block runs with reset windows.
      - medium
