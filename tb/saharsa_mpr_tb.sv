@@ -22,6 +22,7 @@ module saharsa_mpr_tb;
   localparam logic [7:0] OP_CLOCK = 8'h19;
   localparam logic [7:0] OP_TIMEOUT = 8'h1A;
   localparam logic [7:0] OP_STEP = 8'h1B;
+  localparam logic [7:0] OP_FIFO_DEPTH = 8'h1C;
   localparam logic [7:0] OP_END = 8'hFF;
 
   // EXPECTATION RECORDS
@@ -95,6 +96,16 @@ module saharsa_mpr_tb;
     .scan_in(8'h00),
     .scan_out(scan_out)
   );
+
+  // LANE FIFO DEPTH
+  // The regular runs take the design as built. +define+LANE_FIFO_DEPTH=N builds it at another depth, which
+  // the runs that follow the depth check against their stimulus.
+`ifdef LANE_FIFO_DEPTH
+  localparam int FIFO_DEPTH = `LANE_FIFO_DEPTH;
+  defparam dut.LANE_FIFO_DEPTH = FIFO_DEPTH;
+`else
+  localparam int FIFO_DEPTH = 4;
+`endif
 
   // RUN SETTINGS
   string test_name;
@@ -663,6 +674,12 @@ module saharsa_mpr_tb;
         OP_STEP: begin
           step_number = int'(entry[31:0]);
           $display("step %0d at %0t", step_number, $time);
+        end
+        OP_FIFO_DEPTH: begin
+          if (int'(entry[31:0]) != FIFO_DEPTH) begin
+            fail($sformatf("run %s is written for a lane FIFO depth of %0d, the design is built at %0d", test_name, int'(entry[31:0]), FIFO_DEPTH));
+            finish_run();
+          end
         end
         OP_END: begin
           wait (lane_busy == 8'h00);
