@@ -79,3 +79,32 @@ scheme = "reset"
 from = ["*u_lane_reset_sync.u_sync.stage2", "u_core_reset_sync.u_sync.stage2", "u_dsp_reset_sync.u_sync.stage2"]
 modes = ["func"]
 reason = "each domain's synchronized reset enters the far side of its FIFOs through a second two-flop synchronizer there"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/bank_forward_unmasked.patch"
+fails = "bench:run/test=fields*"
+release = true
+
+[[fault]]
+patch = "tests/faults/count_forward_unmasked.patch"
+fails = "bench:run/test=fields*"
+release = true
+
+[[fault]]
+patch = "tests/faults/control_reserve_removed.patch"
+fails = "bench:run/test=fullfifo*"
+release = true
+
+# The crossings are searched in the synthesized netlist, which stands in for the layout.
+[[fault]]
+patch = "tests/faults/read_pointer_binary.patch"
+build = "make synth && make -f tests/faults/faults.mk netlist-def"
+fails = "crossings:synchroniser/*_fifo.write_gray"
+release = true
+
+[[fault]]
+name = "capture_out_of_fence"
+build = "make -f tests/faults/faults.mk capture-moved"
+command = "make check-lanes"
+says = "check_lanes: FAIL (lane 3"
