@@ -34,13 +34,39 @@ PLACE_ODB     = $(LAYOUT_DIR)/3_place/$(DESIGN).odb
 PLACE_DEF     = $(LAYOUT_DIR)/3_place/$(DESIGN).def
 PLACE_CHECKED = $(LAYOUT_DIR)/3_place/checks.passed
 
-$(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(FUNC_SDC) $(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.tcl flow/power_grid.tcl
+# Each stage runs again when the content of one of its inputs changes, as a stamp of their
+# sha256 and the router's version records. A newer date alone starts nothing.
+STAMP_DIR = $(LAYOUT_DIR)/stamps
+
+define stage_inputs
+@mkdir -p $(STAMP_DIR)
+@{ sha256sum $(1); $(PNR) --version 2>&1; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) $(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.tcl flow/power_grid.tcl
+SCAN_INPUTS      = $(FLOORPLAN_ODB) $(LAYOUT_COMMON) flow/scan_swap.tcl
+PLACE_INPUTS     = $(SCAN_ODB) $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl
+
+$(STAMP_DIR)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
+	$(call stage_inputs,$(FLOORPLAN_INPUTS))
+
+$(FLOORPLAN_ODB): $(STAMP_DIR)/floorplan.sha256
 	$(call run_layout,floorplan)
 
-$(SCAN_ODB): $(FLOORPLAN_ODB) flow/scan_swap.tcl
+$(STAMP_DIR)/scan.sha256: $(FLOORPLAN_ODB) FORCE
+	$(call stage_inputs,$(SCAN_INPUTS))
+
+$(SCAN_ODB): $(STAMP_DIR)/scan.sha256
 	$(call run_layout,scan_swap)
 
-$(PLACE_ODB): $(SCAN_ODB) flow/place.tcl flow/scan_stitch.tcl
+$(STAMP_DIR)/place.sha256: $(SCAN_ODB) FORCE
+	$(call stage_inputs,$(PLACE_INPUTS))
+
+$(PLACE_ODB): $(STAMP_DIR)/place.sha256
 	$(call run_layout,place)
 
 $(PLACE_DEF): $(PLACE_ODB)
@@ -52,19 +78,36 @@ FINAL_DEF = $(LAYOUT_DIR)/final/$(DESIGN).def
 FINAL_GDS = $(LAYOUT_DIR)/final/$(DESIGN).gds
 LAYOUT_PNG = doc/layout.png
 
+CTS_INPUTS   = $(PLACE_ODB) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_COMMON) flow/cts.tcl flow/corner_report.tcl
+ROUTE_INPUTS = $(CTS_ODB) $(LAYOUT_COMMON) flow/route.tcl
+ECO_INPUTS   = $(ROUTE_ODB) $(LAYOUT_COMMON) flow/eco.tcl
+FINAL_INPUTS = $(ECO_ODB) $(LAYOUT_COMMON) flow/final.tcl flow/corner_report.tcl
+
 # The tree stage and the final stage are timed again one corner a session, the typical one
 # among them, where sign-off judges the clock pins' slew.
-$(CTS_ODB): $(PLACE_ODB) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_COMMON) flow/cts.tcl flow/corner_report.tcl
+$(STAMP_DIR)/cts.sha256: $(PLACE_ODB) FORCE
+	$(call stage_inputs,$(CTS_INPUTS))
+
+$(CTS_ODB): $(STAMP_DIR)/cts.sha256
 	$(call run_layout,cts)
 	$(call run_layout,corner_report,cts_typical,REPORT_CORNER=typical REPORT_STAGE=4_cts)
 
-$(ROUTE_ODB): $(CTS_ODB) $(LAYOUT_COMMON) flow/route.tcl
+$(STAMP_DIR)/route.sha256: $(CTS_ODB) FORCE
+	$(call stage_inputs,$(ROUTE_INPUTS))
+
+$(ROUTE_ODB): $(STAMP_DIR)/route.sha256
 	$(call run_layout,route)
 
-$(ECO_ODB): $(ROUTE_ODB) $(LAYOUT_COMMON) flow/eco.tcl
+$(STAMP_DIR)/eco.sha256: $(ROUTE_ODB) FORCE
+	$(call stage_inputs,$(ECO_INPUTS))
+
+$(ECO_ODB): $(STAMP_DIR)/eco.sha256
 	$(call run_layout,eco)
 
-$(FINAL_DEF): $(ECO_ODB) $(LAYOUT_COMMON) flow/final.tcl flow/corner_report.tcl
+$(STAMP_DIR)/final.sha256: $(ECO_ODB) FORCE
+	$(call stage_inputs,$(FINAL_INPUTS))
+
+$(FINAL_DEF): $(STAMP_DIR)/final.sha256
 	$(call run_layout,final)
 	$(call run_layout,corner_report,final_slow,REPORT_CORNER=slow REPORT_STAGE=final)
 	$(call run_layout,corner_report,final_typical,REPORT_CORNER=typical REPORT_STAGE=final)
@@ -135,5 +178,5 @@ check-floorplan-bad:
 	fi
 
 clean:
-	rm -rf $(LAYOUT_DIR)/1_floorplan $(LAYOUT_DIR)/2_scan $(LAYOUT_DIR)/3_place $(LAYOUT_DIR)/4_cts \
+	rm -rf $(LAYOUT_DIR)/stamps $(LAYOUT_DIR)/1_floorplan $(LAYOUT_DIR)/2_scan $(LAYOUT_DIR)/3_place $(LAYOUT_DIR)/4_cts \
 	  $(LAYOUT_DIR)/5_route $(LAYOUT_DIR)/6_eco $(LAYOUT_DIR)/final $(LAYOUT_DIR)/logs
