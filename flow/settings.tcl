@@ -80,7 +80,7 @@ set scan_clock_buffer BUFx4_ASAP7_75t_L
 set scan_clock_step 40             ;# um between the buffers from the scan clock pin to each mux
 set scan_delay_buffer BUFx2_ASAP7_75t_L
 set scan_delay_step 10             ;# ps that one delay stage adds at the fast corner
-set scan_lane_lead 30              ;# ps that lane trees lead the others in shift mode
+set scan_lane_lead 45              ;# ps that lane trees lead the others in shift mode
 set scan_clock_samples 60          ;# registers of each tree whose shift arrival is averaged
 set hold_margin 10                 ;# ps at the fast corner, for extraction after routing
 
