@@ -64,6 +64,10 @@ if [ "${result[design]}" = pass ]; then
     signoff run $toml --only lock,design,bench,coverage,mutants --out build/ci/function > build/ci/function.log 2>&1 &
     function_pid=$!
 fi
+# The bench at depths 8 and 16, its bound checks and the mutant proofs, beside the layout steps.
+benches_start=$SECONDS
+make bench-checks bench-depths mutant-proofs mutant-proofs-bad BENCH_DIR=build/ci/bench > build/ci/benches.log 2>&1 &
+benches_pid=$!
 step synthesis    -              make synth
 step placement    synthesis      make place
 
@@ -86,6 +90,8 @@ if [ "${result[design]}" = pass ]; then
 else
     step function design true
 fi
+
+collect benches "$benches_pid" "$benches_start"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
