@@ -739,7 +739,7 @@ report_lane_clocks
 report_lane_leads
 
 # TIMING REPAIR
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -32,7 +32,7 @@ proc net_pins {} {
 remove_fillers
 set before [net_pins]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 # Setup is mended to a small margin, since the crossing bounds can come out within a few ps.
 set setup_margin 15
 repair_timing -setup -setup_margin $setup_margin

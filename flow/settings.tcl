@@ -83,6 +83,8 @@ set scan_delay_step 10             ;# ps that one delay stage adds at the fast c
 set scan_lane_lead 45              ;# ps that lane trees lead the others in shift mode
 set scan_clock_samples 60          ;# registers of each tree whose shift arrival is averaged
 set hold_margin 10                 ;# ps at the fast corner, for extraction after routing
+set repair_slew_margin 10          ;# percent of each slew limit kept in hand after placement: sign-off read 6% over one that the flow had met (run 013)
+set repair_cap_margin 10           ;# percent of each capacitance limit kept in hand after placement
 
 # ROUTING STAGES
 set route_adjustment 0.25          ;# share of every signal layer's tracks held back in global routing
