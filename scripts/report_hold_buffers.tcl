@@ -101,7 +101,53 @@ proc path_class {source end} {
   return "functional data"
 }
 
+# A chain that ends on a gate serves the registers behind it: the one of them with the least
+# hold slack, found within a few levels of logic, stands for the chain.
+proc binding_end {end} {
+  global least
+  if {[dict exists $least $end]} {
+    return $end
+  }
+  set block [ord::get_db_block]
+  set inst [$block findInst [join [lrange [split $end /] 0 end-1] /]]
+  if {$inst eq "NULL" || [is_flop [$inst getMaster]] || [[$inst getMaster] isBlock]} {
+    return $end
+  }
+  set best $end
+  set best_slack 1e9
+  set pending [list $inst]
+  set seen {}
+  for {set level 0} {$level < 6 && [llength $pending] > 0} {incr level} {
+    set next {}
+    foreach cell $pending {
+      foreach output [$cell getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set load [$iterm getInst]
+          set pin [string map {\\ ""} "[$load getName]/[[$iterm getMTerm] getName]"]
+          if {[dict exists $least $pin] && [dict get $least $pin] < $best_slack} {
+            set best $pin
+            set best_slack [dict get $least $pin]
+          }
+          if {![is_flop [$load getMaster]] && ![[$load getMaster] isBlock] && [$load getName] ni $seen && [llength $seen] < 400} {
+            lappend seen [$load getName]
+            lappend next $load
+          }
+        }
+      }
+    }
+    set pending $next
+  }
+  return $best
+}
+
 set count 0
+set sampled 0
 set classes {}
 set units {}
 foreach inst [$block getInsts] {
@@ -111,10 +157,13 @@ foreach inst [$block getInsts] {
   incr count
   set source [chain_source $inst]
   set ends [chain_ends $inst]
-  set end [string map {\\ ""} [lindex $ends 0]]
+  set end [binding_end [string map {\\ ""} [lindex $ends 0]]]
   set class [path_class $source $end]
   set scene [expr {[dict exists $binding $end] ? [dict get $binding $end] : "none under 100 ps"}]
   dict incr classes "$class | $scene"
+  if {[info exists ::env(REPORT_SAMPLE)] && $scene eq "none under 100 ps" && [incr sampled] <= $::env(REPORT_SAMPLE)} {
+    puts "HOLD SAMPLE [$inst getName] from $source to $end ([llength $ends] ends)"
+  }
   regsub {\[[0-9]+\]} [lindex [split $end /] 0] {[*]} unit
   set unit [join [lrange [split $unit .] 0 2] .]
   dict incr units "$class | $scene | $unit"

@@ -108,3 +108,12 @@ name = "capture_out_of_fence"
 build = "make -f tests/faults/faults.mk capture-moved"
 command = "make check-lanes"
 says = "check_lanes: FAIL (lane 3"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "handoff/lef/saharsa_mpr.lef"
+built = "build/views/lef/saharsa_mpr.lef"
+
+[[rebuilt]]
+committed = "handoff/lib/saharsa_mpr_*.lib"
+built = "build/views/lib/saharsa_mpr_*.lib"
