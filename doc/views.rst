@@ -108,7 +108,7 @@ Two conventions of the model must be known to the parent's timer:
 - Delays (clock to output and insertion) are written without derates, so the parent's 5% early and late derates apply to them as to its own cells. Setup and hold values already hold the block's derates, the SRAM's 10% among them, and are not derated again. The parent must therefore not exempt the block's instance from its derates. A clock-to-output path through an SRAM, if one existed, would get 5% in the parent against 10% in the block, but no output path of the block passes an SRAM.
 - Each clock-to-output arc comes twice. The group with an ``sdf_cond`` holds the early times and the other the late ones, so a timer that takes the least and the greatest arc reads both correctly.
 
-The views are deterministic: two builds from the same DEF gave the same Liberty and LEF files byte for byte. The SPEF is not, since the extraction runs on several threads and the last digit of some capacitances and the numbering of some coupling nodes change between runs. The kit has one set of extraction rules, so the three SPEF files hold the same wires.
+The views are deterministic: two builds from run 008's DEF gave the same Liberty and LEF files byte for byte. The SPEF is not, since the extraction runs on several threads and the last digit of some capacitances and the numbering of some coupling nodes change between runs. The kit has one set of extraction rules, so the three SPEF files hold the same wires.
 
 Parent constraints
 ------------------
@@ -134,7 +134,7 @@ Required times at an input and arrival times at an output do not depend on the p
 
 The tolerance is 2 ps on every figure. At the block's own boundary conditions (inputs switching at zero slew, 4 fF on outputs) the views reproduce the block's timing up to rounding and the interpolation along the load axis of the output tables. A fault in a view moves a figure by far more: a missing arc by a clock phase, a derate lost or counted twice by 20 ps or more on a 400 ps arc, a view of the wrong corner by over 50 ps. A relative tolerance would be meaningless, because required and arrival times include the clock edge.
 
-Results on run 008's final layout (DEF sha256 62657637883a), with 1,648 figures compared:
+Results on run 017's final layout (DEF sha256 9fe0f577d176f4da), with 1,648 figures compared and the worst difference 0.878 ps:
 
 .. list-table::
    :header-rows: 1
@@ -158,11 +158,11 @@ Results on run 008's final layout (DEF sha256 62657637883a), with 1,648 figures 
    * - ``hist_valid``
      - arrival
      - 12
-     - 0.522 (TT)
+     - 0.500 (TT)
    * - ``hist_data``
      - arrival
      - 768
-     - 0.632 (TT)
+     - 0.343 (SS)
    * - raw resets
      - required
      - 60
@@ -174,11 +174,11 @@ Results on run 008's final layout (DEF sha256 62657637883a), with 1,648 figures 
    * - ``scan_in``
      - required
      - 64
-     - 0.006
+     - 0.029 (FF)
    * - ``scan_out``
      - arrival
      - 64
-     - 1.112 (SS)
+     - 0.878 (SS)
    * - resets in shift mode
      - required
      - 40
@@ -186,9 +186,9 @@ Results on run 008's final layout (DEF sha256 62657637883a), with 1,648 figures 
    * - ``scan_clk``
      - insertion
      - 16
-     - 0.007
+     - 0.008
 
-Some figures of the same run, in ps:
+Some figures of the same check, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -199,40 +199,40 @@ Some figures of the same run, in ps:
      - Parent
    * - SS
      - ``lane_data0[0]`` late required, launched on the rising edge, rising data (captured on the falling edge)
-     - 1,165.271
-     - 1,165.270
+     - 1,168.569
+     - 1,168.570
    * - SS
      - ``lane_data0[0]`` late required, launched on the falling edge, rising data (captured on the rising edge)
-     - 2,346.996
-     - 2,347.000
+     - 2,350.943
+     - 2,350.940
    * - FF
      - ``lane_data0[0]`` early required, launched on the rising edge, rising data
-     - 52.449
-     - 52.450
+     - 54.609
+     - 54.610
    * - SS
      - ``hist_ready`` late required, rising data
-     - 817.600
-     - 817.600
+     - 790.516
+     - 790.520
    * - SS
      - ``hist_valid`` late arrival, rising
-     - 533.731
-     - 534.234
+     - 443.179
+     - 443.504
    * - FF
      - ``hist_valid`` early arrival, falling
-     - 229.316
-     - 229.281
+     - 158.853
+     - 158.815
    * - SS
      - ``core_rst_n`` late required, rising data
-     - 1,111.722
-     - 1,111.720
+     - 1,104.629
+     - 1,104.630
 
-The check took 81 s on two cores, and ``build/views/check/figures.tsv`` lists every figure. ``make check-views-bad`` removes the setup arc of ``lane_data0[3]`` against the falling edge of ``lane_clk0`` from a copy of the SS view and runs the check on it at SS, and passes only if the check fails with that arc missing from the Liberty and the parent's required time of that bit off. It did:
+The check took 78 s on two cores, and ``build/views/check/figures.tsv`` lists every figure. ``make check-views-bad`` removes the setup arc of ``lane_data0[3]`` against the falling edge of ``lane_clk0`` from a copy of the SS view and runs the check on it at SS, and passes only if the check fails with that arc missing from the Liberty and the parent's required time of that bit off. On run 017's views it did:
 
 .. code-block:: text
 
    FAIL: arc missing in the func slow Liberty: lane_data0[3] setup_falling against lane_clk0
-   FAIL: func slow: required late lane_data0[3] lane_clk0 rise fall differs by 1182.855 ps (block 1174.205, parent 2357.060)
-   FAIL: func slow: required late lane_data0[3] lane_clk0 rise rise differs by 1182.721 ps (block 1166.179, parent 2348.900)
+   FAIL: func slow: required late lane_data0[3] lane_clk0 rise fall differs by 1182.702 ps (block 1174.858, parent 2357.560)
+   FAIL: func slow: required late lane_data0[3] lane_clk0 rise rise differs by 1182.524 ps (block 1166.786, parent 2349.310)
    check_views: FAIL (3 findings, 488 figures compared, tolerance 2 ps)
 
 What the check leaves out:
