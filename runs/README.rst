@@ -135,3 +135,48 @@ reached. From run 010 on they come from the flow's report of each corner alone i
      - 0
      - 16,622
      - `012_lane_fifo_regions.rst <012_lane_fifo_regions.rst>`_
+   * - 013
+     - GDS
+     - +22.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 16,584
+     - `013_lane_valid_gate.rst <013_lane_valid_gate.rst>`_
+   * - 014
+     - GDS
+     - +20.1
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 16,599
+     - `013_lane_valid_gate.rst <013_lane_valid_gate.rst>`_
+   * - 015
+     - GDS
+     - +15.1
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 16,649
+     - `013_lane_valid_gate.rst <013_lane_valid_gate.rst>`_
+   * - 016
+     - GDS
+     - +15.2
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 16,637
+     - `016_lane_roots.rst <016_lane_roots.rst>`_
+   * - 017
+     - GDS
+     - +15.8
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 16,633
+     - `017_final_layout.rst <017_final_layout.rst>`_
