@@ -94,7 +94,7 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
 early:
 	signoff run $(SIGNOFF) --early $(PLACED_DEF)
 
-signoff:
+signoff: synth
 	$(MAKE) -f $(LAYOUT_MK) $(FINAL_TARGET)
 	$(MAKE) views
 	signoff run $(SIGNOFF); status=$$?; $(MAKE) checks || status=1; exit $$status
