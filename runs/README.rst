@@ -180,3 +180,12 @@ reached. From run 010 on they come from the flow's report of each corner alone i
      - 0
      - 16,633
      - `017_final_layout.rst <017_final_layout.rst>`_
+   * - 018
+     - sign-off of run 017
+     - +23.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 16,633
+     - `018_signoff.rst <018_signoff.rst>`_
