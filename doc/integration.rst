@@ -1,14 +1,14 @@
 Saharsa-MPR integration notes
 =============================
 
-Saharsa-MPR is delivered as one flat hard block, ``saharsa_mpr``, in ASAP7. The die is 277.45 x 110.97 um (run 008), with one supply net of each kind (``VDD``, ``VSS``) and signals routed on M2 to M7. The block runs ``core_clk`` at 941 ps on the slow corner (SS, 0.63 V, 100 C), takes the eight lanes from the TDC array on its south edge and sends the frame stream to the depth processor from the east end of the same edge. What is seen at the ports is specified in the interface note (Saharsa-MPR interface). These notes add what the chip team needs beyond it.
+Saharsa-MPR is delivered as one flat hard block, ``saharsa_mpr``, in ASAP7. The die is 277.45 x 110.97 um (run 017), with one supply net of each kind (``VDD``, ``VSS``) and signals routed on M2 to M7. The block runs ``core_clk`` at 941 ps on the slow corner (SS, 0.63 V, 100 C), takes the eight lanes from the TDC array on its south edge and sends the frame stream to the depth processor from the east end of the same edge. What is seen at the ports is specified in the interface note (Saharsa-MPR interface). These notes add what the chip team needs beyond it.
 
-Figures name the run that made them. Those that rest on the SRAM's typical-only view are marked as estimates.
+The layout described here is run 017's final layout (DEF sha256 9fe0f577d176f4da), and its whole sign-off run is run 018. Figures name the run that made them. Those that rest on the SRAM's typical-only view are marked as estimates.
 
 Pins
 ----
 
-Every wide interface sits on the south edge, on M5, west to east. Each lane keeps the TDC array's frozen order and is centred in its own eighth of the west 78% of the core, under its matcher, at a pitch of 0.48 um. The histogram port follows in the depth processor's order at a pitch of 0.576 um. The other edges carry only clocks, resets and scan, at a pitch of 0.864 um, on M5 on the north edge and on M4 on the west and east edges. The positions below are pin centres on run 008's die.
+Every wide interface sits on the south edge, on M5, west to east. Each lane keeps the TDC array's frozen order and is centred in its own eighth of the west 78% of the core, under its matcher, at a pitch of 0.48 um. The histogram port follows in the depth processor's order at a pitch of 0.576 um. The other edges carry only clocks, resets and scan, at a pitch of 0.864 um, on M5 on the north edge and on M4 on the west and east edges. The positions below are pin centres, read from run 017's DEF.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +20,7 @@ Every wide interface sits on the south edge, on M5, west to east. Each lane keep
    * - south
      - lane L (0 to 7): ``lane_dataL[0]`` .. ``lane_dataL[7]``, ``lane_clkL``, ``lane_validL``, ``lane_dataL[8]`` .. ``lane_dataL[15]``
      - M5
-     - x = 11.39 + 26.64 L to 19.55 + 26.64 L
+     - see the lane table below
    * - south
      - ``hist_valid``, ``hist_ready``, ``hist_data[0]`` .. ``hist_data[63]``
      - M5
@@ -50,7 +50,58 @@ Every wide interface sits on the south edge, on M5, west to east. Each lane keep
      - M9
      - x = 6.16 + 21.6 k (``VDD``), 3.36 + 21.6 k (``VSS``), k = 0 to 12
 
-Every pin is moved onto a track of its layer, so a lane's position can differ from the formula by up to 0.05 um. The LEF view holds the exact shapes.
+Every pin is moved onto a track of its layer, so the lanes do not repeat at exactly one pitch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - ``lane_dataL[0]``
+     - ``lane_clkL``
+     - ``lane_validL``
+     - ``lane_dataL[15]``
+   * - 0
+     - 11.388
+     - 15.228
+     - 15.708
+     - 19.548
+   * - 1
+     - 37.980
+     - 41.820
+     - 42.300
+     - 46.140
+   * - 2
+     - 64.620
+     - 68.460
+     - 68.940
+     - 72.780
+   * - 3
+     - 91.260
+     - 95.100
+     - 95.580
+     - 99.420
+   * - 4
+     - 117.900
+     - 121.740
+     - 122.220
+     - 126.060
+   * - 5
+     - 144.540
+     - 148.380
+     - 148.860
+     - 152.700
+   * - 6
+     - 171.132
+     - 174.972
+     - 175.452
+     - 179.292
+   * - 7
+     - 197.772
+     - 201.612
+     - 202.092
+     - 205.932
+
+The pins are where they were in run 008. The LEF view holds the exact shapes.
 
 Clocks
 ------
@@ -68,25 +119,25 @@ Each functional clock port drives one buffer (``BUFx4f``) and the clock mux of i
    * - ``core_clk``
      - north centre
      - from the north centre across the die, the 24 SRAM clock pins on the register tree
-     - 288.0 to 326.6 ps (skew 38.6)
-     - 185.6 to 214.0 ps (skew 28.4)
+     - 284.8 to 328.3 ps (skew 43.5)
+     - 179.9 to 213.5 ps (skew 33.6)
    * - ``dsp_clk``
      - east, south end
-     - local, output FIFO read side and histogram port
-     - 188.7 to 191.4 ps (skew 2.7)
-     - 127.7 to 129.2 ps (skew 1.5)
+     - local, in a region right above the ``hist_*`` pins that holds its 120 registers (histogram port and output FIFO read side)
+     - 126.7 to 128.1 ps (skew 1.4)
+     - 78.8 to 80.7 ps (skew 1.8)
    * - ``lane_clk0`` .. ``lane_clk7``
      - in the lane's pin row
-     - local to the lane, its capture flops on branches of their own at the mux, in a fence at the lane's pins
-     - 111.1 to 113.1 ps to the capture flops, spread at most 5.9 ps
-     - 64.4 to 65.9 ps to the capture flops
+     - local to the lane, all of its roots on one buffer beside the mux. The capture flops hang on branches of their own at the mux, in a fence at the lane's pins, and the lane's other registers (word register and FIFO write side) stand in a region right above the fence
+     - 113.0 to 114.9 ps to the capture flops over the eight lanes, spread at most 4.8 ps
+     - 65.1 to 66.8 ps to the capture flops, spread at most 5.2 ps
    * - ``scan_clk``
      - west, centre
-     - a buffer chain to each of the ten muxes, delayed so that every tree's registers are reached at one time
+     - a buffer chain to each of the ten muxes, with delay stages that set the trees' arrival in shift mode (see Scan)
      - not measured by a check
      - not measured by a check
 
-The ``core_clk`` and ``dsp_clk`` figures are the project's clock check on run 008's final layout (late arrivals with 5% derates, SS and FF Liberty, extracted parasitics), and the lane figures are the lane check on the same layout. The per-lane table is in the lane capture note (Lane capture margins).
+The ``core_clk`` and ``dsp_clk`` figures are the project's clock check on run 017's final layout (late arrivals with 5% derates, SS and FF Liberty, extracted parasitics), and the lane figures are the lane check on the same layout. The per-lane table is in the lane capture note (Lane capture margins).
 
 What the parent must budget:
 
@@ -117,7 +168,35 @@ The block has ten reset domains, each with an active-low reset port of its own: 
      - the histogram port and the output FIFO's read side
      - ``hist_valid`` is 0 from the second ``dsp_clk`` edge of the reset until the next frame's header. A flush in progress reads and clears the histograms but sends nothing, and the next frame's trailer sets its loss flag.
 
-At power-up all ten resets must be asserted together from the start, with every clock running, and held together for at least 20 lane clocks (47 ns). The handshake phase of each asynchronous FIFO has no reset of its own. It takes a known value only while both sides of the FIFO are seen in reset together, and the overlap must outlast the reset's crossing into the other domain. This is the sequence that the four-state check of the final netlist covers (run 008): every reset low from the start for 20 lane clocks, then released one after another within a cycle of their clocks, ``core_rst_n`` first, then ``dsp_rst_n`` and the lane resets. Sequences in which the two sides of a FIFO are reset one after the other, or overlap for only a few cycles, leave a phase unknown and the FIFO closed (see Limitations). Once the block has been reset this way, each reset can be asserted alone at any time, as the table describes.
+At power-up each of the ten resets must be asserted at least once, for at least 16 cycles of its own clock, with every clock running. The resets may come in any order and need not overlap. From then on each reset can be asserted alone at any time, as the table describes.
+
+The handshake phase registers of the asynchronous FIFOs have no reset of their own. Each side of a FIFO steps its phase to a known value from its own reset and from the other side's reset as its own clock sees it, so both phases are known after the second of the FIFO's two resets, whichever side it was on. The write side of a lane FIFO is reset by ``lane_rst_nL`` and its read side by ``core_rst_n``. The output FIFO is written under ``core_rst_n`` and read under ``dsp_rst_n``. Every crossing between the domains passes through one of these FIFOs or a reset synchronizer, so the block's state is known once all ten resets have been applied. The FIFOs' four-state unit bench shows this for the RTL of commit a20dbca. It starts every register of the lane FIFO and of the output FIFO unknown and applies the write-side and read-side resets in four orders, each reset held for 24 cycles of its own clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Resets
+     - Lane FIFO
+     - Output FIFO
+   * - write side first
+     - released 20 ns before the read-side reset is asserted
+     - pass
+     - pass
+   * - read side first
+     - as write side first, the other way round
+     - pass
+     - pass
+   * - together
+     - asserted together and held for 60 ns
+     - pass
+     - pass
+   * - overlapping
+     - write-side reset asserted four read-clock cycles before the read-side reset is released
+     - pass
+     - pass
+
+In each order 24 words then pass through the FIFO in order and unchanged, with every output known. On the frozen RTL of commit 2da3d9c the same bench left a phase unknown in three orders for the lane FIFO and two for the output FIFO. The four-state check of run 017's final netlist covers one power-up sequence only, with all ten resets low from the start for 20 lane clocks (47 ns), then released one after another within a cycle of their clocks, ``core_rst_n`` first, followed by each reset alone in traffic. It found no unknown control output. The other orders rest on the unit bench of the RTL.
 
 Configuration after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -200,39 +279,53 @@ Sign-off's limits bind the lane windows (``lane_data*`` at 0.350 to 0.826 ns on 
 Scan
 ----
 
-Every flop is a mux-D scan flop (``SDFH`` or ``SDFL``) on one of eight chains. In shift mode ``test_mode`` and ``scan_en`` are both 1 and every domain runs on ``scan_clk`` through its clock mux, at 100 MHz. The chains were stitched after the first global placement. Falling-edge flops come first, and the rest follow tree by tree from late to early clocks (core, dsp, the eight lane trees, then the lanes' word and capture registers), each tree in a serpentine over the die. The whole sequence is cut into eight equal chains, so each chain runs through one or more trees.
+Every flop is a mux-D scan flop (``SDFH`` or ``SDFL``) on one of eight chains. In shift mode ``test_mode`` and ``scan_en`` are both 1 and every domain runs on ``scan_clk`` through its clock mux, at 100 MHz.
+
+Which flops a chain holds is set after the first global placement. Falling-edge flops come first, and the rest follow tree by tree from late to early clocks (core, dsp, the eight lane trees, then the lanes' word and capture registers). The whole sequence is cut into eight equal chains, so each chain runs through one or more trees. Once the clock tree stands, each chain is stitched again by clock leaf. The registers on one leaf of the tree follow each other in a single run, and the runs come in the order that their first registers had. The chain keeps its last register, which drives ``scan_out`` and is never a synchronizer's first stage. A hop between two registers of one leaf meets hold without a buffer, so the hold buffers on scan hops fell from 2,994 in run 008 to 373 in run 017.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
-     - Flops (run 008)
+     - Flops
+     - Leaf runs
      - Functional trees, in chain order
    * - 0
      - 2,607
-     - 128 falling-edge lane capture flops of all lanes, then ``core_clk``
-   * - 1, 2
+     - 213
+     - the 128 falling-edge capture flops of all lanes, then ``core_clk``
+   * - 1
      - 2,607
+     - 212
+     - ``core_clk``
+   * - 2
+     - 2,607
+     - 235
      - ``core_clk``
    * - 3
      - 2,608
+     - 231
      - ``core_clk``
    * - 4
      - 2,607
+     - 196
      - ``core_clk``
    * - 5
      - 2,607
-     - ``core_clk``, ``dsp_clk``, ``lane_clk0``, part of ``lane_clk1``
+     - 197
+     - ``core_clk``, ``dsp_clk``, ``lane_clk0``, 470 flops of ``lane_clk1``
    * - 6
      - 2,607
-     - ``lane_clk1`` to part of ``lane_clk5``
+     - 278
+     - the other 285 flops of ``lane_clk1``, ``lane_clk2`` to ``lane_clk4``, 57 flops of ``lane_clk5``
    * - 7
      - 2,608
-     - ``lane_clk5`` to ``lane_clk7``, the lanes' word and rising-edge capture registers
+     - 198
+     - the other 698 flops of ``lane_clk5``, ``lane_clk6``, ``lane_clk7``, then the lanes' word and rising-edge capture registers
 
-In all 20,858 flops are on the chains. Each flop's scan input takes the previous flop's QN, so the data invert at every stage. The chain order with each flop's edge and the inverters before it is written by the placement stage (``build/layout/3_place/scan_chains.tsv``), and the scan shift check traces the chains of the final netlist afresh from ``scan_in`` to ``scan_out``. That check shifts a pattern through every chain of the final netlist with ``test_mode`` and ``scan_en`` at 1 and every reset held at 1, and it passed on run 008.
+In all 20,858 flops are on the chains, with 1,766 hops between clock leaves (run 017). Each flop's scan input takes the previous flop's QN, so the data invert at every stage. The tree stage writes the chain order, with each flop's edge and the inverters before it, to ``build/layout/4_cts/scan_chains.tsv``. The scan shift check traces the chains of the final netlist afresh from ``scan_in`` to ``scan_out`` and shifts a pattern through every chain with ``test_mode`` and ``scan_en`` at 1 and every reset held at 1. It passed on run 017's final netlist.
 
-The scan clock reaches each of the ten muxes through a buffer chain of its own, and delay stages in the chains of the shallow trees bring every tree's mean arrival to the deepest one's at the fast corner. Shift is timed at SS and FF, and its hold margin is the tightest in the block (+3.3 ps at FF in run 009).
+The scan clock reaches each of the ten muxes through a buffer chain of its own. Delay stages bring the mean arrival of the ``core_clk`` and ``dsp_clk`` registers to one time at the fast corner, and the lane trees are aimed 45 ps earlier, so that the tester's inputs meet hold at the capture registers without buffers on the lane inputs. Delay can only be added, so a lane tree that is already late in its own right leads by less. In run 017 the tree stage estimated leads of 41, 29 and 8 ps for lanes 5, 6 and 7. Shift is timed at SS, TT and FF. Its hold margin was +13.0 ps at FF in the flow's report of run 017, and +9.8 ps at FF in sign-off's reading of run 018 (``scan_in[2]`` into the scan input of a matcher register).
 
 Capture is not a mode of the constraints. For a capture cycle ``test_mode`` stays at 1, ``scan_en`` goes to 0 for one or more ``scan_clk`` pulses and the resets stay at 1. The clock gates then follow their functional enables, since their test enable is ``scan_en``, and the SRAMs' read and write enables are no longer held off. The SRAMs are not on the chains and their contents are unknown after power-up until the core reset's sweep has written them, so capture patterns must treat SRAM read data as unknown. Paths under ``scan_clk`` with ``scan_en`` at 0 have not been timed by sign-off or by the flow, the crossings between the functional domains among them. The chip team must time such a capture mode before it uses the chains for anything beyond shift.
 
@@ -277,60 +370,63 @@ The block has one supply of each kind, ``VDD`` and ``VSS``, on a grid of its own
      - 1.6
      - 21.6
 
-The parent connects to the 13 ``VDD`` and 13 ``VSS`` straps on M9, which run across the core height. Signals use M2 to M7 only, but the abstract blocks every layer that the block occupies, M8 and M9 included, so the parent routes around the block.
+The parent connects to the 13 ``VDD`` and 13 ``VSS`` straps on M9, which run across the core height. Signals use M2 to M7 only. The abstract blocks M1 to M7 over the whole block, gives the block's ten M8 straps as obstructions and leaves M9 free but for the supply pins, so the parent can route over the block on M8 and M9 between the straps.
 
-Sign-off's IR-drop check feeds each rail over the block's M9 pins and takes the workload run's power with 2 mW added for each SRAM, as the specification assumes. It read a static drop of 2.34% (16.4 mV) against the limit of 3% per rail (run 009). The drops of the block and of the parent's grid add, so the parent's share of the rail must leave room for this figure. The whole block drew 114.6 mW in the workload run, of which 94.3 mW in the SRAMs (run 009, an estimate, since the SRAM has only a typical view).
+Sign-off's IR-drop check feeds each rail over the block's M9 pins and takes the workload run's power with 2 mW added for each SRAM, as the specification assumes. It read a static drop of 2.30% (16.1 mV) on ``VDD`` and 2.26% (15.8 mV) on ``VSS``, against the limit of 3% per rail (run 018). The drops of the block and of the parent's grid add, so the parent's share of the rail must leave room for this figure. The whole block drew 114.5 mW in the workload run at the typical corner, of which 94.3 mW in the SRAMs (run 018). Both the power and the drop are estimates, since the SRAM has only a typical view.
 
 SRAM view
 ---------
 
 The 12 SRAMs are the kit's ``fakeregfile_128x64`` (1R1W, 128 x 64, bit write mask). Its views limit what the block's figures mean:
 
-- Its Liberty has a typical corner only, which the block uses at SS and FF alike with a derate of 10% each way on the macro's delays. Every setup and hold figure on a path through an SRAM is therefore an estimate, the worst functional setup slack (+28.9 ps at SS, run 009) among them.
+- Its Liberty has a typical corner only, which the block uses at SS and FF alike with a derate of 10% each way on the macro's delays. Every setup and hold figure on a path through an SRAM is therefore an estimate. The worst functional setup path of run 018 (+23.9 ps at SS, from a lane FIFO entry to the lane's reader) passes no SRAM.
 - Its power figures come from the same typical view, and are estimates.
 - It has no layout. The block's GDS holds it as an empty cell, and DRC and LVS of the block see it as a black box. The chip must replace it with a real macro of the same footprint and pins, and then time and check the block again.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views``. The layout views come from the final database of the layout flow, the timing views one corner a session from the functional constraints without their input drivers, which the parent's own cells replace.
+``make views`` writes the hand-off views of the final layout into ``build/views``, and ``make check-views`` times the block in a small parent from its LEF and Liberty against the block's own timing. The LEF and Liberty files are also kept in ``handoff/``. The hand-off views note (Hand-off views) describes each view, the conventions of the timing model and the check in detail.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - Files under ``build/views``
      - Use
    * - layout
      - ``gds/saharsa_mpr.gds``
      - the chip's GDS merge. The SRAMs are empty cells
    * - abstract
      - ``lef/saharsa_mpr.lef``
-     - floorplanning, placement and routing of the parent. Occupied layers are blocked whole
-   * - netlist
-     - ``verilog/saharsa_mpr.v``
-     - parent simulation and flat timing, without power pins
-   * - timing, SS
-     - ``lib/saharsa_mpr_slow.lib``
-     - parent setup timing, functional mode
-   * - timing, FF
-     - ``lib/saharsa_mpr_fast.lib``
-     - parent hold timing, functional mode
-   * - parasitics, SS and FF
-     - ``spef/saharsa_mpr_slow.spef``, ``spef/saharsa_mpr_fast.spef``
-     - flat timing of the parent with the block's netlist. The kit has one set of extraction rules, so both hold the same wires
-   * - constraints
+     - floorplanning, placement and routing of the parent. M1 to M7 are blocked whole, M8 holds the straps as obstructions and M9 is open but for the supply pins
+   * - netlists
+     - ``verilog/saharsa_mpr.v``, ``verilog/saharsa_mpr_power.v``
+     - parent simulation and flat timing, without and with supply pins
+   * - timing, functional mode
+     - ``lib/saharsa_mpr_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - parent timing at SS, TT and FF
+   * - timing, shift mode
+     - ``lib/saharsa_mpr_shift_slow.lib``, ``_shift_fast.lib``
+     - parent timing of the scan ports at SS and FF
+   * - parasitics
+     - ``spef/saharsa_mpr_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - flat timing of the parent with the block's netlist. The kit has one set of extraction rules, so all three hold the same wires
+   * - block constraints
      - ``sdc/saharsa_mpr.func.sdc``, ``sdc/saharsa_mpr.shift.sdc``
-     - the block's own constraints for each mode, for flat timing and for the parent's budgets
+     - the block's own constraints for each mode, for flat timing
+   * - parent constraints
+     - ``sdc/saharsa_mpr.parent_func.sdc``, ``sdc/saharsa_mpr.parent_shift.sdc``
+     - fragments that apply each mode's case analysis to the block's instance
 
-The constraint views source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which places the port budgets at the mean register arrival, so a parent tool without that file must replace those lines with the clock and reference pin that they give.
-
-The Liberty views cover the functional mode at SS and FF only. There is no typical view, no view of shift mode and no netlist with power pins, so shift timing at the parent and any check that needs supply pins must use the netlist and SPEF flat. Where the hold margin is small, as in shift mode, the parent should time the block flat rather than from the Liberty views.
+On run 017's views the check compared 1,648 figures and found the largest difference 0.878 ps, against a tolerance of 2 ps. The block constraints source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which places the port budgets at the mean register arrival, so a parent tool without that file must replace those lines with the clock and reference pin that they give. Where the hold margin is small, as in shift mode, the parent should time the block flat rather than from the Liberty views.
 
 Limitations
 -----------
 
-- The block is not signed off. Sign-off of run 008's layout (run 009) failed on clock-pin slew at the typical corner, 86.6 ps against 60 ps on 139 lane capture word registers.
-- Hold in shift mode at FF is met by 3.3 ps and the data spread of lane 7 by 3.3 ps (runs 009 and 008).
-- The handshake phase registers of the asynchronous FIFOs have no reset of their own. The FIFOs' four-state unit bench (``make unit-xprop``) starts them unknown and fails on the frozen RTL in three of four reset orders for the lane FIFO and two for the output FIFO, which is why the power-up sequence above keeps all resets asserted together.
-- Capture mode is not timed, and the SRAM views are typical-only, as described above.
+- The block is not signed off. Run 018, the whole sign-off of run 017's layout from a checkout of commit 8f255c7, ended ``SIGNOFF FAIL`` with 29 checks passed and one failed. The clocks check failed only on its two pending rows for the clock-pin slew at the typical corner, since that slew now passes (35.4 ps against 60 ps, no pin over). The pending list is empty from commit d3079bd, which that checkout did not hold. A whole run that ends ``SIGNOFF PASS`` is still to come.
+- Shift mode keeps the smallest hold margin in the block at FF, as given under Scan, and functional hold at FF follows with +12.0 ps (run 018).
+- Two mutant survivors of the testbench stay open. Mutant 28 lets lane 4 accept a word one lane clock earlier after a core reset, and mutant 104 lets the histogram port take one more word into its output register in the first cycle of a dsp reset. Both differ from the design only where the interface leaves the outcome free (the edge at which a lane FIFO reopens, ``hist_data`` while ``hist_valid`` is 0), and neither is proved equal to the design.
+- The SRAM views are typical-only, with the limits given under SRAM view.
+- Capture mode is not timed, as described under Scan.
+- The design has 63,059 cells at synthesis and 72,880 after routing (run 017). At synthesis that is about a quarter above the plan's 50,000, and the core grew with it to 273.13 x 106.65 um against the plan's first estimate near 230 x 92 um.
