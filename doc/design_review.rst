@@ -21,7 +21,7 @@ The plan was reviewed twice against the requirements, and each finding was recor
      - At depth 4 the pointer round trip (4 to 6 lane words) leaves the writer seeing a full FIFO at full rate, so one word in five is dropped. A 12-entry ring with a 5-bit Gray count changes three bits at the wrap.
      - high
      - Storage of ``LANE_FIFO_DEPTH`` plus a six-entry round-trip allowance, on an even ring whose Gray code changes one bit at the wrap. Flags straight from the second synchronizer stage.
-     - bench runs ``test=workload``, ``test=drift`` and ``test=stall`` at the built depth of 4; the lane FIFO unit bench ``tb/unit/lane_fifo_depths_tb.sv`` (``make unit-fifo``) at depths 4, 6, 8 and 16
+     - bench runs ``test=workload``, ``test=drift`` and ``test=stall`` at the built depth of 4; the lane FIFO unit bench ``tb/unit/lane_fifo_depths_tb.sv`` (``make unit-fifo``) at depths 4, 6, 8 and 16; every bench run at depths 8 and 16 (``make bench-depths``)
    * - R3
      - A subframe marker meets lane 3's full FIFO and is dropped like a photon. The other lanes then pair different subframes at every later barrier.
      - high

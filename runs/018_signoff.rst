@@ -77,8 +77,12 @@ Shift mode, FF, hold: a scan input into the first flop of chain 2::
 
 The lane inputs' hold in shift mode at SS reads +14.6 ps here against +26.8 ps in the flow's
 one-corner report, since sign-off places the tester's window at its own mean register
-arrival. Run 009's shift hold at FF of +3.3 ps was a scan hop; the hops now lie on one clock
-leaf or take buffers, and the worst shift hold at FF is the tester's ``scan_in[2]`` at +9.8 ps.
+arrival. Run 009's report of its +3.3 ps shift hold at FF was not kept. On run 008's layout,
+rebuilt in run 010, the flow's one-corner report at FF put the worst shift hold on a scan hop
+(``u_status.g_lane[5].drop_count_q[12]`` SI, +6.9 ps). The hops now lie on one clock leaf or
+take buffers, and the worst shift hold at FF is the tester's ``scan_in[2]`` at +9.8 ps. The
+capture-to-word paths inside each lane, whose branches now differ, meet setup and hold in
+every mode and corner, as every slack item passed.
 
 Figures
 -------
