@@ -189,3 +189,12 @@ reached. From run 010 on they come from the flow's report of each corner alone i
      - 0
      - 16,633
      - `018_signoff.rst <018_signoff.rst>`_
+   * - 019
+     - make signoff from a clean clone, SIGNOFF PASS
+     - +23.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 16,633
+     - `019_release.rst <019_release.rst>`_
