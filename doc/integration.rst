@@ -424,7 +424,7 @@ On run 017's views the check compared 1,648 figures and found the largest differ
 Limitations
 -----------
 
-- The block is not signed off. Run 018, the whole sign-off of run 017's layout from a checkout of commit 8f255c7, ended ``SIGNOFF FAIL`` with 29 checks passed and one failed. The clocks check failed only on its two pending rows for the clock-pin slew at the typical corner, since that slew now passes (35.4 ps against 60 ps, no pin over). The pending list is empty from commit d3079bd, which that checkout did not hold. A whole run that ends ``SIGNOFF PASS`` is still to come.
+- The block is signed off. ``make signoff`` from a clean clone of commit 2d9eb64 with an empty build folder rebuilt run 017's layout exactly and ended ``SIGNOFF PASS`` with 31 checks passed, and every own check passed (run 019). Run 018 before it had failed only on the two pending rows of the clock-pin slew at the typical corner, which now passes (35.4 ps against 60 ps, no pin over).
 - Shift mode keeps the smallest hold margin in the block at FF, as given under Scan, and functional hold at FF follows with +12.0 ps (run 018).
 - Two mutant survivors of the testbench stay open. Mutant 28 lets lane 4 accept a word one lane clock earlier after a core reset, and mutant 104 lets the histogram port take one more word into its output register in the first cycle of a dsp reset. Both differ from the design only where the interface leaves the outcome free (the edge at which a lane FIFO reopens, ``hist_data`` while ``hist_valid`` is 0), and neither is proved equal to the design.
 - The SRAM views are typical-only, with the limits given under SRAM view.

@@ -4,13 +4,13 @@ Saharsa-MPR is the spot-tracking macropixel router of a stacked SPAD depth senso
 
 ![Layout of saharsa_mpr](doc/layout.png)
 
-**Status: the final layout (run 017) passed every sign-off check in its whole run (run 018), whose only failure was the pending list: the two rows that listed the clock-pin slew at the typical corner, which now passes, had to go. The list is now empty (commit d3079bd). The release run from a clean clone with an empty build folder (`make signoff`, then `signoff run --release`, run 019) decides the verdict; until it ends in SIGNOFF PASS the block is not signed off.**
+**Status: signed off.** `make signoff` from a clean clone of commit 2d9eb64 with an empty build folder rebuilt the final layout (run 017) exactly, ran the whole sign-off and the own checks, and ended in `SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels`, with every own check passing and `signoff/pending` empty (run 019). The release run `signoff run --release` follows on the same clone.
 
 The picture (run 017) shows the four bank-pair tiles of SRAMs (slate) on the north edge, each lane's capture fence and FIFO write-side region (orange, outlined) above its pins on the south edge, the histogram port and output FIFO (red) above the histogram pins at the east end, the matchers (yellow), window table (green), crossbar (cyan), banks and count pairs (blue) and tracker (magenta), with the clock trunks in grey.
 
 ## Targets
 
-The layout is run 017 (flow commit 71d4927, RTL a20dbca). Sign-off figures come from its whole sign-off run 018 on commit 8f255c7 with the layout copied in, the own checks from `make checks` on the same layout. Figures marked *est.* rest on the SRAM's typical-only views.
+The layout is run 017 (flow commit 71d4927, RTL a20dbca). Sign-off figures come from its whole sign-off run 018 on commit 8f255c7 with the layout copied in, repeated exactly by the release run 019 (commit 2d9eb64), the own checks from `make checks` on the same layout. Figures marked *est.* rest on the SRAM's typical-only views.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
