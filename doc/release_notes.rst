@@ -24,7 +24,7 @@ Release record
    * - Project's own checks in the same run (``make checks``)
      - 7 passed, 0 failed: clocks, lanes, Gray pointers, cells, scan shift, four-state reset, views in a parent (run 019)
    * - ``signoff run signoff/saharsa_mpr.toml --release``, last line
-     - not yet ended when this note was written; see ``runs/019_release.rst``
+     - ``SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels``, with all five planted faults caught (run 019)
    * - Items on ``signoff/pending`` at release
      - none
 

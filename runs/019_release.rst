@@ -24,4 +24,13 @@ The figures equal run 018's, and the record check (18 of 18) found them within 2
     check_views: PASS (1648 figures within 2 ps, worst 0.878 ps)
     7 passed, 0 failed
 
-``signoff run signoff/saharsa_mpr.toml --release`` followed in the same clone.
+``signoff run signoff/saharsa_mpr.toml --release`` followed in the same clone and took 44
+minutes. It planted all five faults of the configuration, the four release-only ones
+included, and each turned its item from pass to fail (faults, 5 of 5)::
+
+    PASS  faults       5 of 5 items passed, 162 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures equal the whole run's and the README's. Commit 2d9eb64 is release 1.0, tagged
+``v1.0``.
