@@ -24,7 +24,7 @@ The figures equal run 018's, and the record check (18 of 18) found them within 2
     check_views: PASS (1648 figures within 2 ps, worst 0.878 ps)
     7 passed, 0 failed
 
-``signoff run signoff/saharsa_mpr.toml --release`` followed in the same clone and took 44
+``signoff run signoff/saharsa_mpr.toml --release`` followed in the same clone and took 42
 minutes. It planted all five faults of the configuration, the four release-only ones
 included, and each turned its item from pass to fail (faults, 5 of 5)::
 
