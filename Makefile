@@ -129,3 +129,6 @@ include checks.mk
 # UNIT AND DEPTH BENCHES
 -include tb/unit/unit.mk
 -include tb/bench.mk
+
+# RELEASE 1.1
+include eco/eco.mk

@@ -1,0 +1,91 @@
+# RELEASE 1.1: SRAM READ DATA IN SCAN CAPTURE, AS AN ECO ON THE 1.0 LAYOUT
+# The 1.0 RTL and layout scripts stay as they are. The RTL change is a patch that is
+# applied to a copy of rtl/, and the layout change is a script on the routed 1.0 database.
+
+ECO_DIR      := build/eco
+ECO_RTL_DIR  := $(ECO_DIR)/rtl
+ECO_RTL_LIST := $(ECO_RTL_DIR)/files.f
+ECO_PATCH    := eco/test_mode.patch
+ECO_SYNTH_DIR     := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).synth.v
+ECO_SYNTH_WORDS   := $(ECO_SYNTH_DIR)/$(TOP).words.v
+
+.PHONY: eco-rtl eco-synth
+
+# PATCHED RTL
+eco-rtl: $(ECO_RTL_LIST)
+
+$(ECO_DIR)/rtl.sha256: FORCE
+	@$(call stamp,$@,$(RTL_LIST) $(RTL_FILES) $(ECO_PATCH),)
+
+$(ECO_RTL_LIST): $(ECO_DIR)/rtl.sha256
+	rm -rf $(ECO_RTL_DIR) $(ECO_DIR)/patch
+	mkdir -p $(ECO_DIR)/patch
+	cp -r rtl $(ECO_DIR)/patch/
+	patch -p1 -d $(ECO_DIR)/patch --no-backup-if-mismatch < $(ECO_PATCH)
+	mv $(ECO_DIR)/patch/rtl $(ECO_RTL_DIR)
+	rmdir $(ECO_DIR)/patch
+	sed -e 's|^rtl/|$(ECO_RTL_DIR)/|' $(RTL_LIST) > $@
+
+# PATCHED RTL, SYNTHESIZED AS THE REFERENCE
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_RTL_LIST) FORCE
+	@$(call stamp,$@,$(ECO_RTL_LIST) $$(cat $(ECO_RTL_LIST)) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,depth=$(LANE_FIFO_DEPTH) vt=$(SYNTH_VT))
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	$(call synth_netlist,$(ECO_SYNTH_DIR),$(LANE_FIFO_DEPTH),$(ECO_RTL_LIST),$(FUNC_SDC))
+
+$(ECO_SYNTH_WORDS): $(ECO_SYNTH_NETLIST)
+
+# ECO STAGE
+# The routed 1.0 database that make rebuilt is the start. The stage runs again when the
+# content of its inputs changes.
+ECO_START_ODB  := build/layout/final/$(TOP).odb
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_FINAL_DIR  := $(ECO_LAYOUT_DIR)/final
+ECO_FINAL_ODB  := $(ECO_FINAL_DIR)/$(TOP).odb
+ECO_FINAL_DEF  := $(ECO_FINAL_DIR)/$(TOP).def
+ECO_FINAL_GDS  := $(ECO_FINAL_DIR)/$(TOP).gds
+ECO_INPUTS      = $(ECO_START_ODB) eco/scan_capture.tcl flow/settings.tcl flow/common.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+ECO_CPUS    ?= 0-5
+ECO_THREADS ?= 6
+
+.PHONY: eco-layout eco-design
+
+eco-layout: $(ECO_FINAL_GDS)
+
+$(ECO_LAYOUT_DIR)/inputs.sha256: FORCE
+	@test -f $(ECO_START_ODB) || { echo "$(ECO_START_ODB) is missing: make the 1.0 layout first"; exit 1; }
+	@$(call stamp,$@,$(ECO_INPUTS),)
+
+$(ECO_FINAL_DEF): $(ECO_LAYOUT_DIR)/inputs.sha256
+	@mkdir -p $(ECO_LAYOUT_DIR)/logs
+	@echo "layout: ECO on the 1.0 database"
+	@LAYOUT_DIR=$(ECO_LAYOUT_DIR) LAYOUT_THREADS=$(ECO_THREADS) ECO_START_ODB=$(ECO_START_ODB) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PNR_HOOKS=$(PNR_HOOKS) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	  taskset -c $(ECO_CPUS) $(PNR) -exit eco/scan_capture.tcl > $(ECO_LAYOUT_DIR)/logs/eco.log 2>&1 \
+	  || { tail -30 $(ECO_LAYOUT_DIR)/logs/eco.log; echo "layout: ECO failed, see $(ECO_LAYOUT_DIR)/logs/eco.log"; exit 1; }
+
+-include eco/capture.mk
+-include eco/timing.mk
+-include eco/equiv.mk
+
+# The 1.0 flow's own recipes write the GDS and the views of the ECO's database, which
+# they take as given.
+ECO_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk LAYOUT_DIR=$(ECO_LAYOUT_DIR) LAYOUT_CPUS=$(ECO_CPUS) -o $(ECO_FINAL_DEF)
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) scripts/gds_merge.py
+	rm -f $@
+	$(ECO_FLOW) $@
+
+# DESIGN DESCRIPTION
+# The bench and the checks of sign-off read the patched RTL copy.
+ECO_DESIGN := $(ECO_DIR)/design.json
+
+eco-design: $(ECO_DESIGN)
+
+$(ECO_DESIGN): design.json eco/design.py $(ECO_RTL_LIST)
+	$(PYTHON) eco/design.py design.json $@ --rtl $(ECO_RTL_DIR)
+
+-include eco/bench.mk
