@@ -89,3 +89,17 @@ $(ECO_DESIGN): design.json eco/design.py $(ECO_RTL_LIST)
 	$(PYTHON) eco/design.py design.json $@ --rtl $(ECO_RTL_DIR)
 
 -include eco/bench.mk
+
+# LAYOUT PICTURE
+# The picture of 1.0 with the ECO's cells ringed.
+ECO_LAYOUT_PNG := doc/layout_1.1.png
+ECO_PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO_LAYOUT_PNG)
+
+$(ECO_LAYOUT_PNG): $(ECO_FINAL_DEF) scripts/layout_picture.py
+	taskset -c $(ECO_CPUS) $(PYTHON) scripts/layout_picture.py --def $(ECO_FINAL_DEF) \
+	  $(addprefix --lef ,$(ECO_PICTURE_LEFS)) --mark '^eco_' --out $@

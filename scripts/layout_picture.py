@@ -23,6 +23,7 @@ MACRO = 0x6878a0
 MACRO_EDGE = 0xe0e4f0
 FENCE = 0xffffff
 CLOCK = 0xb8bcc8
+MARK = 0x00ff80
 HIDDEN = re.compile(r"(FILLER|TAPCELL|DECAP)")
 
 
@@ -118,6 +119,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--max-bytes", type=int, default=300_000)
+    parser.add_argument("--mark", help="regular expression of cell names drawn with a ring, such as an ECO's cells")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -145,6 +147,7 @@ def main():
     macro_layer = add_layer(view, layout, 30, MACRO, frame=MACRO_EDGE, width=2)
     fence_layer = add_layer(view, layout, 31, FENCE, dither=1, width=1)
     clock_layer = add_layer(view, layout, 32, CLOCK)
+    mark_layer = add_layer(view, layout, 33, MARK, frame=MARK, width=2)
 
     top.shapes(die_layer).insert(db.DBox(*die))
     patterns = [re.compile(pattern) for _, pattern, _ in UNITS]
@@ -167,6 +170,19 @@ def main():
                 break
         else:
             top.shapes(other_layer).insert(box)
+    # A marked cell is a few pixels wide, so a ring of 4 um around it shows where it stands.
+    marked = 0
+    if args.mark:
+        for name, component in components.items():
+            if re.match(args.mark, name):
+                box = footprint(component, sizes)
+                ring = db.Region(box.enlarged(2.0, 2.0).to_itype(layout.dbu))
+                ring -= db.Region(box.enlarged(1.4, 1.4).to_itype(layout.dbu))
+                top.shapes(mark_layer).insert(ring)
+                marked += 1
+        if marked == 0:
+            print(f"layout_picture: no cell matches {args.mark}", file=sys.stderr)
+            return 1
     for x0, y0, x1, y1 in fences:
         top.shapes(fence_layer).insert(db.DBox(x0, y0, x1, y1))
 
@@ -200,6 +216,8 @@ def main():
     for (label, _, colour), count in zip(UNITS, counts):
         print(f"layout_picture: {label}: {count} registers, #{colour:06x}")
     print(f"layout_picture: {trunks} clock flight lines")
+    if args.mark:
+        print(f"layout_picture: {marked} cells marked")
     size = os.path.getsize(args.out)
     print(f"layout_picture: wrote {args.out}, {args.width} x {height} pixels, {size} bytes")
     if size > args.max_bytes:
