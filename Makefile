@@ -102,15 +102,25 @@ signoff: synth
 design:
 	python3 scripts/ci_design_json.py
 
-# HAND-OFF VIEWS: SDC per mode here, the layout views from the flow
-views:
-	mkdir -p $(VIEWS_DIR)/sdc
-	cp $(FUNC_SDC) $(VIEWS_DIR)/sdc/$(TOP).func.sdc
-	cp $(SHIFT_SDC) $(VIEWS_DIR)/sdc/$(TOP).shift.sdc
-	$(MAKE) -f $(LAYOUT_MK) $(VIEWS_TARGET) VIEWS_DIR=$(abspath $(VIEWS_DIR))
+# HAND-OFF VIEWS
+# The views of the final database under LAYOUT_DIR (or beside FINAL_DEF), written into
+# VIEWS_DIR, as in make views LAYOUT_DIR=build/eco/layout VIEWS_DIR=build/eco/views. The final
+# stage's input stamp is taken as old, so the views never start a layout stage.
+ifeq ($(origin FINAL_DEF),command line)
+LAYOUT_DIR ?= $(patsubst %/final/,%,$(dir $(FINAL_DEF)))
+endif
+LAYOUT_DIR ?= build/layout
+FINAL_DEF  ?= $(LAYOUT_DIR)/final/$(TOP).def
 
-# The views timed in a parent against the routed block, its bad input, and the committed copy.
-check-views check-views-bad handoff:
+views:
+	@test $(FINAL_DEF) = $(LAYOUT_DIR)/final/$(TOP).def || { echo "the views read the database of $(LAYOUT_DIR)/final, not $(FINAL_DEF)"; exit 1; }
+	@test -f $(FINAL_DEF) || { echo "$(FINAL_DEF) is missing: run the layout first"; exit 1; }
+	$(MAKE) -f $(LAYOUT_MK) $(VIEWS_TARGET) -o $(LAYOUT_DIR)/stamps/final.sha256 \
+	  LAYOUT_DIR=$(LAYOUT_DIR) FINAL_DEF=$(FINAL_DEF) VIEWS_DIR=$(abspath $(VIEWS_DIR))
+
+# The views timed in a parent against the routed block, the hand-off SDC read alone, their bad
+# inputs, and the committed copy.
+check-views check-views-bad check-view-sdc check-view-sdc-bad handoff:
 	$(MAKE) --no-print-directory -f $(LAYOUT_MK) $@ VIEWS_DIR=$(abspath $(VIEWS_DIR)) LAYOUT_CPUS=$(CHECK_CPUS) LAYOUT_THREADS=$(CHECK_THREADS)
 
 ci:

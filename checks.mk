@@ -30,7 +30,7 @@ CHECK_XPROP_NS ?= 1000
 
 CHECK_LANES := 0 1 2 3 4 5 6 7
 CHECK_TARGETS := check-clocks check-lanes check-gray check-cells check-scan check-xprop check-views
-CHECK_BAD_TARGETS := check-clocks-bad check-lanes-bad check-gray-bad check-cells-bad check-scan-bad check-xprop-bad check-views-bad
+CHECK_BAD_TARGETS := check-clocks-bad check-lanes-bad check-gray-bad check-cells-bad check-scan-bad check-xprop-bad check-views-bad check-view-sdc-bad
 
 .PHONY: checks checks-bad lane-table $(CHECK_TARGETS) $(CHECK_BAD_TARGETS)
 

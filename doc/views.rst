@@ -3,6 +3,8 @@ Hand-off views
 
 The block is handed to chip integration as a hard macro. ``make views`` writes every view from the final database of the layout flow into ``build/views``, and ``make check-views`` times the block in a small parent from its LEF and Liberty and compares the result with the block's own timing. The LEF and the Liberty files are also kept in ``handoff/``, where sign-off compares them with the ones just built.
 
+``LAYOUT_DIR`` and ``VIEWS_DIR`` select another final database and folder, so ``make views LAYOUT_DIR=build/eco/layout VIEWS_DIR=build/eco/views`` writes release 1.1's views from the ECO layout with the same rules (``FINAL_DEF`` may be given instead of ``LAYOUT_DIR``). The target never starts a layout stage. It takes the final DEF as it stands and stops if that file is missing.
+
 Views
 -----
 
@@ -35,7 +37,7 @@ Views
      - extracted wires of the routed block, for flat timing with the netlist
    * - block constraints
      - ``sdc/saharsa_mpr.func.sdc``, ``sdc/saharsa_mpr.shift.sdc``
-     - the block's own constraints, for flat timing with the netlist and SPEF
+     - the block's own constraints of each mode with the reference pins written out, for flat timing with the netlist and SPEF
    * - parent constraints
      - ``sdc/saharsa_mpr.parent_func.sdc``, ``sdc/saharsa_mpr.parent_shift.sdc``
      - the constraints that a parent applies to the block's instance in each mode
@@ -108,7 +110,62 @@ Two conventions of the model must be known to the parent's timer:
 - Delays (clock to output and insertion) are written without derates, so the parent's 5% early and late derates apply to them as to its own cells. Setup and hold values already hold the block's derates, the SRAM's 10% among them, and are not derated again. The parent must therefore not exempt the block's instance from its derates. A clock-to-output path through an SRAM, if one existed, would get 5% in the parent against 10% in the block, but no output path of the block passes an SRAM.
 - Each clock-to-output arc comes twice. The group with an ``sdf_cond`` holds the early times and the other the late ones, so a timer that takes the least and the greatest arc reads both correctly.
 
-The views are deterministic: two builds from run 008's DEF gave the same Liberty and LEF files byte for byte. The SPEF is not, since the extraction runs on several threads and the last digit of some capacitances and the numbering of some coupling nodes change between runs. The kit has one set of extraction rules, so the three SPEF files hold the same wires.
+The views are deterministic: two builds from run 008's DEF gave the same Liberty and LEF files byte for byte, and so did a build of every view from run 017's DEF into another folder, against ``build/views``. The SPEF is not, since the extraction runs on several threads and the last digit of some capacitances and the numbering of some coupling nodes change between runs. The kit has one set of extraction rules, so the three SPEF files hold the same wires.
+
+Block constraints
+-----------------
+
+The mode's constraints (``constraints/func.sdc``, ``constraints/shift.sdc``) load the sign-off command's SDC procedures by an absolute path (``/opt/signoff/sdc.tcl``) and take each port budget's clock from ``at_mean_arrival``. After the clock tree that call returns ``-clock CLOCK -reference_pin PIN``, where PIN is the clock pin of the rising-edge register whose arrival lies nearest the mean over all loaded corners. A parent's timer has neither the file nor the procedure, so the hand-off SDC cannot be a copy.
+
+``scripts/write_view_sdc.tcl`` writes it instead, in one router session for each mode. The session reads the final DEF with the views' SPEF at the slow, typical and fast corners together, reads the mode's constraints as sign-off does once the tree is built, and writes them out again with these changes:
+
+- the line that loads the procedures is left out;
+- each ``at_mean_arrival`` call is left out, and its words, ``-clock CLOCK -reference_pin [get_pins {PIN}]``, are written into every port delay that used them;
+- a header names the script, the source constraints and the DEF with its sha256.
+
+Every other line is kept as it stands, the input driving cells included. The script stops on any line that still calls a procedure or sources a file. One reference pin serves all three corners. The pins are chosen again whenever the final DEF changes, so release 1.1's layout may give other ones.
+
+On run 017's final layout (DEF sha256 9fe0f577d176f4da) the script chose these pins. The offset is the pin's arrival minus the mean arrival of its clock, each taken midway between early and late, as the procedure takes them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Reference pin
+     - Offset at SS, TT, FF (ps)
+   * - functional
+     - ``dsp_clk``
+     - ``u_hist_port.output_data\[61\]$_DFFE_PP_/CLK``
+     - 0.021, -0.003, -0.024
+   * - functional
+     - ``core_clk``
+     - ``u_crossbar.g_bank\[6\].g_arrival\[4\].entry_1\[2\]$_DFF_P_/CLK``
+     - -0.059, 0.063, -0.083
+   * - shift
+     - ``scan_clk``
+     - ``u_crossbar.g_bank\[0\].g_arrival\[3\].entry_0\[12\]$_DFF_P_/CLK``
+     - 1.362, 0.565, 0.599
+
+We also ran the script with one corner loaded at a time. Sign-off times one corner a session and so picks in that way. In functional mode every corner alone picked another register for both clocks, each within 0.001 ps of that corner's mean, because thousands of registers lie close to the mean. In shift mode SS and TT alone picked the same pin as all three corners, and FF alone picked ``g_lane\[7\].u_lane.u_fifo.g_row\[10\].entry\[4\]$_DFF_P_/CLK`` at -0.258 ps. Against the corner's own choice, the single pin therefore moves a budget by at most 0.083 ps in functional mode and by 0.857 ps in shift mode at FF, where the tester's budgets are 4 ns. The shift offset at SS is 1.362 ps whichever way the corners are loaded, since no register on ``scan_clk`` lies nearer the mean there.
+
+``make check-view-sdc`` shows that each file stands alone. A fresh router session reads the hand-off netlist, the kit's SS Liberty and the SDC. No sign-off procedure is defined in it, and every ``source`` is refused while the SDC is read, so the check does not depend on whether the sign-off command is installed. The check fails on any error and on any object query without ``-quiet`` that matches nothing. On run 017's views both files passed, with 160 object queries in functional mode and 22 in shift mode, all matched. ``make check-views`` runs this check first.
+
+``make check-view-sdc-bad`` runs the same check on four copies, and passes only if each fails with its own finding:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Finding
+   * - ``constraints/func.sdc`` unchanged
+     - the constraints source ``/opt/signoff/sdc.tcl`` (line 38)
+   * - ``constraints/func.sdc`` with the procedures' path pointed at a missing file
+     - the constraints source ``.../missing/sdc.tcl`` (line 38)
+   * - ``constraints/func.sdc`` without that line
+     - invalid command name ``at_mean_arrival`` (line 53)
+   * - the hand-off ``saharsa_mpr.func.sdc`` with every reference pin renamed
+     - ``get_pins {missing_u_hist_port.output_data\[61\]$_DFFE_PP_/CLK}`` matches nothing
 
 Parent constraints
 ------------------
@@ -125,7 +182,7 @@ The rest stays with the parent, because it depends on where the block's pins are
 View check
 ----------
 
-``make check-views`` runs two timer sessions for each mode and corner (functional at SS, TT and FF, shift at SS and FF). The parent session reads the technology LEF, the block's LEF and one Liberty view, links ``flow/parent/saharsa_parent.v`` (the block wired straight to the parent's ports) and reads ``flow/parent/parent_func.sdc`` or ``parent_shift.sdc``. These carry the block's clocks, uncertainties, derates, loads and port budgets to the parent's ports and source the fragment above. The block session reads the routed DEF, the view's SPEF of the corner and the constraints that the view was written from. Both then report, at the block's pins:
+``make check-views`` runs two timer sessions for each mode and corner (functional at SS, TT and FF, shift at SS and FF). The parent session reads the technology LEF, the block's LEF and one Liberty view, links ``flow/parent/saharsa_parent.v`` (the block wired straight to the parent's ports) and reads ``flow/parent/parent_func.sdc`` or ``parent_shift.sdc``. These carry the block's clocks, uncertainties, derates, loads and port budgets to the parent's ports and source the fragment above. The block session reads the routed DEF, the view's SPEF of the corner and the mode's hand-off SDC, with the two changes that the views' constraints have (no input driving cells, no reset bound), so it needs no sign-off procedure either. Both then report, at the block's pins:
 
 - the required times of lane 0 (16 data bits on both edges and valid), ``hist_ready`` and every raw reset, or of ``scan_in`` and the resets in shift mode, for each launch edge and data transition, early (hold) and late (setup);
 - the arrival times of ``hist_valid`` and the 64 ``hist_data`` bits, or of ``scan_out``, early and late.
@@ -235,8 +292,11 @@ The check took 78 s on two cores, and ``build/views/check/figures.tsv`` lists ev
    FAIL: func slow: required late lane_data0[3] lane_clk0 rise rise differs by 1182.524 ps (block 1166.786, parent 2349.310)
    check_views: FAIL (3 findings, 488 figures compared, tolerance 2 ps)
 
+Once the block side read the hand-off SDC, we ran ``make check-views CHECK_CPUS=12-13 CHECK_THREADS=2`` again on the same DEF (sha256 9fe0f577d176f4da) and views. It passed with 1,648 figures within 2 ps, worst 0.878 ps, in 36 s, and ``figures.tsv`` and each session's figure file equal the earlier ones byte for byte. Nothing else was expected, because the reference pins do not enter required and arrival times. ``make check-views-bad`` failed with the same three findings.
+
 What the check leaves out:
 
+- the hand-off SDC is read by the block session and by the standalone check, both in the router, and by no other timer;
 - the GDS, the netlists and the parent fragments are only required to exist. The SPEF is used only as the block session reads it;
 - the LEF is compared with the DEF, not with the GDS, and no parent has been placed or routed with it;
 - only the required and arrival times at the block's own boundary conditions are compared. Slew and load away from them rest on the model's tables, which the check does not sample;

@@ -11,8 +11,9 @@ VIEW_NETLISTS   = $(VIEWS_DIR)/verilog/$(DESIGN).v $(VIEWS_DIR)/verilog/$(DESIGN
 VIEW_LIBS       = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lib/$(DESIGN)_$(corner).lib) \
   $(foreach corner,$(SHIFT_CORNERS),$(VIEWS_DIR)/lib/$(DESIGN)_shift_$(corner).lib)
 VIEW_SPEFS      = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spef/$(DESIGN)_$(corner).spef)
+VIEW_BLOCK_SDC  = $(VIEWS_DIR)/sdc/$(DESIGN).func.sdc $(VIEWS_DIR)/sdc/$(DESIGN).shift.sdc
 VIEW_PARENT_SDC = $(VIEWS_DIR)/sdc/$(DESIGN).parent_func.sdc $(VIEWS_DIR)/sdc/$(DESIGN).parent_shift.sdc
-VIEW_FILES      = $(VIEW_GDS) $(VIEW_LEF) $(VIEW_NETLISTS) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_PARENT_SDC)
+VIEW_FILES      = $(VIEW_GDS) $(VIEW_LEF) $(VIEW_NETLISTS) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_BLOCK_SDC) $(VIEW_PARENT_SDC)
 
 # CONSTRAINTS OF THE TIMING VIEWS
 # The timing model keeps no bound that ignores clock latency and times each raw reset against
@@ -51,6 +52,27 @@ $(VIEW_GDS): $(FINAL_GDS)
 	mkdir -p $(dir $@)
 	cp $< $@
 
+# BLOCK CONSTRAINTS
+# The hand-off SDC of each mode stands alone. The line that loads the sign-off procedures is
+# left out, and each at_mean_arrival is written as the clock and reference pin that it gives on
+# the final layout with the views' SPEF and every corner loaded, so one pin serves all corners.
+VIEW_SDC_CORNERS ?= $(VIEW_CORNERS)
+
+define write_view_sdc
+@mkdir -p $(LAYOUT_DIR)/logs
+@echo "layout: view_sdc_$(1)"
+@VIEW_MODE_SDC=$(2) VIEW_SDC=$@ VIEW_DEF=$(FINAL_DEF) VIEW_CORNERS="$(VIEW_SDC_CORNERS)" VIEWS_DIR=$(VIEWS_DIR) \
+  taskset -c $(LAYOUT_CPUS) $(PNR) -exit scripts/write_view_sdc.tcl > $(LAYOUT_DIR)/logs/view_sdc_$(1).log 2>&1 \
+  || { tail -30 $(LAYOUT_DIR)/logs/view_sdc_$(1).log; echo "layout: view_sdc_$(1) failed, see $(LAYOUT_DIR)/logs/view_sdc_$(1).log"; exit 1; }
+@grep '^VIEW SDC' $(LAYOUT_DIR)/logs/view_sdc_$(1).log
+endef
+
+$(VIEWS_DIR)/sdc/$(DESIGN).func.sdc: $(FUNC_SDC) $(FINAL_DEF) $(VIEW_SPEFS) $(LAYOUT_COMMON) scripts/write_view_sdc.tcl
+	$(call write_view_sdc,func,$(FUNC_SDC))
+
+$(VIEWS_DIR)/sdc/$(DESIGN).shift.sdc: $(SHIFT_SDC) $(FINAL_DEF) $(VIEW_SPEFS) $(LAYOUT_COMMON) scripts/write_view_sdc.tcl
+	$(call write_view_sdc,shift,$(SHIFT_SDC))
+
 # CONSTRAINTS FOR A PARENT
 $(VIEWS_DIR)/sdc/$(DESIGN).parent_%.sdc: flow/parent/block_%.sdc
 	mkdir -p $(dir $@)
@@ -59,8 +81,9 @@ $(VIEWS_DIR)/sdc/$(DESIGN).parent_%.sdc: flow/parent/block_%.sdc
 # VIEW CHECK
 # A parent top level reads the LEF and each Liberty and times lane 0 on both edges, the
 # histogram port and the resets in functional mode, and the scan ports and resets in shift
-# mode. The block times the same pins from its routed DEF with the views' SPEF, and every
-# figure must agree within the tolerance, in ps.
+# mode. The block times the same pins from its routed DEF with the views' SPEF and the mode's
+# hand-off SDC, changed as the views' constraints are, and every figure must agree within the
+# tolerance, in ps.
 CHECK_VIEWS_DIR       ?= $(VIEWS_DIR)/check
 CHECK_VIEWS_LIB_DIR   ?= $(VIEWS_DIR)/lib
 CHECK_VIEWS_CASES     ?= $(addprefix func:,$(VIEW_CORNERS)) $(addprefix shift:,$(SHIFT_CORNERS))
@@ -76,26 +99,28 @@ check_views_session = rm -f $(CHECK_VIEWS_DIR)/$(1)_$${mode}_$$corner.tsv; \
 
 .PHONY: check-views check-views-bad
 
-check-views: $(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC)
+check-views: check-view-sdc
 	@mkdir -p $(CHECK_VIEWS_DIR)
 	@cases=""; \
 	for case in $(CHECK_VIEWS_CASES); do \
 	  mode=$${case%%:*}; corner=$${case#*:}; \
-	  if [ $$mode = func ]; then lib=$(CHECK_VIEWS_LIB_DIR)/$(DESIGN)_$$corner.lib; sdc=$(VIEW_FUNC_SDC); \
-	  else lib=$(CHECK_VIEWS_LIB_DIR)/$(DESIGN)_$${mode}_$$corner.lib; sdc=$(VIEW_SHIFT_SDC); fi; \
+	  if [ $$mode = func ]; then lib=$(CHECK_VIEWS_LIB_DIR)/$(DESIGN)_$$corner.lib; \
+	  else lib=$(CHECK_VIEWS_LIB_DIR)/$(DESIGN)_$${mode}_$$corner.lib; fi; \
+	  sdc=$(CHECK_VIEWS_DIR)/block_$$mode.sdc; \
+	  { grep -v '^ *set_driving_cell' $(VIEWS_DIR)/sdc/$(DESIGN).$$mode.sdc && printf '%s\n' '$(VIEW_RESET_LINE)'; } > $$sdc || rm -f $$sdc; \
 	  echo "check_views: timing $$mode at $$corner"; \
 	  $(call check_views_session,block,CHECK_VIEWS_DEF=$(FINAL_DEF) CHECK_VIEWS_SPEF=$(VIEWS_DIR)/spef/$(DESIGN)_$$corner.spef CHECK_VIEWS_SDC=$$sdc); \
 	  $(call check_views_session,parent,CHECK_VIEWS_LEF=$(VIEW_LEF) CHECK_VIEWS_LIBERTY=$$lib CHECK_VIEWS_PARENT=$(PARENT_NETLIST) CHECK_VIEWS_SDC=flow/parent/parent_$$mode.sdc); \
 	  cases="$$cases --case $$mode $$corner $$lib $(CHECK_VIEWS_DIR)/block_$${mode}_$$corner.tsv $(CHECK_VIEWS_DIR)/parent_$${mode}_$$corner.tsv flow/parent/parent_$$mode.sdc"; \
 	done; \
 	$(PYTHON) scripts/check_views.py --def $(FINAL_DEF) --lef $(VIEW_LEF) --tolerance $(CHECK_VIEWS_TOLERANCE) \
-	  --table $(CHECK_VIEWS_DIR)/figures.tsv $(addprefix --view ,$(VIEW_GDS) $(VIEW_NETLISTS) $(VIEW_SPEFS) $(VIEW_PARENT_SDC)) $$cases
+	  --table $(CHECK_VIEWS_DIR)/figures.tsv $(addprefix --view ,$(VIEW_GDS) $(VIEW_NETLISTS) $(VIEW_SPEFS) $(VIEW_BLOCK_SDC) $(VIEW_PARENT_SDC)) $$cases
 
 # The check must reject a copy of the slow Liberty that lacks the setup arc of lane_data0[3]
 # against the falling edge of lane_clk0, both as a missing arc and in the parent's timing.
 CHECK_VIEWS_BAD_DIR = $(CHECK_VIEWS_DIR)/bad
 
-check-views-bad: $(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC)
+check-views-bad:
 	@mkdir -p $(CHECK_VIEWS_BAD_DIR)/lib
 	@$(PYTHON) scripts/check_views_drop_arc.py $(VIEWS_DIR)/lib/$(DESIGN)_slow.lib $(CHECK_VIEWS_BAD_DIR)/lib/$(DESIGN)_slow.lib \
 	  --pin 'lane_data0[3]' --type setup_falling
@@ -109,6 +134,60 @@ check-views-bad: $(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC)
 	else \
 	  tail -15 $(CHECK_VIEWS_BAD_DIR)/check.log; echo "check_views failed without the expected findings"; exit 1; \
 	fi
+
+# STANDALONE BLOCK CONSTRAINTS
+# The timer reads the block's netlist and each hand-off SDC in a fresh session, which knows no
+# sign-off procedures and refuses every source, and must report no error and no query that
+# matches nothing.
+CHECK_VIEW_SDC_NETLIST ?= $(VIEWS_DIR)/verilog/$(DESIGN).v
+
+check_view_sdc = CHECK_VIEW_SDC=$(1) CHECK_VIEW_NETLIST=$(CHECK_VIEW_SDC_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) \
+  CHECK_VIEWS_THREADS=$(LAYOUT_THREADS) taskset -c $(LAYOUT_CPUS) $(PNR) -threads $(LAYOUT_THREADS) \
+  -exit scripts/check_view_sdc.tcl > $(2) 2>&1
+
+.PHONY: check-view-sdc check-view-sdc-bad
+
+check-view-sdc:
+	@mkdir -p $(CHECK_VIEWS_DIR)
+	@status=0; \
+	for mode in func shift; do \
+	  log=$(CHECK_VIEWS_DIR)/sdc_$$mode.log; \
+	  if $(call check_view_sdc,$(VIEWS_DIR)/sdc/$(DESIGN).$$mode.sdc,$$log) && grep -q '^check_view_sdc: PASS' $$log; then \
+	    grep '^check_view_sdc: PASS' $$log; \
+	  else \
+	    grep '^check_view_sdc: FAIL' $$log || { tail -5 $$log; echo "check_view_sdc: FAIL, the $$mode session ended without a verdict"; }; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# The check must reject four copies: the functional constraints as they stand, with the line
+# that loads the sign-off procedures pointed at a missing file, and without that line, and the
+# functional hand-off SDC with reference pins that the netlist lacks.
+CHECK_VIEW_SDC_BAD_DIR = $(CHECK_VIEWS_DIR)/bad_sdc
+CHECK_VIEW_SDC_BAD     = unchanged:'source .*/sdc.tcl' missing:'source .*/missing/sdc.tcl' removed:'at_mean_arrival' \
+  renamed:'matches nothing: get_pins .*missing_'
+
+check-view-sdc-bad:
+	@mkdir -p $(CHECK_VIEW_SDC_BAD_DIR)
+	@grep -q '^source .*/sdc\.tcl$$' $(FUNC_SDC) || { echo "$(FUNC_SDC) loads no procedures, so the bad copies would be void"; exit 1; }
+	@cp $(FUNC_SDC) $(CHECK_VIEW_SDC_BAD_DIR)/unchanged.sdc
+	@sed 's|^source .*/sdc\.tcl$$|source $(abspath $(CHECK_VIEW_SDC_BAD_DIR))/missing/sdc.tcl|' $(FUNC_SDC) > $(CHECK_VIEW_SDC_BAD_DIR)/missing.sdc
+	@sed '/^source .*\/sdc\.tcl$$/d' $(FUNC_SDC) > $(CHECK_VIEW_SDC_BAD_DIR)/removed.sdc
+	@sed 's/-reference_pin \[get_pins {/&missing_/' $(VIEWS_DIR)/sdc/$(DESIGN).func.sdc > $(CHECK_VIEW_SDC_BAD_DIR)/renamed.sdc
+	@grep -q 'get_pins {missing_' $(CHECK_VIEW_SDC_BAD_DIR)/renamed.sdc || { echo "$(VIEWS_DIR)/sdc/$(DESIGN).func.sdc has no reference pin to rename"; exit 1; }
+	@status=0; \
+	for case in $(CHECK_VIEW_SDC_BAD); do \
+	  name=$${case%%:*}; finding=$${case#*:}; log=$(CHECK_VIEW_SDC_BAD_DIR)/$$name.log; \
+	  if $(call check_view_sdc,$(CHECK_VIEW_SDC_BAD_DIR)/$$name.sdc,$$log); then \
+	    echo "check_view_sdc passed the $$name copy, see $$log"; status=1; \
+	  elif grep -q "^check_view_sdc: FAIL .*$$finding" $$log; then \
+	    echo "check_view_sdc rejected the $$name copy, as it must"; grep '^check_view_sdc: FAIL' $$log | head -1; \
+	  else \
+	    tail -5 $$log; echo "check_view_sdc failed on the $$name copy without the expected finding"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # HAND-OFF COPY
 # The LEF and Liberty views are committed in handoff/, where sign-off compares them with the
