@@ -85,8 +85,10 @@ ECO_DESIGN := $(ECO_DIR)/design.json
 
 eco-design: $(ECO_DESIGN)
 
-$(ECO_DESIGN): design.json eco/design.py $(ECO_RTL_LIST)
-	$(PYTHON) eco/design.py design.json $@ --rtl $(ECO_RTL_DIR)
+# The capture run toggles scan_clk at its 100 MHz.
+$(ECO_DESIGN): design.json eco/design.py eco/eco.mk $(ECO_RTL_LIST) | eco-tb
+	$(PYTHON) eco/design.py design.json $@ --rtl $(ECO_RTL_DIR) --bench $(ECO_TB_DIR) --run "+test=capture" \
+	  --data tests/cases/capture.stim --data tests/cases/capture.exp --clock scan_clk=10
 
 -include eco/bench.mk
 
