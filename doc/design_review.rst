@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, and each finding was recorded with its failing case. Rows R1 to R11 are the findings of the first review and rows S1 to S3 those of the second. The fixes are in the plan and the interface note, and the last column names the testbench run or flow run that covers the case.
+The plan was reviewed twice against the requirements, and each finding was recorded with its failing case. Rows R1 to R11 are the findings of the first review and rows S1 to S3 those of the second. Rows E1 to E5 are the findings of the review of release 1.1, an ECO on the signed-off 1.0 layout that keeps SRAM read data out of the scan flops in capture. The fixes are in the plan and the interface note, and the last column names the testbench run or flow run that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,28 @@ The plan was reviewed twice against the requirements, and each finding was recor
      - medium
      - Lane 0's configuration words are executed whatever the lane's state. Before admission only photons and subframe markers are discarded.
      - bench run ``test=join``
+   * - E1
+     - The written-count register of all 12 loops changes, and its new fan-in cone is the whole loop (field select, forward mux, increment). Copying the changed registers' cones adds about 100 cells a loop in leftover sites, while the 1.0 loop stays locked beside the SRAM pins, so the one-cycle loop gains delay that only buffering and sizing could repair.
+     - high
+     - The ECO edits the routed database directly: one AND gate on each forward-select net and one on each flush and tracker clock-gate enable, 24 gates, with an inverter and two buffers for ``test_mode``. The loop's data path is not touched.
+     - ECO stage ``eco/scan_capture.tcl`` (run 020): setup of the 12 loops at SS 190.3 ps worst after the ECO against 190.1 ps before, the largest loss 11.3 ps in bank 7; sign-off's frozen check
+   * - E2
+     - Sign-off's equivalence compares the inserted scan in functional mode only, so gates wired to ``scan_en`` instead of ``test_mode`` pass both equivalence runs, and a bench held in test mode sees nothing, since ``scan_out`` is tied low in the RTL.
+     - medium
+     - An own equivalence run with ``test_mode`` 1 and ``scan_en`` 0 held, the SRAM inputs included. A bench run in test mode whose written counts are flushed afterwards in functional mode, with checks on the held registers.
+     - ``make eco-equiv-test`` and its bad inputs (``make eco-equiv-test-bad``: the gates on ``scan_en``, and the 1.0 netlist); bench run ``test=capture`` and ``make eco-bench-mutants``; ``make capture-sim`` and ``make capture-sim-1.0``
+   * - E3
+     - A cone copy leaves the 1.0 loop cells dead and sweeping them removes start cells. A resized 1.0 driver overlaps its locked neighbours or moves. Excepting only the new cells from the frozen check covers neither.
+     - medium
+     - No 1.0 cell is moved, removed or resized. Every 1.0 cell is locked while the new ones are placed, every 1.0 cell and net is held during repair, and the stage stops if a 1.0 cell changed. Fill is taken out and put back under the same names. No exception is listed.
+     - sign-off's frozen check of ``signoff/saharsa_mpr_eco.toml``, with goals of 0 cells moved and removed and at most 100 added (run 020: 27 added, 0 moved, removed or resized)
+   * - E4
+     - ``hist_bank``, ``count_pair`` and the SRAM wrapper have only ``scan_en``, and the top connects ``test_mode`` to the clock muxes alone. A gate on ``scan_en`` is 0 in capture, and the written count stays unknown plus one.
+     - low
+     - The patch adds a ``test_mode`` port to ``hist_bank`` and ``count_pair`` and connects it at their 12 instances.
+     - ``make capture-sim`` and ``make eco-equiv-test``
+   * - E5
+     - With the forward select forced, the field select and the SRAM word's path into the mux reach no scan flop, and closed clock gates leave the read-data wires into the flush and tracker words untested. A stuck-at fault on bit 0 of the stored field stays undetectable.
+     - medium
+     - The aim is restated: no unknown in capture, the increment and forward path testable from the written-count register, the field select and read-data wires listed as untested. A controllable bypass word would need a register, since a combinational bypass from the write data closes a loop through the increment.
+     - the interface note's Test mode section and the integration notes' Scan section

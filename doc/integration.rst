@@ -327,7 +327,42 @@ In all 20,858 flops are on the chains, with 1,766 hops between clock leaves (run
 
 The scan clock reaches each of the ten muxes through a buffer chain of its own. Delay stages bring the mean arrival of the ``core_clk`` and ``dsp_clk`` registers to one time at the fast corner, and the lane trees are aimed 45 ps earlier, so that the tester's inputs meet hold at the capture registers without buffers on the lane inputs. Delay can only be added, so a lane tree that is already late in its own right leads by less. In run 017 the tree stage estimated leads of 41, 29 and 8 ps for lanes 5, 6 and 7. Shift is timed at SS, TT and FF. Its hold margin was +13.0 ps at FF in the flow's report of run 017, and +9.8 ps at FF in sign-off's reading of run 018 (``scan_in[2]`` into the scan input of a matcher register).
 
-Capture is not a mode of the constraints. For a capture cycle ``test_mode`` stays at 1, ``scan_en`` goes to 0 for one or more ``scan_clk`` pulses and the resets stay at 1. The clock gates then follow their functional enables, since their test enable is ``scan_en``, and the SRAMs' read and write enables are no longer held off. The SRAMs are not on the chains and their contents are unknown after power-up until the core reset's sweep has written them, so capture patterns must treat SRAM read data as unknown. Paths under ``scan_clk`` with ``scan_en`` at 0 have not been timed by sign-off or by the flow, the crossings between the functional domains among them. The chip team must time such a capture mode before it uses the chains for anything beyond shift.
+Capture is not a mode of the sign-off constraints. For a capture cycle ``test_mode`` stays at 1, ``scan_en`` goes to 0 for one or more ``scan_clk`` pulses and the resets stay at 1. The clock gates then follow their functional enables, since their test enable is ``scan_en``, and the SRAMs' read and write enables are no longer held off. The SRAMs are not on the chains, and their contents are unknown after power-up until the core reset's sweep has written them.
+
+In release 1.0 those unknown read data reach scan flops in every bank and count pair, and capture patterns must mask the written-count, flush-data and tracker-data registers. Release 1.1 removes that unknown. While ``test_mode`` is 1 the increment takes the written-count register and never the SRAM word, and the flush and tracker words keep their shifted-in values in capture (see the interface note, Test mode). A four-state simulation of the routed netlist with every SRAM read unknown (``make capture-sim``) loads the chains with a pattern that opens every SRAM path, captures once and then twice more, and shifts the chains out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan flops unknown
+     - Release 1.0
+     - Release 1.1
+   * - after one capture
+     - 960 (192 written count, 512 flush data, 256 tracker data)
+     - 0
+   * - after two more captures
+     - 1,207 (the same, and 247 tracker accumulators)
+     - 0
+
+With release 1.1 a pattern tool needs no mask for SRAM read data. Capture tests the saturating increment and the forward path from the written-count register. It does not test the field select of the SRAM word, the SRAM's read data into the forward mux or the read-data wires into the flush and tracker words, and faults there must be counted as untestable by scan.
+
+A capture mode (``constraints/capture.sdc``, every domain on ``scan_clk`` at 100 MHz, ``scan_en`` at 0, the tester's 4 ns window at the pins) is timed on the 1.1 layout as an analysis with the flow's timer (``make capture-timing``). It is not a sign-off mode, and sign-off has not timed it. No path misses, and the 768 flush and tracker registers whose clock gates stay closed in capture are not clocked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst setup
+     - Worst hold
+     - Hold endpoints
+   * - SS
+     - +333.4 ps (raw reset bound)
+     - +13.8 ps (``lane_data7[2]`` into its capture flop)
+     - 42,263, none missed
+   * - FF
+     - +474.0 ps (raw reset bound)
+     - +13.0 ps (a crossbar chain hop)
+     - 42,263, none missed
 
 Power
 -----
@@ -419,7 +454,7 @@ Views
      - ``sdc/saharsa_mpr.parent_func.sdc``, ``sdc/saharsa_mpr.parent_shift.sdc``
      - fragments that apply each mode's case analysis to the block's instance
 
-On run 017's views the check compared 1,648 figures and found the largest difference 0.878 ps, against a tolerance of 2 ps. The block constraints source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which places the port budgets at the mean register arrival, so a parent tool without that file must replace those lines with the clock and reference pin that they give. Where the hold margin is small, as in shift mode, the parent should time the block flat rather than from the Liberty views.
+On run 017's views the check compared 1,648 figures and found the largest difference 0.878 ps, against a tolerance of 2 ps. The hand-off SDC of each mode stands alone. The mode's constraints take each port budget's clock from ``at_mean_arrival``, which places the budget at the mean register arrival, and the views' SDC gives it written out as the clock and the reference pin that it names on the final layout (see the views note, Block constraints). Where the hold margin is small, as in shift mode, the parent should time the block flat rather than from the Liberty views.
 
 Limitations
 -----------

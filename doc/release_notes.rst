@@ -12,7 +12,7 @@ Release record
    * - Item
      - Value
    * - Commit of the release
-     - 2d9eb64 (tag ``v1.0``)
+     - 2d9eb64
    * - RTL
      - frozen at 2da3d9c (``LANE_FIFO_DEPTH`` 4), with the FIFO handshake reset of a20dbca
    * - Layout

@@ -32,5 +32,4 @@ included, and each turned its item from pass to fail (faults, 5 of 5)::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels
 
-Its figures equal the whole run's and the README's. Commit 2d9eb64 is release 1.0, tagged
-``v1.0``.
+Its figures equal the whole run's and the README's. Commit 2d9eb64 is release 1.0.

@@ -4,7 +4,7 @@ Saharsa-MPR is the spot-tracking macropixel router of a stacked SPAD depth senso
 
 ![Layout of saharsa_mpr](doc/layout.png)
 
-**Status: signed off.** `make signoff` from a clean clone of commit 2d9eb64 with an empty build folder rebuilt the final layout (run 017) exactly, ran the whole sign-off and the own checks, and ended in `SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels`, with every own check passing and `signoff/pending` empty (run 019). `signoff run --release` on the same clone then ended in SIGNOFF PASS too, with all five planted faults caught. Commit 2d9eb64 is release 1.0 (tag `v1.0`, [doc/release_notes.rst](doc/release_notes.rst)).
+**Status: signed off.** `make signoff` from a clean clone of commit 2d9eb64 with an empty build folder rebuilt the final layout (run 017) exactly, ran the whole sign-off and the own checks, and ended in `SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels`, with every own check passing and `signoff/pending` empty (run 019). `signoff run --release` on the same clone then ended in SIGNOFF PASS too, with all five planted faults caught. Commit 2d9eb64 is release 1.0 ([doc/release_notes.rst](doc/release_notes.rst)).
 
 The picture (run 017) shows the four bank-pair tiles of SRAMs (slate) on the north edge, each lane's capture fence and FIFO write-side region (orange, outlined) above its pins on the south edge, the histogram port and output FIFO (red) above the histogram pins at the east end, the matchers (yellow), window table (green), crossbar (cyan), banks and count pairs (blue) and tracker (magenta), with the clock trunks in grey.
 
