@@ -33,3 +33,11 @@ CAPTURE_1_0_FINDING = ^after capture 1: [0-9]+ of [0-9]+ scan flops unknown \(wr
 
 capture-sim-1.0:
 	$(call check_must_fail,capture_sim-1.0,$(call capture_run,$(CAPTURE_NETLIST_1_0),$(CAPTURE_DIR)/1.0),$(CAPTURE_DIR)/1.0.log,$(CAPTURE_1_0_FINDING))
+
+# A fault for sign-off: the ECO's forward-select gates take scan_en in place of test_mode, in the
+# routed netlist that the capture simulation reads.
+.PHONY: eco-fault-forward-scan-en
+
+eco-fault-forward-scan-en:
+	$(PYTHON) scripts/eco_rewire_gates.py $(CAPTURE_NETLIST) $(CAPTURE_NETLIST_1_0) $(CAPTURE_NETLIST).fault --only '_forward$$'
+	mv $(CAPTURE_NETLIST).fault $(CAPTURE_NETLIST)

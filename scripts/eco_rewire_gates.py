@@ -41,13 +41,14 @@ def tree(cells, port):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Copies a netlist with the gates that an ECO added moved from one input port to another.")
     parser.add_argument("netlist", help="the ECO netlist")
     parser.add_argument("original", help="the netlist that the ECO started from")
     parser.add_argument("output")
     parser.add_argument("--source", default="test_mode")
     parser.add_argument("--target", default="scan_en")
     parser.add_argument("--inverted", action="store_true", help="take the target's complement")
+    parser.add_argument("--only", help="regular expression of the added gates to move; default every one")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -69,7 +70,7 @@ def main():
     # Added buffers and inverters keep their input, so only the gates that read them move.
     edits = []
     for name, (cell, pins, start, end) in added.items():
-        if is_buffer(cell, pins):
+        if is_buffer(cell, pins) or (args.only and not re.search(args.only, name)):
             continue
         moved = {pin: net for pin, net in pins.items() if net in source}
         if not moved:

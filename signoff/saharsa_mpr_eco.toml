@@ -97,3 +97,12 @@ scheme = "reset"
 from = ["*u_lane_reset_sync.u_sync.stage2", "u_core_reset_sync.u_sync.stage2", "u_dsp_reset_sync.u_sync.stage2"]
 modes = ["func"]
 reason = "each domain's synchronized reset enters the far side of its FIFOs through a second two-flop synchronizer there"
+
+# FAULTS
+# The capture simulation reads the routed netlist, which the fault changes in the copy.
+[[fault]]
+name = "forward_gate_on_scan_en"
+build = "make eco-fault-forward-scan-en"
+command = "make capture-sim"
+says = "capture_sim: FAIL"
+needs = ["build/eco/layout/final/saharsa_mpr.v", "build/layout/final/saharsa_mpr.v"]
