@@ -97,7 +97,7 @@ early:
 signoff: synth
 	$(MAKE) -f $(LAYOUT_MK) $(FINAL_TARGET)
 	$(MAKE) views
-	signoff run $(SIGNOFF); status=$$?; $(MAKE) checks || status=1; exit $$status
+	signoff run $(SIGNOFF); status=$$?; $(MAKE) checks || status=1; $(MAKE) eco-signoff || status=1; exit $$status
 
 design:
 	python3 scripts/ci_design_json.py

@@ -105,3 +105,54 @@ eco-picture: $(ECO_LAYOUT_PNG)
 $(ECO_LAYOUT_PNG): $(ECO_FINAL_DEF) scripts/layout_picture.py
 	taskset -c $(ECO_CPUS) $(PYTHON) scripts/layout_picture.py --def $(ECO_FINAL_DEF) \
 	  $(addprefix --lef ,$(ECO_PICTURE_LEFS)) --mark '^eco_' --out $@
+
+# VIEWS OF RELEASE 1.1
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+
+.PHONY: eco-views eco-checks eco-checks-bad eco-own-checks eco-signoff
+
+eco-views: $(ECO_FINAL_GDS)
+	$(MAKE) views LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) LAYOUT_CPUS=$(ECO_CPUS)
+
+# CHECKS ON THE ECO LAYOUT
+# The project's target checks of 1.0 run on the ECO's database and views, and the checks of
+# the change itself follow.
+ECO_CHECK_ARGS = CHECK_FINAL_DIR=$(ECO_FINAL_DIR) CHECK_DIR=$(ECO_DIR)/checks LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)
+ECO_OWN_CHECKS = capture-sim capture-sim-1.0 eco-equiv-test eco-equiv-test-bad eco-equiv-1.0 eco-equiv-1.0-bad \
+  eco-bench eco-bench-mutants capture-timing
+
+eco-checks:
+	$(MAKE) --no-print-directory checks $(ECO_CHECK_ARGS)
+
+eco-checks-bad:
+	$(MAKE) --no-print-directory checks-bad $(ECO_CHECK_ARGS)
+
+eco-own-checks:
+	@passed=0; failed=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$check: FAILED"; fi; \
+	done; \
+	echo "release 1.1 checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# SIGN-OFF OF RELEASE 1.1
+ECO_SIGNOFF := signoff/saharsa_mpr_eco.toml
+
+eco-signoff: eco-synth eco-layout eco-design eco-views eco-picture
+	signoff run $(ECO_SIGNOFF); status=$$?; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	exit $$status
+
+# HAND-OFF COPY OF RELEASE 1.1
+# Rerouting moved wires beside a few pins, so the Liberty views of 1.1 differ from those of 1.0
+# and are committed apart, in handoff/1.1.
+ECO_HANDOFF_DIR := handoff/1.1
+
+.PHONY: eco-handoff
+
+eco-handoff:
+	@test -f $(ECO_VIEWS_DIR)/lef/$(TOP).lef || { echo "the views of release 1.1 are missing: run make eco-views"; exit 1; }
+	mkdir -p $(ECO_HANDOFF_DIR)/lef $(ECO_HANDOFF_DIR)/lib
+	cp $(ECO_VIEWS_DIR)/lef/$(TOP).lef $(ECO_HANDOFF_DIR)/lef/
+	cp $(ECO_VIEWS_DIR)/lib/$(TOP)_*.lib $(ECO_HANDOFF_DIR)/lib/

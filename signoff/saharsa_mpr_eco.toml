@@ -106,3 +106,13 @@ build = "make eco-fault-forward-scan-en"
 command = "make capture-sim"
 says = "capture_sim: FAIL"
 needs = ["build/eco/layout/final/saharsa_mpr.v", "build/layout/final/saharsa_mpr.v"]
+
+# HAND-OFF VIEWS
+# The views of release 1.1, built from the ECO's database into build/eco/views and committed in handoff/1.1.
+[[rebuilt]]
+committed = "handoff/1.1/lef/saharsa_mpr.lef"
+built = "build/eco/views/lef/saharsa_mpr.lef"
+
+[[rebuilt]]
+committed = "handoff/1.1/lib/saharsa_mpr_*.lib"
+built = "build/eco/views/lib/saharsa_mpr_*.lib"
