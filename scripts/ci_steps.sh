@@ -68,6 +68,10 @@ fi
 benches_start=$SECONDS
 make bench-checks bench-depths mutant-proofs mutant-proofs-bad BENCH_DIR=build/ci/bench > build/ci/benches.log 2>&1 &
 benches_pid=$!
+# Release 1.1: the test-mode patch applied to copies of the RTL and the bench, every run and the capture run.
+eco_start=$SECONDS
+make eco-bench > build/ci/eco-bench.log 2>&1 &
+eco_pid=$!
 step synthesis    -              make synth
 step placement    synthesis      make place
 
@@ -92,6 +96,7 @@ else
 fi
 
 collect benches "$benches_pid" "$benches_start"
+collect eco-bench "$eco_pid" "$eco_start"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
