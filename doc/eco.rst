@@ -97,5 +97,11 @@ Every figure of this section comes from the layout of run 020 and the commands n
      - +333.4 / +474.0 ps
      - +333.4 / +474.0 ps
    * - capture mode, worst hold SS / FF
-     - +13.8 / +14.4 ps
      - +13.8 / +13.0 ps
+     - +13.8 / +13.0 ps
+   * - capture mode, timed endpoints (hold), registers with a held clock
+     - 43,841, 0
+     - 42,263, 768
+   * - capture mode, paths from an SRAM's read data into a register (hold)
+     - 768 register inputs with a hold check (512 in the banks, 256 in the count pairs), +133.6 ps worst at SS and +156.1 ps at FF (estimates: the SRAM's view is typical only)
+     - none

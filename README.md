@@ -4,7 +4,9 @@ Saharsa-MPR is the spot-tracking macropixel router of a stacked SPAD depth senso
 
 ![Layout of saharsa_mpr](doc/layout.png)
 
-**Status: signed off.** `make signoff` from a clean clone of commit 2d9eb64 with an empty build folder rebuilt the final layout (run 017) exactly, ran the whole sign-off and the own checks, and ended in `SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels`, with every own check passing and `signoff/pending` empty (run 019). `signoff run --release` on the same clone then ended in SIGNOFF PASS too, with all five planted faults caught. Commit 2d9eb64 is release 1.0 ([doc/release_notes.rst](doc/release_notes.rst)).
+**Status: release 1.0 signed off; release 1.1 being signed off.** `make signoff` from a clean clone of commit 2d9eb64 with an empty build folder rebuilt the final layout (run 017) exactly, ran the whole sign-off and the own checks, and ended in `SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels`, with every own check passing and `signoff/pending` empty (run 019). `signoff run --release` on the same clone then ended in SIGNOFF PASS too, with all five planted faults caught. Commit 2d9eb64 is release 1.0 ([doc/release_notes.rst](doc/release_notes.rst)).
+
+Release 1.1 keeps SRAM read data out of the scan flops in capture, as a functional ECO on the routed 1.0 layout ([doc/eco.rst](doc/eco.rst)): 27 cells added, none of 1.0 moved, removed or resized (run 020). Its own sign-off configuration, `signoff/saharsa_mpr_eco.toml`, and its whole run from a clean clone are not yet recorded here.
 
 The picture (run 017) shows the four bank-pair tiles of SRAMs (slate) on the north edge, each lane's capture fence and FIFO write-side region (orange, outlined) above its pins on the south edge, the histogram port and output FIFO (red) above the histogram pins at the east end, the matchers (yellow), window table (green), crossbar (cyan), banks and count pairs (blue) and tracker (magenta), with the clock trunks in grey.
 
