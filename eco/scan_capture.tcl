@@ -4,10 +4,9 @@ set forward_gate_small AND2x2_ASAP7_75t_R
 set forward_gate_large AND2x4_ASAP7_75t_R
 set forward_large_fanout 10        ;# loads above which the forward gate takes the larger cell
 set enable_gate AND2x2_ASAP7_75t_R
-set test_mode_inverter INVx3_ASAP7_75t_R
+set test_mode_inverter INVx8_ASAP7_75t_R
 set test_mode_buffer BUFx4_ASAP7_75t_R
-set test_mode_branches {60 200}    ;# x in um of the two buffers that feed the gates west and east of x = 130
-set test_mode_branch_split 130
+set test_mode_branches {45 105 165 225}   ;# x in um of the buffers, each feeding the gates of its quarter of the die
 
 # START
 # The routed 1.0 database, timed in both modes at both corners as its final stage was.
@@ -146,8 +145,9 @@ proc new_net {name} {
 set touched {}
 
 # TEST MODE, INVERTED
-# The test_mode port buffer feeds the clock muxes. An inverter beside it starts the
-# new net, and one buffer for each half of the die carries it to the gates.
+# The test_mode port buffer feeds the clock muxes. A strong inverter beside it drives a trunk
+# along the die, and one buffer in each quarter carries it to the gates there. In run 020 a
+# weaker inverter that drove two buffers 57 and 197 um away gave 334 ps of slew at the far one.
 set port_loads [[[find_port test_mode] getNet] getITerms]
 if {[llength $port_loads] != 1} {
   error "test_mode drives [llength $port_loads] cells, expected its port buffer alone"
@@ -173,9 +173,17 @@ foreach x $test_mode_branches {
   incr side
 }
 
+# The buffer nearest a gate in x feeds it.
 proc branch_net {location} {
-  global branch_nets test_mode_branch_split
-  return [lindex $branch_nets [expr {[microns [lindex $location 0]] > $test_mode_branch_split}]]
+  global branch_nets test_mode_branches
+  set x [microns [lindex $location 0]]
+  set nearest 0
+  for {set index 1} {$index < [llength $test_mode_branches]} {incr index} {
+    if {abs([lindex $test_mode_branches $index] - $x) < abs([lindex $test_mode_branches $nearest] - $x)} {
+      set nearest $index
+    }
+  }
+  return [lindex $branch_nets $nearest]
 }
 
 # A buffer or inverter on the forward register's output that leads on to a scan input
@@ -344,3 +352,34 @@ foreach name $new_cells {
 }
 report_figures "1.1, after the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout
+
+# The new cells and every pin on their nets must meet the slew and capacitance limits. Both
+# modes hold test_mode constant, which leaves its nets without a slew, so the check lifts that.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports test_mode]
+}
+set eco_pins {}
+foreach name $new_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      dict set eco_pins [string map {\\ ""} "[[$other getInst] getName]/[[$other getMTerm] getName]"] 1
+    }
+  }
+}
+with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+set broken 0
+foreach line [split $text \n] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin] && [dict exists $eco_pins $pin]} {
+    puts "ECO: limit broken at $pin: $line"
+    incr broken
+  }
+}
+if {$broken > 0} {
+  error "$broken pins of the ECO's nets break a slew or capacitance limit"
+}
+puts "ECO: [dict size $eco_pins] pins on the new cells' nets, none over a slew or capacitance limit"
