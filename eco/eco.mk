@@ -145,8 +145,8 @@ eco-signoff: eco-synth eco-layout eco-design eco-views eco-picture
 	exit $$status
 
 # HAND-OFF COPY OF RELEASE 1.1
-# Rerouting moved wires beside a few pins, so the Liberty views of 1.1 differ from those of 1.0
-# and are committed apart, in handoff/1.1.
+# An ECO's routing can move wires beside a pin and change the Liberty views, so those of 1.1
+# are committed apart, in handoff/1.1.
 ECO_HANDOFF_DIR := handoff/1.1
 
 .PHONY: eco-handoff
