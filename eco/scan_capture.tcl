@@ -4,7 +4,7 @@ set forward_gate_small AND2x2_ASAP7_75t_R
 set forward_gate_large AND2x4_ASAP7_75t_R
 set forward_large_fanout 10        ;# loads above which the forward gate takes the larger cell
 set enable_gate AND2x2_ASAP7_75t_R
-set test_mode_inverter INVx8_ASAP7_75t_R
+set test_mode_inverter INVx4_ASAP7_75t_R
 set test_mode_buffer BUFx4_ASAP7_75t_R
 set test_mode_branches {45 105 165 225}   ;# x in um of the buffers, each feeding the gates of its quarter of the die
 
@@ -145,9 +145,10 @@ proc new_net {name} {
 set touched {}
 
 # TEST MODE, INVERTED
-# The test_mode port buffer feeds the clock muxes. A strong inverter beside it drives a trunk
-# along the die, and one buffer in each quarter carries it to the gates there. In run 020 a
-# weaker inverter that drove two buffers 57 and 197 um away gave 334 ps of slew at the far one.
+# The test_mode port buffer feeds the clock muxes. An inverter beside it starts a chain of one
+# buffer in each quarter of the die, each feeding the gates there and the next buffer. A wire
+# across the die is slow whatever drives it: one inverter that drove two buffers 57 and 197 um
+# away gave 334 ps of slew at the far one in run 020, and an INVx8 on a 222 um trunk 298 ps.
 set port_loads [[[find_port test_mode] getNet] getITerms]
 if {[llength $port_loads] != 1} {
   error "test_mode drives [llength $port_loads] cells, expected its port buffer alone"
@@ -163,13 +164,15 @@ lappend touched [$test_mode_net getName] eco_test_mode_n
 
 set branch_nets {}
 set side 0
+set feed $test_mode_low
 foreach x $test_mode_branches {
   set buffer [new_cell $test_mode_buffer eco_test_mode_buf_$side [list [dbu $x] [dbu 85]]]
-  [$buffer findITerm A] connect $test_mode_low
+  [$buffer findITerm A] connect $feed
   set net [new_net eco_test_mode_n_$side]
   [$buffer findITerm Y] connect $net
   lappend branch_nets $net
   lappend touched eco_test_mode_n_$side
+  set feed $net
   incr side
 }
 
