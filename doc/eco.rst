@@ -20,14 +20,14 @@ The ECO stage
 
 #. It times the database in both modes at both corners and reports the setup of each unit's loop and clock-gate enable.
 #. It takes the fill out and locks every 1.0 cell.
-#. It adds an inverter beside the ``test_mode`` port buffer, which drives ``eco_test_mode_n``, and one buffer for each half of the die (at x = 60 and 200 um).
+#. It adds an inverter beside the ``test_mode`` port buffer, which drives ``eco_test_mode_n``, and a chain of four buffers along the die (at x = 45, 105, 165 and 225 um), each feeding the gates of its quarter and the next buffer.
 #. On each forward register, whose scan flop has only QN, it puts an AND2 of QN and the inverted ``test_mode`` between the flop and its functional loads. The next flop's scan input stays on QN, and the stage stops if a buffer on QN leads to a scan input. The gate is an ``AND2x4`` for the 20 loads of banks 4 to 7 and an ``AND2x2`` for the 5 loads of the others.
 #. On each flush and tracker clock gate it puts an ``AND2x2`` of the enable and the inverted ``test_mode`` beside the gate's ``ENA`` pin.
-#. The legalizer places the 27 new cells in the nearest free sites. Repair runs with every 1.0 cell and net held, and found nothing to mend. The stage stops if any 1.0 cell was moved, resized or removed.
+#. The legalizer places the 29 new cells in the nearest free sites. Repair runs with every 1.0 cell and net held, and found nothing to mend. The stage stops if any 1.0 cell was moved, resized or removed.
 #. The wires of the touched 1.0 nets are removed, and the incremental global and detailed routes route them and the new nets. Fill goes back under the same names wherever no new cell stands.
-#. It writes the database, DEF and netlist to ``build/eco/layout/final`` and times the result again.
+#. It writes the database, DEF and netlist to ``build/eco/layout/final`` and times the result again. Both modes hold ``test_mode`` constant, which leaves the new tree without a slew in the timer, so the stage then lifts that case analysis and stops if any pin on the new cells' nets breaks a slew or capacitance limit.
 
-The GDS, the views (``make eco-views``), the picture ``doc/layout_1.1.png`` with the new cells ringed (``make eco-picture``) and the design description of the patched RTL and bench (``make eco-design``) follow with the 1.0 flow's own recipes. Run 020 gives the stage's figures.
+The GDS, the views (``make eco-views``), the picture ``doc/layout_1.1.png`` with the new cells ringed (``make eco-picture``) and the design description of the patched RTL and bench (``make eco-design``) follow with the 1.0 flow's own recipes. Runs 020 to 022 give the stage's figures, and run 021 tells how the ``test_mode`` tree came to its form.
 
 Proofs and tests
 ----------------
@@ -67,7 +67,7 @@ Capture timing
 Figures
 -------
 
-Every figure of this section comes from the layout of run 020 and the commands named in its record.
+Every figure of this section comes from the layout of run 022 and the commands named in the records of runs 020 to 022, unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -77,16 +77,16 @@ Every figure of this section comes from the layout of run 020 and the commands n
      - Release 1.1
    * - cells added, moved, removed, resized (sign-off's frozen check)
      -
-     - 27, 0, 0, 0
+     - 29, 0, 0, 0
    * - nets routed again (the stage's count; sign-off's)
      -
-     - 52; 55
+     - 54; 58
    * - worst setup of the 12 loops at SS, the flow's timer
      - +190.1 ps (count pair 0)
-     - +190.3 ps (count pair 0); bank 7 lost most, +210.3 to +199.0 ps
+     - +190.1 ps (count pair 0); bank 7 lost most, +210.3 to +198.7 ps
    * - worst clock-gate enable setup at SS
      - +438.6 ps (bank 0)
-     - +402.2 ps (bank 0)
+     - +407.3 ps (bank 1)
    * - worst hold through a new gate at FF
      -
      - +85.9 ps (bank 4's forward gate)

@@ -47,14 +47,16 @@ Fixes
      - 298 ps at the far buffer (``signoff run --only electrical,frozen``), the worst pin of the design
    * - 022
      - INVx4 driving a chain of those four buffers, each feeding its quarter's gates and the next
-     - see run 023
+     - under 228 ps: the worst pin of the design is again the 1.0 cell that it was in 1.0 (``load_slew4731/Y``, 227.9 ps)
 
 A wire across the die is slow whatever drives it, so run 022 keeps every segment near 60 um.
 Both runs added 29 cells (24 gates, the inverter, four buffers) and routed 54 nets again, and
 left every 1.0 cell as it was. Their loop and new-gate figures stay within 3 ps of run 020's:
 the 12 loops' setup at SS is 190.1 ps worst (count pair 0, 190.1 before the ECO) and 198.7 ps in
 bank 7 (210.3 before), and the new gates' hold at FF 85.9 ps worst (bank 4's forward gate), in
-run 022. Run 022's DEF has sha256 5241e981 and its netlist b7b77367.
+run 022. Run 022's DEF has sha256 5241e981 and its netlist b7b77367. Sign-off's frozen check on it
+(``signoff run --only electrical,frozen``) counts 29 cells added, none moved, removed or
+resized, and 58 nets rerouted, and its electrical check passes in every mode and corner.
 
 Record
 ------
