@@ -121,3 +121,6 @@ The own checks of 1.0 passed on this layout (``make eco-checks``, 7 of 7): core_
 44.0 ps at SS (328.3 / 43.5 in 1.0), dsp_clk 128.1 / 1.4 ps, the lane table equal to 1.0's in
 every figure, Gray pointers 458.1 ps delay and 106.6 ps spread worst, as in 1.0, SLVT 4.08%, utilization 53.11%, scan shift
 and four-state reset passed, and the views in a parent 1,648 figures within 0.885 ps.
+
+Sign-off's whole run on this layout failed one item, the slew at the far ``test_mode`` buffer,
+and run 021 records the cause and the tree that replaced it.

@@ -4,7 +4,7 @@ Runs
 Each row is a run of the layout flow from the placed database that decided something. Slack
 is the worst over both corners of the functional mode and, from run 004 on, the fast corner
 of shift mode (both corners from run 008 on), in ps, on extracted wires where the route was
-reached. From run 010 on they come from the flow's report of each corner alone in its session, over SS, TT and FF. Overflow counts the global route's gcell edges short of tracks. Area is the cell area that the flow reports, macros included. Run 000 is the first synthesis, timed with ideal clocks, and run 006 is sign-off's own reading, worst over every mode and corner.
+reached. From run 010 on they come from the flow's report of each corner alone in its session, over SS, TT and FF. Overflow counts the global route's gcell edges short of tracks. Area is the cell area that the flow reports, macros included. Run 000 is the first synthesis, timed with ideal clocks, and run 006 is sign-off's own reading, worst over every mode and corner. Runs 020 to 022 are the ECO stage of release 1.1 on run 017's routed database, with the slack of the stage's own timing after the ECO. The stage reports no cell area, so those rows give sign-off's, which counts cells alone.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +198,30 @@ reached. From run 010 on they come from the flow's report of each corner alone i
      - 0
      - 16,633
      - `019_release.rst <019_release.rst>`_
+   * - 020
+     - ECO of release 1.1, detailed route
+     - +15.8
+     - 0
+     - +13.0
+     - n/a
+     - 0
+     - 13,149 (sign-off, cells only)
+     - `020_eco_layout.rst <020_eco_layout.rst>`_
+   * - 021
+     - release 1.1 sign-off of run 020 (electrical failed), then the ECO with a new test_mode tree
+     - +15.8
+     - 0
+     - +13.0
+     - n/a
+     - 0
+     - 13,149 (sign-off, cells only)
+     - `021_eco_test_mode_tree.rst <021_eco_test_mode_tree.rst>`_
+   * - 022
+     - ECO of release 1.1 with the chained test_mode tree, detailed route
+     - +15.8
+     - 0
+     - +13.0
+     - n/a
+     - 0
+     - see run 023
+     - `021_eco_test_mode_tree.rst <021_eco_test_mode_tree.rst>`_
