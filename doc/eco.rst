@@ -67,7 +67,7 @@ Capture timing
 Figures
 -------
 
-Every figure of this section comes from the layout of run 022 and the commands named in the records of runs 020 to 022, unless the row says otherwise.
+Every figure of this section comes from the layout of run 022 and the commands named in the records of runs 020 to 023. The release 1.0 column of the capture rows comes from ``make capture-timing CAPTURE_DEF=build/layout/final/saharsa_mpr.def`` on run 017's layout.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +95,7 @@ Every figure of this section comes from the layout of run 022 and the commands n
      - 0, 0
    * - capture mode, worst setup SS / FF
      - +333.4 / +474.0 ps
-     - +333.4 / +474.0 ps
+     - +333.5 / +474.0 ps
    * - capture mode, worst hold SS / FF
      - +13.8 / +13.0 ps
      - +13.8 / +13.0 ps

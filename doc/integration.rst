@@ -346,7 +346,7 @@ In release 1.0 those unknown read data reach scan flops in every bank and count 
 
 With release 1.1 a pattern tool needs no mask for SRAM read data. Capture tests the saturating increment and the forward path from the written-count register. It does not test the field select of the SRAM word, the SRAM's read data into the forward mux or the read-data wires into the flush and tracker words, and faults there must be counted as untestable by scan.
 
-A capture mode (``constraints/capture.sdc``, every domain on ``scan_clk`` at 100 MHz, ``scan_en`` at 0, the tester's 4 ns window at the pins) is timed on the 1.1 layout as an analysis with the flow's timer (``make capture-timing``). It is not a sign-off mode, and sign-off has not timed it. No path misses, and the 768 flush and tracker registers whose clock gates stay closed in capture are not clocked:
+A capture mode (``constraints/capture.sdc``, every domain on ``scan_clk`` at 100 MHz, ``scan_en`` at 0, the tester's 4 ns window at the pins) is timed on the 1.1 layout as an analysis with the flow's timer (``make capture-timing``, run 023). It is not a sign-off mode, and sign-off has not timed it. No path misses, and the 768 flush and tracker registers whose clock gates stay closed in capture are not clocked:
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +356,7 @@ A capture mode (``constraints/capture.sdc``, every domain on ``scan_clk`` at 100
      - Worst hold
      - Hold endpoints
    * - SS
-     - +333.4 ps (raw reset bound)
+     - +333.5 ps (raw reset bound)
      - +13.8 ps (``lane_data7[2]`` into its capture flop)
      - 42,263, none missed
    * - FF

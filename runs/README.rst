@@ -223,5 +223,14 @@ reached. From run 010 on they come from the flow's report of each corner alone i
      - +13.0
      - n/a
      - 0
-     - see run 023
+     - 13,149 (sign-off, cells only)
      - `021_eco_test_mode_tree.rst <021_eco_test_mode_tree.rst>`_
+   * - 023
+     - make signoff from a clean clone, 1.0 and 1.1 SIGNOFF PASS
+     - +22.4
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 13,149 (sign-off, cells only)
+     - `023_release_1_1.rst <023_release_1_1.rst>`_
