@@ -1,10 +1,188 @@
-Saharsa-MPR release 1.0
-=======================
+Saharsa-MPR release notes
+=========================
+
+Release 1.1
+-----------
+
+Release 1.1 keeps the SRAMs' read data out of the scan flops in capture. It is a functional ECO on the routed layout of release 1.0: the RTL change is a patch in ``eco/``, and the layout change is a script on the 1.0 database, which make rebuilds from the unchanged 1.0 scripts. Functional mode is the same as in 1.0, cycle for cycle, and the ports, pins, outline, placement and clock tree of 1.0 are kept. ``doc/eco.rst`` describes the change, the ECO stage, its proofs and tests and the capture timing.
+
+Release record
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Commit of the release
+     - 2f44d2a; the commits after it change documents and run records only
+   * - RTL
+     - release 1.0's, with ``eco/test_mode.patch`` applied to a copy (63,041 cells at synthesis)
+   * - Layout
+     - run 022, the ECO on release 1.0's routed database, rebuilt by the release run from an empty build folder (run 023)
+   * - Final DEF, sha256
+     - ``5241e981c1bf83f9e0deba87aa1d4adf0863c42e388dff4ec0092711c4af350b``, equal to run 022's; release 1.0's DEF rebuilt as ``9fe0f577`` (run 017's) on the way
+   * - ``make signoff``, release 1.0's whole sign-off, last line
+     - ``SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels`` (run 023)
+   * - ``make signoff``, release 1.1's whole sign-off (``signoff/saharsa_mpr_eco.toml``), last line
+     - ``SIGNOFF PASS saharsa_mpr_eco: 32 passed; not applicable: antenna, levels`` (run 023)
+   * - Project's checks of the 1.0 targets on the 1.1 layout (``make eco-checks``)
+     - 7 passed, 0 failed: clocks, lanes, Gray pointers, cells, scan shift, four-state reset, views in a parent (run 023)
+   * - Project's checks of the change (``make eco-own-checks``)
+     - 9 passed, 0 failed: capture simulation and its 1.0 input, test-mode equivalence and its bad inputs, equivalence with 1.0 and its bad input, the bench, its mutants, capture timing (run 023)
+   * - ``signoff run signoff/saharsa_mpr_eco.toml --release``, last line
+     - ``SIGNOFF PASS saharsa_mpr_eco: 32 passed; not applicable: antenna, levels``, with the planted fault caught (run 023)
+   * - Items on ``signoff/pending`` at release
+     - none
+
+The change
+~~~~~~~~~~
+
+While ``test_mode`` is 1, the forward select of each bank and count pair is forced to the written-count register, and the clock gates of the flush-data and tracker-data registers stay closed unless ``scan_en`` opens them. The ECO adds 29 cells: an AND2 on each of the 12 forward-select nets and on each of the 12 clock-gate enables, an inverter beside the ``test_mode`` port buffer and a chain of four buffers. It routes 54 nets again (58 by sign-off's count, which includes neighbours whose wires moved), and moves, removes or resizes no 1.0 cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - setup of the 12 read-modify-write loops at SS, worst (flow's timer)
+     - +190.1 ps
+     - +190.1 ps; bank 7 lost most, +210.3 to +198.7 ps
+   * - clock-gate enable setup at SS, worst
+     - +438.6 ps
+     - +407.3 ps
+   * - hold of the new gates at FF, worst
+     -
+     - +85.9 ps
+   * - sign-off setup, worst (functional, SS)
+     - +23.9 ps
+     - +22.4 ps (a lane FIFO read into the reader, lane 0 here and lane 4 in 1.0)
+   * - sign-off hold, worst (shift, FF)
+     - +9.8 ps
+     - +9.8 ps
+   * - cells after routing
+     - 72,880
+     - 72,909
+   * - power on the workload, TT (estimate)
+     - 114.5 mW
+     - 114.5 mW
+   * - scan flops unknown after one capture, after three (every SRAM read unknown)
+     - 960, 1,207
+     - 0, 0
+
+Proofs and tests
+~~~~~~~~~~~~~~~~
+
+Each was run by ``make signoff`` in run 023, and each bad input failed as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bad input
+   * - sign-off's equivalence with the patched RTL, functional mode
+     - pass
+     - (sign-off's own)
+   * - ``make eco-equiv-test``: test mode (``test_mode`` 1, ``scan_en`` 0), SRAM inputs compared
+     - equivalent, 21.4 s
+     - gates on ``scan_en``, and the 1.0 netlist: not equivalent
+   * - ``make eco-equiv-1.0``: against the 1.0 netlist, ``test_mode`` 0
+     - equivalent, 6.9 s
+     - gates on the complement of ``test_mode``: not equivalent
+   * - ``make capture-sim``: four-state capture, every SRAM read unknown
+     - no scan flop unknown after one capture or three, none at ``scan_out``
+     - the 1.0 netlist: 960 flops unknown after one capture
+   * - bench run ``test=capture`` (sign-off's bench and gate simulation)
+     - pass on the patched RTL and on both netlists
+     - ``make eco-bench-mutants``: eight mutants of the new gates and the 1.0 RTL, all caught
+   * - sign-off's mutants on the patched RTL
+     - 28 of 30 and 17 of 20, the survivors of 1.0
+     - (sign-off's own)
+   * - planted fault: the forward gates on ``scan_en``
+     - caught by the capture simulation
+     -
+
+Views
+~~~~~
+
+``make eco-views`` writes release 1.1's views into ``build/eco/views`` with the rules of 1.0, and ``make eco-handoff`` copies the LEF and the Liberty files into ``handoff/1.1``, where the 1.1 sign-off compares them with the rebuilt ones. The SDC of each mode now stands alone: the line that loaded the sign-off command's SDC procedures is gone, and each port budget names its clock and reference pin (see the views note, Block constraints). The checksums come from the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - sha256
+   * - layout
+     - ``gds/saharsa_mpr.gds``
+     - ``b791bb2987dae3169747d35cf6545b5edf536d52b1797ead009340c47d75db71``
+   * - abstract (equal to 1.0's)
+     - ``lef/saharsa_mpr.lef``
+     - ``14b66bc1793c8a4232b13b8d2f90434c55d079c13913150cf6873e255af0f2ae``
+   * - netlist, without power pins
+     - ``verilog/saharsa_mpr.v``
+     - ``b7b7736796f482008c3e3bf00a14c8dcc6f0411e5fd66e9e4ab91789eb659490``
+   * - netlist, with power pins
+     - ``verilog/saharsa_mpr_power.v``
+     - ``faea0a4c62def2596bcc984963280b11eaa1e90cc5a8efc8dc5483ae5d1c2bbe``
+   * - timing, functional, SS
+     - ``lib/saharsa_mpr_slow.lib``
+     - ``49fbfa0508a07c3a774342fa7fcb4d352ea5797bb720918b09d4398499dddd9f``
+   * - timing, functional, TT
+     - ``lib/saharsa_mpr_typical.lib``
+     - ``6d4ca3da31e26c874804d0ddbaae790097e23d93f164f859f6ada88fba61d911``
+   * - timing, functional, FF
+     - ``lib/saharsa_mpr_fast.lib``
+     - ``c921ef8a0a5f58c446c87ac6f5a7306fa46f78d19a14f11f8adb57a0cc3ad18f``
+   * - timing, shift, SS
+     - ``lib/saharsa_mpr_shift_slow.lib``
+     - ``b08e16f6477a33f9be138e08ec4a4c5d99bacf76e661be035cfcc72ea835dc90``
+   * - timing, shift, FF
+     - ``lib/saharsa_mpr_shift_fast.lib``
+     - ``cb8cbd0d39c4587d1bbc55277a9a36d287f6297ef8211a479c26002e58d8fdb1``
+   * - parasitics, SS
+     - ``spef/saharsa_mpr_slow.spef``
+     - ``8d9ee51d1d2e0fb52bef5bc71a4eee798519f3cde0442647c8f7790fbc3ae32c``
+   * - parasitics, TT
+     - ``spef/saharsa_mpr_typical.spef``
+     - ``333ae68fb2f777bdf7341f9c9144fb8f7379b2ae7e75b10b17c93820a894a0ed``
+   * - parasitics, FF
+     - ``spef/saharsa_mpr_fast.spef``
+     - ``ec926350599cb870e147990f84c40e5bbef8967c1725b4ae46005420e607e71e``
+   * - constraints, functional mode, standalone
+     - ``sdc/saharsa_mpr.func.sdc``
+     - ``219128f5c773ede027b7fad724781f2ca1b2c3d36ffae51514ab712ceefcc92d``
+   * - constraints, shift mode, standalone
+     - ``sdc/saharsa_mpr.shift.sdc``
+     - ``c0d83ac40d2490a491e39e74fe858de856fd67ec59ad75c9122013783fca41ef``
+   * - parent constraints, functional mode
+     - ``sdc/saharsa_mpr.parent_func.sdc``
+     - ``1c7274342b3043d39d44acbf785bf0e30203b15b5faece2c56f2946dca4f4875``
+   * - parent constraints, shift mode
+     - ``sdc/saharsa_mpr.parent_shift.sdc``
+     - ``40208033054c6a83a91aee4634086c751e9a4684f5adf4fa5aaf4be789c84caa``
+
+The Liberty files and the LEF of the release run equal those in ``handoff/1.1`` byte for byte. The parent check on these views compared 1,648 figures, worst 0.883 ps (run 023).
+
+The per-lane capture table of release 1.0 (Lane capture margins) still holds for 1.1: the ECO touched no lane, and the lane check on the 1.1 layout gave the same figures in every row.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Capture is timed only as an analysis with the flow's timer (no miss at SS or FF), not by sign-off, and is not a mode of the sign-off constraints.
+- Capture does not test the field select of the SRAM word, the SRAM's read data into the forward mux or the read-data wires into the flush and tracker words. Faults there are untestable by scan.
+- The SRAM has a typical view only, so timing through it and its power are estimates. It has no layout.
+- The limitations of 1.0 below that concern the design and its margins carry over: the cell count over the plan, mutant survivors 28 and 104 (numbered 29 and 104 in the 1.1 draw), the hold buffers on shift-only D pins and the thin margins.
+
+Release 1.0
+-----------
 
 Release 1.0 hands over ``saharsa_mpr``, the spot-tracking macropixel router, as one flat hard block in ASAP7 for 1.0625 GHz at the slow corner. It contains the RTL and its testbench, the constraints of both modes, the layout flow from synthesis to GDS, the sign-off configuration and the hand-off views that ``make views`` writes. How the chip places, connects, times, resets, tests and powers the block is in the integration notes (Saharsa-MPR integration notes).
 
 Release record
---------------
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +207,7 @@ Release record
      - none
 
 Views
------
+~~~~~
 
 ``make views`` writes these files into ``build/views``. The LEF and the Liberty files are also committed in ``handoff/``, and sign-off compares those with the rebuilt ones. The others are build outputs, identified by their checksums from the release run.
 
@@ -91,7 +269,7 @@ Views
 The per-lane capture table (Lane capture margins) is generated from the same layout and names its DEF by sha256, which equals the one in the release record. ``doc/views.rst`` describes each view and its check in a parent.
 
 Tools
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +291,7 @@ Tools
      - 5.046
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - The SRAM (``fakeregfile_128x64``) has a typical view only. It is used at SS and FF with a 10% derate on its delays, so every timing figure on a path through an SRAM and every power figure of the SRAMs is an estimate. It has no layout, and the GDS holds it as an empty cell.
 - The block has 63,059 cells at synthesis, about 26% more than the first plan's 50,000, at the smallest accepted lane FIFO depth of 4.

@@ -48,9 +48,10 @@ Worst paths of the 1.1 sign-off, in ns:
     setup/shift/FF  0.47401   lane_rst_n7 to g_lane[7].u_lane.u_lane_reset_sync.u_sync.stage1$_DFF_P_/D
     hold/shift/FF   0.009829  scan_in[2] to g_lane[3].u_lane.u_matcher.g_slot[19].g_compare.window_q[6]$_DFF_P_/SI
 
-None of these paths passes a cell or net of the ECO. The worst setup at SS is the lane 0 FIFO
-read path of 1.0, now 1.5 ps shorter of slack (+22.4 against +23.9 ps), and the worst hold the
-same ``scan_in[2]`` hop (+9.8 ps). The functional setup figure at FF in the table below, +215.0
+None of these paths passes a cell or net of the ECO. The worst setup at SS is a lane FIFO read
+into the reader, as in 1.0, where lane 4's was worst (+23.9 ps) and lane 0's now is (+22.4 ps);
+the ECO touched no lane net, and the cause of the 1.5 ps was not traced. The worst hold is
+the same ``scan_in[2]`` hop (+9.8 ps). The functional setup figure at FF in the table below, +215.0
 ps, is that of the ``scan_out[7]`` output budget, as in 1.0.
 
 .. list-table::
@@ -113,3 +114,16 @@ checks of the change (9 passed, 0 failed)::
 The equivalence runs took 21.4 s (test mode) and 6.9 s (against 1.0), and the capture
 simulation 16 s. Capture timing on this layout: setup +333.5 / +474.0 ps and hold +13.8 /
 +13.0 ps at SS / FF, no miss, 768 registers held by the closed clock gates.
+
+Release run
+-----------
+
+``signoff run signoff/saharsa_mpr_eco.toml --release`` on the same clone, after ``make
+signoff``, took 29 minutes and repeated every figure of the whole run. It planted the fault of
+the configuration, which turned its item from pass to fail (faults, 1 of 1)::
+
+    PASS  faults       1 of 1 items passed, 50 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS saharsa_mpr_eco: 32 passed; not applicable: antenna, levels
+
+Commit 2f44d2a is release 1.1.
