@@ -7,6 +7,7 @@ module count_pair #(
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
+  input  logic         test_mode,
 
   input  logic [1:0]   count_valid,
   input  logic [2*7-1:0] count_address,
@@ -114,6 +115,7 @@ module count_pair #(
   logic [15:0] stored_count;
   logic [15:0] current_count;
   logic [15:0] next_count;
+  logic        select_written;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -132,7 +134,10 @@ module count_pair #(
   // The previous write changed only its own field, so forwarding that field
   // alone is the bit-wise merge under its mask.
   assign stored_count  = read_data[16*update_key[1:0] +: 16];
-  assign current_count = forward ? written_count : stored_count;
+
+  // Test mode takes the written count, so a capture never loads the SRAM's word.
+  assign select_written = forward | test_mode;
+  assign current_count = select_written ? written_count : stored_count;
   assign next_count    = current_count + {15'd0, ~&current_count};
 
   assign write         = update_valid | clear;
@@ -146,6 +151,7 @@ module count_pair #(
 
   // TRACKER WORD
   logic tracker_pending;
+  logic tracker_enable;
   logic tracker_clock;
 
   always_ff @(posedge clk) begin
@@ -155,9 +161,12 @@ module count_pair #(
       tracker_pending <= tracker_read;
   end
 
+  // Closed in capture, so the tracker word keeps what the chain shifted in.
+  assign tracker_enable = tracker_pending & ~test_mode;
+
   clock_gate u_tracker_gate (
     .clk     (clk),
-    .enable  (tracker_pending),
+    .enable  (tracker_enable),
     .scan_en (scan_en),
     .gclk    (tracker_clock)
   );

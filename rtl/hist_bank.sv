@@ -5,6 +5,7 @@ module hist_bank #(
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   input  logic        hit_valid,
   input  logic [2:0]  hit_band,
@@ -84,6 +85,7 @@ module hist_bank #(
   logic [15:0] stored_count;
   logic [15:0] current_count;
   logic [15:0] next_count;
+  logic        select_written;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -102,7 +104,10 @@ module hist_bank #(
   // The previous write changed only its own field, so forwarding that field
   // alone is the bit-wise merge under its mask.
   assign stored_count  = read_data[16*update_key[1:0] +: 16];
-  assign current_count = forward ? written_count : stored_count;
+
+  // Test mode takes the written count, so a capture never loads the SRAM's word.
+  assign select_written = forward | test_mode;
+  assign current_count = select_written ? written_count : stored_count;
   assign next_count    = current_count + {15'd0, ~&current_count};
 
   assign write         = update_valid | clear;
@@ -116,6 +121,7 @@ module hist_bank #(
 
   // FLUSH WORD
   logic flush_pending;
+  logic flush_enable;
   logic flush_clock;
 
   always_ff @(posedge clk) begin
@@ -125,9 +131,12 @@ module hist_bank #(
       flush_pending <= flush_read;
   end
 
+  // Closed in capture, so the flush word keeps what the chain shifted in.
+  assign flush_enable = flush_pending & ~test_mode;
+
   clock_gate u_flush_gate (
     .clk     (clk),
-    .enable  (flush_pending),
+    .enable  (flush_enable),
     .scan_en (scan_en),
     .gclk    (flush_clock)
   );
