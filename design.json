@@ -80,7 +80,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -162,7 +162,9 @@
       "tests/cases/tracker.stim",
       "tests/cases/tracker.exp",
       "tests/cases/resets.stim",
-      "tests/cases/resets.exp"
+      "tests/cases/resets.exp",
+      "tests/cases/capture.stim",
+      "tests/cases/capture.exp"
     ],
     "plusargs": [
       "+test=workload",
@@ -174,7 +176,8 @@
       "+test=holding +seed=7",
       "+test=join +seed=4",
       "+test=tracker",
-      "+test=resets +seed=5"
+      "+test=resets +seed=5",
+      "+test=capture"
     ]
   },
   "spec": "doc/plan.rst",

@@ -11,7 +11,7 @@ CLOCKS = [
     {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
     {"port": "dsp_clk", "period_ns": 1.25, "target_ns": 1.25},
     *({"port": f"lane_clk{lane}", "period_ns": 2.352, "target_ns": 2.352} for lane in range(8)),
-    {"port": "scan_clk", "period_ns": None, "target_ns": 10.0},
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0},
 ]
 
 
