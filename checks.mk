@@ -28,9 +28,28 @@ CHECK_CPUS     ?= 11-14
 CHECK_TIMEOUT  ?= 3600
 CHECK_XPROP_NS ?= 1000
 
+# SPARE CELLS
+# Every spare instance carries the prefix of the layout settings, and the own checks leave those
+# instances out. Each check must fail on a copy with one spare flop renamed out of the prefix, by
+# default the first by name.
+CHECK_SETTINGS ?= flow/settings.tcl
+setting = $(shell awk '$$1 == "set" && $$2 == "$(1)" { gsub(/[{}]/, "", $$3); print $$3 }' $(CHECK_SETTINGS))
+ifeq ($(origin SPARE_PREFIX),undefined)
+SPARE_PREFIX := $(call setting,spare_prefix)
+endif
+ifeq ($(origin SPARE_FLOP),undefined)
+SPARE_FLOP := $(call setting,spare_flop)
+endif
+SPARE_RENAMED ?=
+CHECK_SPARE_DIR = $(CHECK_DIR)/spare_renamed
+CHECK_SPARE_TARGETS := check-floorplan-spare-renamed check-scan-spare-renamed check-xprop-spare-renamed equivalence-spare-renamed
+rename_spare = $(PYTHON) scripts/rename_spare.py $(1) $(2) --prefix '$(SPARE_PREFIX)' \
+  $(if $(SPARE_RENAMED),--instance $(SPARE_RENAMED),--master '$(SPARE_FLOP)')
+
 CHECK_LANES := 0 1 2 3 4 5 6 7
-CHECK_TARGETS := check-clocks check-lanes check-gray check-cells check-scan check-xprop check-views
-CHECK_BAD_TARGETS := check-clocks-bad check-lanes-bad check-gray-bad check-cells-bad check-scan-bad check-xprop-bad check-views-bad check-view-sdc-bad
+CHECK_TARGETS := check-clocks check-lanes check-gray check-cells check-outline-pins check-scan check-xprop check-views
+CHECK_BAD_TARGETS := check-clocks-bad check-lanes-bad check-gray-bad check-cells-bad check-outline-pins-bad check-scan-bad \
+  check-xprop-bad check-views-bad check-view-sdc-bad $(CHECK_SPARE_TARGETS)
 
 .PHONY: checks checks-bad lane-table $(CHECK_TARGETS) $(CHECK_BAD_TARGETS)
 
@@ -118,16 +137,27 @@ lane-table:
 check-cells:
 	$(call check_verdict,check_cells,$(PYTHON) scripts/check_cells.py $(CHECK_DEF) --start $(CHECK_START_DEF) --lef-dir $(PLATFORM_DIR)/lef --result $(CHECK_DIR)/cells.txt,$(CHECK_DIR)/cells.log,$(CHECK_DEF))
 
+# The outline, the pins and their order on every edge are those of release 1.1's block LEF, in the
+# final DEF and in the built LEF where the views have been written.
+CHECK_OUTLINE_REFERENCE ?= handoff/1.1/lef/$(TOP).lef
+CHECK_VIEWS_LEF         ?= $(or $(VIEWS_DIR),build/views)/lef/$(TOP).lef
+CHECK_OUTLINE_INPUTS    ?= $(strip $(CHECK_FINAL_DIR)/$(TOP).def $(wildcard $(CHECK_VIEWS_LEF)))
+check_outline_pins = $(PYTHON) scripts/check_outline_pins.py $(1) --reference $(CHECK_OUTLINE_REFERENCE) --top $(TOP)
+
+check-outline-pins:
+	$(call check_verdict,check_outline_pins,$(call check_outline_pins,$(CHECK_OUTLINE_INPUTS)),$(CHECK_DIR)/outline_pins.log,$(CHECK_OUTLINE_INPUTS))
+
 # SIMULATIONS
 # The simulator's own command stands in its hook, which runs the testbench in the folder given.
 check_sim = SIM=$(SIM) SIM_THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) tools/netlist_sim.sh $(1) $(2)
 
 CHECK_SCAN_HOLD  = test_mode=1 scan_en=1 core_rst_n=1 dsp_rst_n=1 $(foreach lane,$(CHECK_LANES),lane_rst_n$(lane)=1)
 CHECK_SCAN_TABLE = $(wildcard $(dir $(CHECK_NETLIST))scan_chains.tsv)
-check_scan_bench = $(PYTHON) scripts/scan_shift_sim.py $(CHECK_NETLIST) --top $(TOP) --out $(1) --platform-dir $(PLATFORM_DIR) \
-  --model $(CHECK_SRAM_MODEL) $(if $(CHECK_SCAN_TABLE),--chains $(CHECK_SCAN_TABLE)) $(addprefix --hold ,$(CHECK_SCAN_HOLD)) $(2)
-check_scan_run = $(call check_scan_bench,$(1),$(2)) && $(call check_sim,$(1),scan_shift_tb) \
-  && grep -q 'SCAN SHIFT PASSED' $(1)/sim.log && cat $(1)/scan_shift.txt && echo "scan_shift: PASS" \
+check_scan_bench = $(PYTHON) scripts/scan_shift_sim.py $(or $(3),$(CHECK_NETLIST)) --top $(TOP) --out $(1) --platform-dir $(PLATFORM_DIR) \
+  --model $(CHECK_SRAM_MODEL) $(if $(CHECK_SCAN_TABLE),--chains $(CHECK_SCAN_TABLE)) $(addprefix --hold ,$(CHECK_SCAN_HOLD)) \
+  --spare-prefix '$(SPARE_PREFIX)' $(2)
+check_scan_run = $(call check_scan_bench,$(1),$(2),$(3)) && $(call check_sim,$(1),scan_shift_tb) \
+  && grep -q 'SCAN SHIFT PASSED' $(1)/sim.log && cat $(1)/scan_shift.txt && echo "scan_shift: PASS, $$(cat $(1)/spares.txt)" \
   || { grep -E 'chain [0-9]+:|SCAN SHIFT FAILED' $(1)/sim.log; echo "scan_shift: FAIL"; exit 1; }
 
 check-scan:
@@ -138,9 +168,9 @@ CHECK_XPROP_ARGS = --clock core_clk=941 --clock dsp_clk=1250 $(foreach lane,$(CH
   --hold test_mode=0 --hold scan_en=0 --hold scan_clk=0 --hold scan_in=0 \
   $(foreach lane,$(CHECK_LANES),--random lane_data$(lane)=lane_clk$(lane) --random lane_valid$(lane)=lane_clk$(lane)) \
   --random hist_ready=dsp_clk --known hist_valid --qualified hist_data=hist_valid --watch-clock dsp_clk
-check_xprop_run = $(PYTHON) scripts/xprop_sim.py $(CHECK_NETLIST) --top $(TOP) --out $(1) --platform-dir $(PLATFORM_DIR) \
-  --model $(CHECK_SRAM_MODEL) $(CHECK_XPROP_ARGS) $(2) && $(call check_sim,$(1),xprop_tb) \
-  && grep -q 'XPROP PASSED' $(1)/sim.log && cat $(1)/xprop.txt && echo "xprop: PASS" \
+check_xprop_run = $(PYTHON) scripts/xprop_sim.py $(or $(3),$(CHECK_NETLIST)) --top $(TOP) --out $(1) --platform-dir $(PLATFORM_DIR) \
+  --model $(CHECK_SRAM_MODEL) $(CHECK_XPROP_ARGS) --spare-prefix '$(SPARE_PREFIX)' $(2) && $(call check_sim,$(1),xprop_tb) \
+  && grep -q 'XPROP PASSED' $(1)/sim.log && cat $(1)/xprop.txt && echo "xprop: PASS, $$(cat $(1)/spares.txt)" \
   || { grep -E 'unknown output|XPROP FAILED' $(1)/sim.log; cat $(1)/xprop.txt; echo "xprop: FAIL"; exit 1; }
 
 check-xprop:
@@ -187,3 +217,41 @@ check-scan-bad:
 # The real netlist with the gate that drives hist_valid given an open input, in a short run.
 check-xprop-bad:
 	$(call check_must_fail,xprop-bad,$(call check_xprop_run,$(CHECK_BAD_DIR)/xprop,--run-ns 100 --break-driver hist_valid),$(CHECK_BAD_DIR)/xprop.log,unknown output at .*hist_valid=x)
+
+# 1.1's block LEF with lane_clk3 and lane_valid3 swapped and scan_en moved one pitch north.
+outline_pins_bad_finding = ^check_outline_pins: FAIL south edge out of order, 3 pins differ \(lane_clk3, lane_valid3, scan_en\)
+check-outline-pins-bad:
+	$(call check_must_fail,check_outline_pins-bad,$(call check_outline_pins,tests/cases/layout/outline_pins_bad.lef),$(CHECK_BAD_DIR)/outline_pins.log,$(outline_pins_bad_finding))
+
+# SPARE RENAMED
+# Copies of the checked layout and netlists with one spare flop renamed out of the prefix, which
+# every check must report as a flop outside scan or, in equivalence, as a register without a partner.
+CHECK_SPARE_PLACED_DEF = $(CHECK_PLACED_DIR)/$(TOP).def
+CHECK_EQUIV_NETLIST   ?= $(or $(PLACED_NETLIST),$(CHECK_PLACED_DIR)/$(TOP).v)
+CHECK_EQUIV_REFERENCE ?= $(or $(SYNTH_WORDS),build/synth/$(TOP).words.v)
+spare_renamed_finding = flops are not scan flops, first [^a-z]*x$(SPARE_PREFIX)
+
+check-floorplan-spare-renamed:
+	@mkdir -p $(CHECK_SPARE_DIR)
+	$(call check_must_fail,check_floorplan-spare-renamed,$(call rename_spare,$(CHECK_SPARE_PLACED_DEF),$(CHECK_SPARE_DIR)/placed.def) \
+	  && $(PYTHON) scripts/check_floorplan.py --settings $(CHECK_SETTINGS) --start $(CHECK_START_DEF) $(CHECK_SPARE_DIR)/placed.def,$(CHECK_SPARE_DIR)/floorplan.log,^FAIL 1 $(spare_renamed_finding))
+
+check-scan-spare-renamed:
+	@mkdir -p $(CHECK_SPARE_DIR)
+	$(call check_must_fail,scan_shift-spare-renamed,$(call rename_spare,$(CHECK_NETLIST),$(CHECK_SPARE_DIR)/scan.v) \
+	  && $(call check_scan_run,$(CHECK_SPARE_DIR)/scan,,$(CHECK_SPARE_DIR)/scan.v),$(CHECK_SPARE_DIR)/scan.log,^scan_shift_sim: 1 $(spare_renamed_finding))
+
+check-xprop-spare-renamed:
+	@mkdir -p $(CHECK_SPARE_DIR)
+	$(call check_must_fail,xprop-spare-renamed,$(call rename_spare,$(CHECK_NETLIST),$(CHECK_SPARE_DIR)/xprop.v) \
+	  && $(call check_xprop_run,$(CHECK_SPARE_DIR)/xprop,--run-ns 100,$(CHECK_SPARE_DIR)/xprop.v),$(CHECK_SPARE_DIR)/xprop.log,^xprop_sim: 1 $(spare_renamed_finding))
+
+# The equivalence job of make equivalence on the placed netlist with the renamed spare, which has
+# no partner in the reference.
+equivalence_spare_finding = registers without a partner: 0 in the reference, 1 in the netlist
+
+equivalence-spare-renamed:
+	@mkdir -p $(CHECK_SPARE_DIR)/equivalence
+	$(call rename_spare,$(CHECK_EQUIV_NETLIST),$(CHECK_SPARE_DIR)/placed.v)
+	$(call equiv_inputs,$(CHECK_SPARE_DIR)/equivalence,$(CHECK_EQUIV_REFERENCE),$(CHECK_SPARE_DIR)/placed.v,$(TOP))
+	$(call check_must_fail,equivalence-spare-renamed,$(call equiv_run,$(CHECK_SPARE_DIR)/equivalence),$(CHECK_SPARE_DIR)/equivalence.log,$(equivalence_spare_finding))

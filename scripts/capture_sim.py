@@ -8,7 +8,7 @@ import sys
 
 from netlist_bench import (BenchError, instances, port_connections, read_netlist, top_ports, write_cell_models,
                            write_file_list)
-from scan_shift_sim import OUTPUT_PINS, trace_chains
+from scan_shift_sim import OUTPUT_PINS, check_kept_cells, flop_masters, leave_out_spares, trace_chains
 
 PERIOD_NS = 10.0
 GROUPS = ("written_count", "flush_data", "tracker_data")
@@ -233,6 +233,7 @@ def main():
     parser.add_argument("--load", action="append", default=[], metavar="PATTERN=BIT",
                         help="state loaded into the scan flops whose names match; the others get seeded bits")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spare-prefix", required=True, help="instances named with it are left out")
     arguments = parser.parse_args()
 
     try:
@@ -242,7 +243,13 @@ def main():
         for port in ("scan_clk", "scan_en", "scan_in", "scan_out"):
             if port not in ports:
                 raise BenchError(f"{arguments.top} has no port {port}")
+        netlist, spares, spare_outputs = leave_out_spares(netlist, arguments.spare_prefix)
+        left_out = f"left out {spares} spare instances (prefix {arguments.spare_prefix})"
+        print(left_out)
+        with open(os.path.join(arguments.out, "spares.txt"), "w") as handle:
+            handle.write(left_out + "\n")
         cells = instances(netlist)
+        check_kept_cells(netlist, cells, flop_masters(arguments.platform_dir), spare_outputs)
         chains = trace_chains(netlist, cells, ports["scan_in"][1])
 
         # Every scan flop of the netlist is on a chain, once.
@@ -284,11 +291,17 @@ def main():
             values[name] = value
         values.update(scan_clk=0, scan_en=1, scan_in=0)
 
+        netlist_path = arguments.netlist
+        if spares:
+            netlist_path = os.path.join(arguments.out, os.path.basename(arguments.netlist))
+            with open(netlist_path, "w") as handle:
+                handle.write(netlist)
+
         models = write_cell_models(arguments.platform_dir, arguments.out,
                                    {master for master, pins in cells.values()}, arguments.model)
         bench = os.path.join(arguments.out, "capture_tb.sv")
         sizes = write_bench(bench, arguments.top, ports, values, chains, flops, [state[flop] for flop in flops], send)
-        write_file_list(os.path.join(arguments.out, "files.f"), models + arguments.model + [arguments.netlist, bench])
+        write_file_list(os.path.join(arguments.out, "files.f"), models + arguments.model + [netlist_path, bench])
     except (BenchError, OSError, ValueError) as error:
         print(f"capture_sim: {error}")
         return 1

@@ -397,7 +397,11 @@ def repeaters(components):
 
 
 def check_scan(check, layout, cells, settings):
+    prefix = settings.get("spare_prefix")
     components = layout["components"]
+    if check.expect(prefix, "flow setting spare_prefix is missing or empty"):
+        components = {name: component for name, component in components.items() if not name.startswith(prefix)}
+        print(f"scan: left out {len(layout['components']) - len(components)} spare instances (prefix {prefix})")
     scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
     plain_flops = [name for name, component in components.items() if component["master"].startswith("DFF")]
     check.expect(not plain_flops, f"{len(plain_flops)} flops are not scan flops, first {plain_flops[:1]}")

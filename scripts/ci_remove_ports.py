@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
-"""Copy a flat gate netlist with some output ports of its top turned into plain wires."""
+"""Copy a flat gate netlist with some output ports of its top turned into plain wires and its spares left out."""
 
 import argparse
 import re
 import sys
+
+from netlist_bench import BenchError
+from scan_shift_sim import leave_out_spares
 
 
 def main():
@@ -12,9 +15,18 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
     parser.add_argument("--port", action="append", required=True, help="an output port of the top, repeatable")
+    parser.add_argument("--spare-prefix", help="leave out the instances named with it")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
+    # A spare that the netlist uses leaves its loads undriven in the copy, which the
+    # equivalence check then reports.
+    if args.spare_prefix is not None:
+        try:
+            text, spares, _ = leave_out_spares(text, args.spare_prefix)
+        except BenchError as error:
+            sys.exit(f"{args.netlist}: {error}")
+        print(f"left out {spares} spare instances (prefix {args.spare_prefix})")
     header = re.search(rf"\bmodule\s+{re.escape(args.top)}\s*\((.*?)\)\s*;", text, re.S)
     if not header:
         sys.exit(f"module {args.top} not found in {args.netlist}")

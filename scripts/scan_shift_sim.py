@@ -9,8 +9,69 @@ from netlist_bench import (BenchError, instances, plain, port_connections, read_
                            write_cell_models, write_file_list)
 
 OUTPUT_PINS = ("Y", "Q", "QN", "GCLK")
+TIE_PINS = ("H", "L")
 SHIFT_PERIOD_NS = 10.0
 EXTRA_BITS = 64
+FLAVOURS = ("R", "L", "SL")
+SEQUENTIAL_LIBERTY = "lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib"
+
+
+# SPARE CELLS
+def flop_masters(platform_dir):
+    """Cells of the kit with a flip-flop in their Liberty, in every threshold flavour."""
+    path = os.path.join(platform_dir, SEQUENTIAL_LIBERTY)
+    if not os.path.isfile(path):
+        raise BenchError(f"{path} is missing")
+    flops = set()
+    cell = None
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*cell\s*\(\s*\"?(\w+)", line)
+            if match:
+                cell = match.group(1)
+            elif cell and re.match(r"\s*ff\s*\(", line):
+                flops.add(cell)
+    if not flops:
+        raise BenchError(f"no flip-flop found in {path}")
+    return {re.sub(r"_R$", f"_{flavour}", name) for name in flops for flavour in FLAVOURS}
+
+
+def leave_out_spares(netlist, prefix):
+    """The netlist without the instances whose names start with prefix, their count, and the nets
+    that their outputs drove."""
+    if not prefix:
+        raise BenchError("the spare prefix is empty")
+    spans = []
+    spare_outputs = {}
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);[^\n]*\n?", netlist, re.M | re.S):
+        master, name, body = match.groups()
+        if master in ("module", "input", "output", "inout", "wire", "assign") or not plain(name).startswith(prefix):
+            continue
+        spans.append(match.span())
+        for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body):
+            if pin in OUTPUT_PINS + TIE_PINS and net.strip():
+                spare_outputs[net.strip()] = plain(name)
+    kept = []
+    start = 0
+    for first, last in spans:
+        kept.append(netlist[start:first])
+        start = last
+    kept.append(netlist[start:])
+    return "".join(kept), len(spans), spare_outputs
+
+
+def check_kept_cells(netlist, cells, flops, spare_outputs):
+    """Every flop that is left is a scan flop, and no cell or port that is left reads a spare."""
+    plain_flops = sorted(name for name, (master, pins) in cells.items() if master in flops and "SI" not in pins)
+    if plain_flops:
+        raise BenchError(f"{len(plain_flops)} flops are not scan flops, first {plain_flops[0]}")
+    for name, (master, pins) in cells.items():
+        used = [net for net in pins.values() if net in spare_outputs]
+        if used:
+            raise BenchError(f"{name} reads {used[0]} of the spare {spare_outputs[used[0]]}")
+    for target, source in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+?)\s*;", netlist, re.M):
+        if source in spare_outputs:
+            raise BenchError(f"{target} is driven by the spare {spare_outputs[source]}")
 
 
 def read_chains(path):
@@ -184,6 +245,7 @@ def main():
                         help="input held during shift; every other input is 0")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cut-chain", type=int, help="tie the scan input of this chain's middle flop low")
+    parser.add_argument("--spare-prefix", required=True, help="instances named with it are left out")
     arguments = parser.parse_args()
 
     try:
@@ -193,7 +255,13 @@ def main():
         for port, width in (("scan_clk", 1), ("scan_in", None), ("scan_out", None)):
             if port not in ports or (width and ports[port][1] != width):
                 raise BenchError(f"{arguments.top} has no port {port}")
+        netlist, spares, spare_outputs = leave_out_spares(netlist, arguments.spare_prefix)
+        left_out = f"left out {spares} spare instances (prefix {arguments.spare_prefix})"
+        print(left_out)
+        with open(os.path.join(arguments.out, "spares.txt"), "w") as handle:
+            handle.write(left_out + "\n")
         cells = instances(netlist)
+        check_kept_cells(netlist, cells, flop_masters(arguments.platform_dir), spare_outputs)
         chains = trace_chains(netlist, cells, ports["scan_in"][1])
 
         # Every scan flop of the netlist is on a chain, once.
@@ -216,10 +284,11 @@ def main():
             flops = chains[arguments.cut_chain]["flops"]
             victim = flops[len(flops) // 2]
             netlist = replace_pin(netlist, victim, "SI", "1'b0")
+            print(f"chain {arguments.cut_chain} cut at {victim}")
+        if spares or arguments.cut_chain is not None:
             netlist_path = os.path.join(arguments.out, os.path.basename(arguments.netlist))
             with open(netlist_path, "w") as handle:
                 handle.write(netlist)
-            print(f"chain {arguments.cut_chain} cut at {victim}")
 
         values = {}
         for hold in arguments.hold:
