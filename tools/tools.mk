@@ -40,12 +40,16 @@ define equiv_inputs
 rm -rf $(1)/in
 mkdir -p $(1)/in
 python3 scripts/ci_remove_ports.py $(2) $(1)/in/reference.v --top $(4) --port scan_out
-python3 scripts/ci_remove_ports.py $(3) $(1)/in/netlist.v --top $(4) --port scan_out
+python3 scripts/ci_remove_ports.py $(3) $(1)/in/netlist.v --top $(4) --port scan_out --spare-prefix '$(SPARE_PREFIX)'
 sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|" \
     -e "s|@TOP@|$(4)|g" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" $(EQUIV_JOB) > $(1)/job.yaml
 endef
 
 EQUIV_BUDGET_S ?= 1200
 
-# $(call equiv_run,DIR): the checker refuses linked paths, so it runs in the real folder.
-equiv_run = dir=$$(cd $(1) && pwd -P) && cd "$$dir" && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status; }
+# $(call equiv_run,DIR): the checker refuses linked paths, so it runs in the real folder. Its pass
+# is taken only with every register paired, because it lets registers that nothing reads go unpaired.
+equiv_run = dir=$$(cd $(1) && pwd -P) && cd "$$dir" && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; \
+  [ $$status -ne 0 ] || python3 -c 'import json, sys; golden, candidate = json.load(open("report.json"))["registers"]["unpaired"]; \
+  print(f"registers without a partner: {golden} in the reference, {candidate} in the netlist"); sys.exit(1 if golden or candidate else 0)' \
+  || status=1; exit $$status; }
