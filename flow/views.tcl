@@ -14,7 +14,8 @@ set_wire_values
 
 # PARASITICS
 # The kit has one set of extraction rules, so the corners differ in their cells alone. The
-# functional session extracts, and the shift session of the same corner reads its file.
+# functional session extracts, and the shift and capture sessions of the same corner read its
+# file.
 set spef $views_dir/spef/${design}_$corner.spef
 if {$mode eq "func"} {
   file mkdir $views_dir/spef

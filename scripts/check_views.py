@@ -164,6 +164,20 @@ def expected_arcs(mode):
         arcs.append(("hist_ready", ["hold_rising"], "dsp_clk"))
         for pin in ["hist_valid"] + [f"hist_data[{bit}]" for bit in range(64)]:
             arcs.append((pin, ["rising_edge"], "dsp_clk"))
+    elif mode == "capture":
+        # Every domain runs on scan_clk, so lane data meet it on both edges as they meet their lane clock.
+        for lane in range(8):
+            for bit in range(16):
+                for kind in ("setup_rising", "hold_rising", "setup_falling", "hold_falling"):
+                    arcs.append((f"lane_data{lane}[{bit}]", [kind], "scan_clk"))
+            arcs.append((f"lane_valid{lane}", ["setup_rising"], "scan_clk"))
+            arcs.append((f"lane_valid{lane}", ["hold_rising"], "scan_clk"))
+        arcs.append(("hist_ready", ["setup_rising"], "scan_clk"))
+        arcs.append(("hist_ready", ["hold_rising"], "scan_clk"))
+        for pin in RESETS:
+            arcs.append((pin, ["setup_rising"], "scan_clk"))
+        for pin in ["hist_valid"] + [f"hist_data[{bit}]" for bit in range(64)] + [f"scan_out[{chain}]" for chain in range(8)]:
+            arcs.append((pin, ["rising_edge"], "scan_clk"))
     else:
         # Chains may start on either edge, so a scan input needs a setup and a hold arc on some edge.
         for chain in range(8):

@@ -4,7 +4,8 @@ set figures_file $::env(CHECK_VIEWS_FIGURES)
 
 # PINS OF EACH MODE
 # Lane 0 on both edges, the histogram port and every raw reset in functional mode, the scan
-# ports and the resets in shift mode. Inputs give required times, outputs arrival times.
+# ports and the resets in shift mode, and in capture mode lane 0, the histogram port, the scan
+# outputs and the resets. Inputs give required times, outputs arrival times.
 proc bus_bits {name width} {
   set bits {}
   for {set bit 0} {$bit < $width} {incr bit} {
@@ -21,6 +22,10 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   set inputs [concat [bus_bits scan_in 8] $resets]
   set outputs [bus_bits scan_out 8]
+  set clocks {scan_clk}
+} elseif {$mode eq "capture"} {
+  set inputs [concat [bus_bits lane_data0 16] lane_valid0 hist_ready $resets]
+  set outputs [concat hist_valid [bus_bits hist_data 64] [bus_bits scan_out 8]]
   set clocks {scan_clk}
 } else {
   error "unknown mode $mode"

@@ -119,7 +119,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--max-bytes", type=int, default=300_000)
-    parser.add_argument("--mark", help="regular expression of cell names drawn with a ring, such as an ECO's cells")
+    parser.add_argument("--mark", help="regular expression of cell names drawn with a ring, such as an ECO's cells; "
+                        "cells whose names give the same first group, such as a spare island, share one ring")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -172,17 +173,23 @@ def main():
             top.shapes(other_layer).insert(box)
     # A marked cell is a few pixels wide, so a ring of 4 um around it shows where it stands.
     marked = 0
+    groups = {}
     if args.mark:
+        mark = re.compile(args.mark)
         for name, component in components.items():
-            if re.match(args.mark, name):
+            match = mark.match(name)
+            if match:
+                key = match.group(1) if mark.groups else name
                 box = footprint(component, sizes)
-                ring = db.Region(box.enlarged(2.0, 2.0).to_itype(layout.dbu))
-                ring -= db.Region(box.enlarged(1.4, 1.4).to_itype(layout.dbu))
-                top.shapes(mark_layer).insert(ring)
+                groups[key] = groups[key] + box if key in groups else box
                 marked += 1
         if marked == 0:
             print(f"layout_picture: no cell matches {args.mark}", file=sys.stderr)
             return 1
+        for box in groups.values():
+            ring = db.Region(box.enlarged(2.0, 2.0).to_itype(layout.dbu))
+            ring -= db.Region(box.enlarged(1.4, 1.4).to_itype(layout.dbu))
+            top.shapes(mark_layer).insert(ring)
     for x0, y0, x1, y1 in fences:
         top.shapes(fence_layer).insert(db.DBox(x0, y0, x1, y1))
 
@@ -217,7 +224,7 @@ def main():
         print(f"layout_picture: {label}: {count} registers, #{colour:06x}")
     print(f"layout_picture: {trunks} clock flight lines")
     if args.mark:
-        print(f"layout_picture: {marked} cells marked")
+        print(f"layout_picture: {marked} cells marked with {len(groups)} rings")
     size = os.path.getsize(args.out)
     print(f"layout_picture: wrote {args.out}, {args.width} x {height} pixels, {size} bytes")
     if size > args.max_bytes:
