@@ -7,6 +7,7 @@ RTL_LIST  := rtl/files.f
 RTL_FILES := $(shell sed -e 's://.*::' -e '/^[[:space:]]*\#/d' $(RTL_LIST) 2>/dev/null)
 FUNC_SDC  := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+CAPTURE_SDC := constraints/capture.sdc
 SIGNOFF   := signoff/$(TOP).toml
 
 # Empty keeps the RTL's default.
@@ -29,7 +30,7 @@ SYNTH_WORDS   := $(SYNTH_DIR)/$(TOP).words.v
 EQ_DIR        := build/equivalence
 VIEWS_DIR     := build/views
 
-.PHONY: all synth synth-trial place check-place check-floorplan equivalence early signoff views check-views check-views-bad handoff design ci tool-versions clean FORCE
+.PHONY: all synth synth-trial place check-place check-floorplan equivalence early signoff views spare-table check-views check-views-bad handoff design ci tool-versions clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(SYNTH_DIR)/depth%/inputs.sha256 $(SYNTH_DIR)/depth%/$(TOP).synth.v
 
@@ -82,7 +83,7 @@ equivalence: $(EQ_DIR)/passed
 
 $(EQ_DIR)/inputs.sha256: FORCE
 	@test -f $(PLACED_NETLIST) || { echo "$(PLACED_NETLIST) is missing: run make place"; exit 1; }
-	@$(call stamp,$@,$(PLACED_NETLIST) $(SYNTH_WORDS) $(EQUIV_JOB) tools/tools.mk scripts/ci_remove_ports.py,budget=$(EQUIV_BUDGET_S))
+	@$(call stamp,$@,$(PLACED_NETLIST) $(SYNTH_WORDS) $(EQUIV_JOB) tools/tools.mk scripts/ci_remove_ports.py scripts/scan_shift_sim.py flow/settings.tcl,budget=$(EQUIV_BUDGET_S))
 
 $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
 	rm -f $@
@@ -97,14 +98,14 @@ early:
 signoff: synth
 	$(MAKE) -f $(LAYOUT_MK) $(FINAL_TARGET)
 	$(MAKE) views
-	signoff run $(SIGNOFF); status=$$?; $(MAKE) checks || status=1; $(MAKE) eco-signoff || status=1; exit $$status
+	signoff run $(SIGNOFF); status=$$?; $(MAKE) checks || status=1; $(MAKE) test-mode-checks || status=1; exit $$status
 
 design:
 	python3 scripts/ci_design_json.py
 
 # HAND-OFF VIEWS
 # The views of the final database under LAYOUT_DIR (or beside FINAL_DEF), written into
-# VIEWS_DIR, as in make views LAYOUT_DIR=build/eco/layout VIEWS_DIR=build/eco/views. The final
+# VIEWS_DIR, as in make views LAYOUT_DIR=build/other/layout VIEWS_DIR=build/other/views. The final
 # stage's input stamp is taken as old, so the views never start a layout stage.
 ifeq ($(origin FINAL_DEF),command line)
 LAYOUT_DIR ?= $(patsubst %/final/,%,$(dir $(FINAL_DEF)))
@@ -117,6 +118,9 @@ views:
 	@test -f $(FINAL_DEF) || { echo "$(FINAL_DEF) is missing: run the layout first"; exit 1; }
 	$(MAKE) -f $(LAYOUT_MK) $(VIEWS_TARGET) -o $(LAYOUT_DIR)/stamps/final.sha256 \
 	  LAYOUT_DIR=$(LAYOUT_DIR) FINAL_DEF=$(FINAL_DEF) VIEWS_DIR=$(abspath $(VIEWS_DIR))
+
+spare-table:
+	$(MAKE) views VIEWS_TARGET=spare-table
 
 # The views timed in a parent against the routed block, the hand-off SDC read alone, their bad
 # inputs, and the committed copy.
@@ -140,5 +144,5 @@ include checks.mk
 -include tb/unit/unit.mk
 -include tb/bench.mk
 
-# RELEASE 1.1
-include eco/eco.mk
+# TEST MODE PROOFS
+include tests/test_mode.mk

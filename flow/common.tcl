@@ -311,17 +311,34 @@ proc report_figures {label} {
   report_tns -min -digits 1
 }
 
-# Both modes are timed once the tree stands, at both corners, since scan chains that hop
-# between clock trees need hold repair in shift mode.
+# The three modes are timed once the tree stands, at both corners, since scan chains that
+# hop between clock trees need hold repair in shift mode, and capture times the functional
+# paths on the same scan clock tree.
 proc read_modes {} {
   read_sdc -mode func $::env(FUNC_SDC)
   # The scene comes first, or the tester's port delays find no register arrival to count from.
-  set_mode shift
-  define_scene shift_fast -mode shift -liberty [dict get $::corner_liberty FF]
-  # The lane inputs' hold in shift mode is tightest at the slow corner, whose tree is slower.
-  define_scene shift_slow -mode shift -liberty [dict get $::corner_liberty SS]
+  foreach mode {shift capture} sdc [list $::env(SHIFT_SDC) $::env(CAPTURE_SDC)] {
+    set_mode $mode
+    define_scene ${mode}_fast -mode $mode -liberty [dict get $::corner_liberty FF]
+    # The lane inputs' hold in shift mode is tightest at the slow corner, whose tree is slower.
+    define_scene ${mode}_slow -mode $mode -liberty [dict get $::corner_liberty SS]
+    read_sdc -mode $mode $sdc
+  }
+  foreach mode {shift capture func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# The port budgets take the register nearest the mean clock arrival as their reference, so
+# the constraints are read again once the wires are estimated or extracted. Read before that,
+# the choice rested on arrivals without wires, and one lane register 46 ps early at the fast
+# corner became the reference of every scan input.
+proc reread_modes {} {
+  read_sdc -mode func $::env(FUNC_SDC)
   read_sdc -mode shift $::env(SHIFT_SDC)
-  foreach mode {shift func} {
+  read_sdc -mode capture $::env(CAPTURE_SDC)
+  foreach mode {shift capture func} {
     set_mode $mode
     set_propagated_clock [all_clocks]
   }

@@ -9,10 +9,12 @@ set ::clock_tree_built 1
 read_libraries [list $corner]
 read_db $layout_dir/$stage/$design.odb
 read_sdc -mode func $::env(FUNC_SDC)
-set_mode shift
-define_scene ${corner}_shift -mode shift -liberty [dict get $::corner_liberty $code]
-read_sdc -mode shift $::env(SHIFT_SDC)
-foreach mode {shift func} {
+foreach mode {shift capture} sdc [list $::env(SHIFT_SDC) $::env(CAPTURE_SDC)] {
+  set_mode $mode
+  define_scene ${corner}_$mode -mode $mode -liberty [dict get $::corner_liberty $code]
+  read_sdc -mode $mode $sdc
+}
+foreach mode {shift capture func} {
   set_mode $mode
   set_propagated_clock [all_clocks]
 }
@@ -25,6 +27,7 @@ if {[regexp {^(5_route|6_eco|final)$} $stage]} {
   estimate_parasitics -placement
   set wires "estimated"
 }
+reread_modes
 puts "CORNER $corner ($code) at $stage, $wires wires"
 
 # CLOCK PIN SLEW

@@ -8,6 +8,7 @@ set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 
 # ROUTED TIMING
 extract_for_timing 6_eco
+reread_modes
 report_figures "routed, before the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout
 
@@ -64,5 +65,6 @@ check_placement
 write_stage 6_eco
 
 extract_for_timing 6_eco
+reread_modes
 report_lane_clocks
 report_figures "after the ECO"

@@ -5,6 +5,7 @@ write_stage final
 
 # FINAL REPORTS
 extract_for_timing final
+reread_modes
 report_clock_latency -scenes slow
 report_clock_latency -scenes fast
 report_clock_targets

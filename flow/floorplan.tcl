@@ -31,20 +31,24 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $scan_growth + $macro_area) / ($utilization / 100.0)}]
 
-# The die is the 2.5:1 outline and the core sits a margin inside it, so with height h the
-# core is (2.5 h + 3 margin) wide: solve 2.5 h^2 + 3 margin h = core area, round the height
-# to whole rows and the width to whole sites.
-set core_height [expr {(-3 * $core_margin + sqrt(9 * $core_margin ** 2 + 4 * $aspect_ratio * $core_area)) / (2 * $aspect_ratio)}]
-set rows [expr {round($core_height / $row_height)}]
+# The outline is release 1.0's, given as fixed rows and sites: solving it from the netlist's
+# area again would round a slightly larger netlist to one more row and move every pin. The
+# starting utilization is still that of this netlist, and the check on it still applies.
+set rows $core_rows
+set sites $core_sites
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-set sites [expr {round(($aspect_ratio * $die_height - 2 * $core_margin) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
-puts [format "OUTLINE cells %.1f um2, scan growth %.1f um2, macros %.1f um2" $cell_area $scan_growth $macro_area]
+set start_utilization [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
+puts [format "OUTLINE cells %.1f um2, scan growth %.1f um2, macros %.1f um2, wanted core %.1f um2 at %d%%" \
+  $cell_area $scan_growth $macro_area $core_area $utilization]
 puts [format "OUTLINE die %.3f x %.3f um, aspect %.4f; core %.3f x %.3f um (%d rows, %d sites), utilization %.2f%%" \
-  $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $rows $sites \
-  [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
+  $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $rows $sites $start_utilization]
+if {abs($start_utilization - $utilization) > $utilization_tolerance} {
+  error [format "starting utilization %.2f%% is more than %.1f points from the planned %d%%" \
+    $start_utilization $utilization_tolerance $utilization]
+}
 
 set core_x0 $core_margin
 set core_y0 $core_margin

@@ -8,12 +8,13 @@ LAYOUT_DIR      ?= build/layout
 SYNTH_NETLIST   ?= build/synth/$(DESIGN).synth.v
 FUNC_SDC        ?= constraints/func.sdc
 SHIFT_SDC       ?= constraints/shift.sdc
+CAPTURE_SDC     ?= constraints/capture.sdc
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_THREADS  ?= 8
 LAYOUT_CPUS     ?= 0-7
 PYTHON          ?= python3
 
-export LAYOUT_DIR SYNTH_NETLIST FUNC_SDC SHIFT_SDC PLATFORM_DIR LAYOUT_THREADS PNR_HOOKS
+export LAYOUT_DIR SYNTH_NETLIST FUNC_SDC SHIFT_SDC CAPTURE_SDC PLATFORM_DIR LAYOUT_THREADS PNR_HOOKS
 
 # Each stage is one batch run of the router on pinned cores, with its log in logs/ under
 # the stage's name or the second argument, and the environment that the third adds.
@@ -49,7 +50,7 @@ FORCE:
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) $(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.tcl flow/power_grid.tcl
 SCAN_INPUTS      = $(FLOORPLAN_ODB) $(LAYOUT_COMMON) flow/scan_swap.tcl
-PLACE_INPUTS     = $(SCAN_ODB) $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl
+PLACE_INPUTS     = $(SCAN_ODB) $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/test_mode_tree.tcl flow/spares.tcl
 
 $(STAMP_DIR)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
 	$(call stage_inputs,$(FLOORPLAN_INPUTS))
@@ -78,10 +79,10 @@ FINAL_DEF = $(LAYOUT_DIR)/final/$(DESIGN).def
 FINAL_GDS = $(LAYOUT_DIR)/final/$(DESIGN).gds
 LAYOUT_PNG = doc/layout.png
 
-CTS_INPUTS   = $(PLACE_ODB) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_COMMON) flow/cts.tcl flow/corner_report.tcl
+CTS_INPUTS   = $(PLACE_ODB) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(LAYOUT_COMMON) flow/cts.tcl flow/corner_report.tcl
 ROUTE_INPUTS = $(CTS_ODB) $(LAYOUT_COMMON) flow/route.tcl
 ECO_INPUTS   = $(ROUTE_ODB) $(LAYOUT_COMMON) flow/eco.tcl
-FINAL_INPUTS = $(ECO_ODB) $(LAYOUT_COMMON) flow/final.tcl flow/corner_report.tcl
+FINAL_INPUTS = $(ECO_ODB) $(LAYOUT_COMMON) flow/final.tcl flow/corner_report.tcl flow/test_nets.tcl
 
 # The tree stage and the final stage are timed again one corner a session, the typical one
 # among them, where sign-off judges the clock pins' slew.
@@ -112,6 +113,10 @@ $(FINAL_DEF): $(STAMP_DIR)/final.sha256
 	$(call run_layout,corner_report,final_slow,REPORT_CORNER=slow REPORT_STAGE=final)
 	$(call run_layout,corner_report,final_typical,REPORT_CORNER=typical REPORT_STAGE=final)
 	$(call run_layout,corner_report,final_fast,REPORT_CORNER=fast REPORT_STAGE=final)
+	$(call run_layout,test_nets,test_nets_slow,REPORT_CORNER=slow REPORT_STAGE=final)
+	$(call run_layout,test_nets,test_nets_typical,REPORT_CORNER=typical REPORT_STAGE=final)
+	$(call run_layout,test_nets,test_nets_fast,REPORT_CORNER=fast REPORT_STAGE=final)
+	@grep -h '^TEST NETS' $(LAYOUT_DIR)/logs/test_nets_*.log
 
 # GDS
 # The router's own database format is not read by the open tools, so the GDS and the
@@ -127,10 +132,10 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fakeregfile_.*' --out $@
 
 # The picture shows where each unit's registers were placed, the macros and the clock
-# trunks, drawn from the final DEF without the power grid.
+# trunks, drawn from the final DEF without the power grid, with a ring round each spare island.
 $(LAYOUT_PNG): $(FINAL_DEF) scripts/layout_picture.py
 	taskset -c $(LAYOUT_CPUS) $(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(FINAL_DEF) \
-	  $(addprefix --lef ,$(GDS_LEFS)) --out $@
+	  $(addprefix --lef ,$(GDS_LEFS)) --mark '^spare_(c\d+_r\d+)_' --out $@
 
 # HAND-OFF VIEWS
 include flow/views.mk
@@ -175,6 +180,29 @@ check-floorplan-bad:
 	  echo "check_floorplan.py passed a bad layout"; exit 1; \
 	else \
 	  echo "check_floorplan.py rejected the bad layout, as it must"; \
+	fi
+
+# Hold buffers of the final database by the modes whose hold they serve, on estimated wires.
+.PHONY: hold-by-mode
+hold-by-mode: $(FINAL_DEF)
+	@mkdir -p $(LAYOUT_DIR)/logs
+	REPORT_STAGE=final taskset -c $(LAYOUT_CPUS) $(PNR) -threads $(LAYOUT_THREADS) -exit scripts/hold_buffers_by_mode.tcl \
+	  > $(LAYOUT_DIR)/logs/hold_by_mode.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/hold_by_mode.log; exit 1; }
+	@grep '^HOLD BY MODE' $(LAYOUT_DIR)/logs/hold_by_mode.log
+
+# The limit check on the test_mode and scan_en nets must stop on the routed design with the
+# test_mode tree taken out.
+.PHONY: check-test-nets-bad
+check-test-nets-bad: $(FINAL_DEF)
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@if TEST_NETS_UNBUFFERED=1 REPORT_CORNER=slow REPORT_STAGE=final taskset -c $(LAYOUT_CPUS) $(PNR) -exit flow/test_nets.tcl \
+	    > $(LAYOUT_DIR)/logs/test_nets_bad.log 2>&1; then \
+	  grep '^TEST NETS' $(LAYOUT_DIR)/logs/test_nets_bad.log; echo "test_nets: passed the unbuffered test_mode net"; exit 1; \
+	elif grep -q 'break a slew or capacitance limit' $(LAYOUT_DIR)/logs/test_nets_bad.log; then \
+	  grep -E '^TEST NETS|limit broken' $(LAYOUT_DIR)/logs/test_nets_bad.log | head -5; \
+	  echo "test_nets: stopped on the unbuffered test_mode net, as it must"; \
+	else \
+	  tail -15 $(LAYOUT_DIR)/logs/test_nets_bad.log; echo "test_nets: failed without the expected finding"; exit 1; \
 	fi
 
 clean:

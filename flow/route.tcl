@@ -43,6 +43,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_route -congestion_report_file $route_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
+reread_modes
 report_figures "global route"
 
 # REPAIR ON GLOBAL ROUTES
@@ -74,6 +75,7 @@ write_stage 5_route
 
 # ROUTED TIMING
 extract_for_timing 5_route
+reread_modes
 report_lane_clocks
 report_clock_latency -scenes slow
 report_clock_latency -scenes fast

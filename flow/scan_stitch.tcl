@@ -226,7 +226,7 @@ foreach order $chains {
 # until one heads the chain, and a root at the pin over the chain heads. The mode constants
 # hold scan_en still in the flow's timing, so repair never sizes this tree.
 set scan_en_pin [[find_port scan_en] getBBox]
-set root [add_buffer scan_enable_root $scan_enable_buffer \
+set root [add_buffer scan_enable_root $scan_enable_root_buffer \
   [list [expr {[$scan_en_pin xMax] + [dbu 2.0]}] [$scan_en_pin yMin]]]
 [$root findITerm A] connect [port_net scan_en]
 set chain 0

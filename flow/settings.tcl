@@ -14,7 +14,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRH* DHL* DLL*
 
 # FLOORPLAN
 set utilization 53                 ;# percent of the core, cells with scan plus macros
+set utilization_tolerance 2.0      ;# points that the fixed outline may hold the netlist off it
 set aspect_ratio 2.5               ;# die width over height
+set core_rows 395                  ;# release 1.0's outline, fixed: 273.132 x 106.650 um core,
+set core_sites 5058                ;# 277.452 x 110.970 um die, so pins and pin order stay
 set core_margin 2.16               ;# die edge to core, on the row and M4 track grids
 set macro_side_halo 2.16           ;# keep-out beside the long edges, room for 210 M4 pins
 set macro_end_halo 1.08            ;# keep-out above and below
@@ -50,10 +53,26 @@ set hist_region_fill 0.45          ;# share of the histogram port region that it
 
 # SCAN
 set scan_chains 8
-set scan_enable_leaf_fanout 24
+set scan_enable_leaf_fanout 16     ;# 24 gave up to 328 ps at the slow corner, against 320
 set scan_enable_branch_fanout 8
 set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_root_buffer BUFx12f_ASAP7_75t_R   ;# drives the eight chain heads across the core
 set sync_first_stage {sync[./]stage1}    ;# first flop of sync_2ff, also inside reset_sync
+set test_mode_buffer BUFx4_ASAP7_75t_R
+set test_mode_leaf_fanout 8
+set test_mode_leaf_span 30         ;# um along x that one leaf buffer's loads may spread
+set test_mode_step 50              ;# um between the buffers of a branch along the north band
+
+# SPARE CELLS
+set spare_prefix spare_
+set spare_columns 11               ;# islands on a 24.8 x 21.3 um grid over the core
+set spare_rows 5
+set spare_cells {INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R
+  NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R
+  BUFx2_ASAP7_75t_R}
+set spare_flop DFFHQNx1_ASAP7_75t_R
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_reach 30                 ;# um from every cell to its nearest island
 
 # TIMING CORNERS
 set corners {slow fast}            ;# setup at the first, hold at both

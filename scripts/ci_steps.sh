@@ -68,10 +68,10 @@ fi
 benches_start=$SECONDS
 make bench-checks bench-depths mutant-proofs mutant-proofs-bad BENCH_DIR=build/ci/bench > build/ci/benches.log 2>&1 &
 benches_pid=$!
-# Release 1.1: the test-mode patch applied to copies of the RTL and the bench, every run and the capture run.
-eco_start=$SECONDS
-make eco-bench > build/ci/eco-bench.log 2>&1 &
-eco_pid=$!
+# The capture run on each mutant of the test-mode change, beside the layout steps.
+mutants_start=$SECONDS
+make test-mode-mutants TEST_MODE_DIR=build/ci/test_mode > build/ci/test-mode-mutants.log 2>&1 &
+mutants_pid=$!
 step synthesis    -              make synth
 step placement    synthesis      make place
 
@@ -96,7 +96,7 @@ else
 fi
 
 collect benches "$benches_pid" "$benches_start"
-collect eco-bench "$eco_pid" "$eco_start"
+collect test-mode-mutants "$mutants_pid" "$mutants_start"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

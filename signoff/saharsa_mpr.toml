@@ -15,10 +15,22 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The tester's window at the pins in shift mode, which the specification leaves to the implementation.
+# Capture: test_mode 1 and scan_en 0, every domain on scan_clk through its clock mux.
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# The specification binds no period in capture, so the tester's clock of shift mode is given here.
+[[timing.clock]]
+name = "scan_clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# The tester's window at the pins in shift and capture, which the specification leaves to the implementation.
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
@@ -71,8 +83,8 @@ reason = "FIFO words, read only at entries that the synchronized write pointer s
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "dsp_rst_n", "lane_rst_n*"]
-modes = ["func"]
-reason = "raw resets enter only the two-flop reset synchronizer of their own domain"
+modes = ["func", "capture"]
+reason = "raw resets enter only the two-flop reset synchronizer of their own domain, in capture as in functional mode"
 
 [[crossing]]
 scheme = "reset"
@@ -109,11 +121,37 @@ build = "make -f tests/faults/faults.mk capture-moved"
 command = "make check-lanes"
 says = "check_lanes: FAIL (lane 3"
 
+# The capture simulation reads the routed netlist, which the fault changes in the copy: every
+# test_mode load but the clock-mux selects moved onto scan_en.
+[[fault]]
+name = "test_mode_loads_on_scan_en"
+build = "make fault-test-mode-on-scan-en"
+command = "make capture-sim"
+says = "capture_sim: FAIL"
+needs = ["build/layout/final/saharsa_mpr.v"]
+
 # HAND-OFF VIEWS
+# The views of release 1.2, committed in handoff/1.2. The SDCs name the final DEF by its sha256.
 [[rebuilt]]
-committed = "handoff/lef/saharsa_mpr.lef"
+committed = "handoff/1.2/lef/saharsa_mpr.lef"
 built = "build/views/lef/saharsa_mpr.lef"
 
 [[rebuilt]]
-committed = "handoff/lib/saharsa_mpr_*.lib"
+committed = "handoff/1.2/lib/saharsa_mpr_*.lib"
 built = "build/views/lib/saharsa_mpr_*.lib"
+
+[[rebuilt]]
+committed = "handoff/1.2/sdc/saharsa_mpr.func.sdc"
+built = "build/views/sdc/saharsa_mpr.func.sdc"
+
+[[rebuilt]]
+committed = "handoff/1.2/sdc/saharsa_mpr.shift.sdc"
+built = "build/views/sdc/saharsa_mpr.shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/1.2/sdc/saharsa_mpr.capture.sdc"
+built = "build/views/sdc/saharsa_mpr.capture.sdc"
+
+[[rebuilt]]
+committed = "handoff/1.2/spare_cells.csv"
+built = "build/views/spare_cells.csv"
