@@ -116,7 +116,7 @@ $(FINAL_DEF): $(STAMP_DIR)/final.sha256
 	$(call run_layout,test_nets,test_nets_slow,REPORT_CORNER=slow REPORT_STAGE=final)
 	$(call run_layout,test_nets,test_nets_typical,REPORT_CORNER=typical REPORT_STAGE=final)
 	$(call run_layout,test_nets,test_nets_fast,REPORT_CORNER=fast REPORT_STAGE=final)
-	@grep -h '^TEST NETS' $(LAYOUT_DIR)/logs/test_nets_*.log
+	@grep -h '^TEST NETS' $(foreach corner,slow typical fast,$(LAYOUT_DIR)/logs/test_nets_$(corner).log)
 
 # GDS
 # The router's own database format is not read by the open tools, so the GDS and the

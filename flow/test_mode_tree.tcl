@@ -75,6 +75,7 @@ proc constant_tree {net origin prefix {keep {}}} {
   # leaves within half a step of it and the next one out.
   lassign $origin origin_x origin_y
   set step [dbu $test_mode_step]
+  set branch_cells {}
   foreach side {east west} sign {1 -1} {
     set bins {}
     foreach leaf $leaf_cells {
@@ -96,6 +97,7 @@ proc constant_tree {net origin prefix {keep {}}} {
       set x [expr {$origin_x + $sign * ($index * $step + $step / 2)}]
       set x [expr {min(max($x, [$core xMin]), [$core xMax] - [dbu 2])}]
       set branch [add_buffer ${prefix}_${side}$index $test_mode_buffer [list $x $y]]
+      lappend branch_cells $branch
       [$branch findITerm A] connect $feed
       set feed [[$branch findITerm Y] getNet]
       foreach leaf $members {
@@ -103,7 +105,13 @@ proc constant_tree {net origin prefix {keep {}}} {
       }
     }
   }
-  puts "TEST MODE [$net getName]: $removed buffers removed, [llength $loads] loads under [llength $leaf_cells] leaf buffers"
+  # Repair would take the tree apart again, since it sees no slew on a constant net.
+  $net setDoNotTouch 1
+  foreach inst [concat $leaf_cells $branch_cells] {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+  puts "TEST MODE [$net getName]: $removed buffers removed, [llength $loads] loads under [llength $leaf_cells] leaf buffers and [llength $branch_cells] branch buffers"
 }
 
 # The nets that a constant port reaches through buffers and inverters, held from

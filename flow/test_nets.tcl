@@ -13,37 +13,68 @@ set_propagated_clock [all_clocks]
 set_wire_values
 set block [ord::get_db_block]
 
-# The check's bad input: the test_mode tree taken out, its loads on the port net, with
-# wires estimated from the placement.
+# The check's bad input: test_mode as synthesis left it, with every load that the port
+# reaches through buffers and inverters back on the port net or, where inverted, on one
+# inverter of synthesis's size placed where the first one of the tree stood. The two nets
+# are routed again globally, and wires are estimated from the global routes.
 set unbuffered [expr {[info exists ::env(TEST_NETS_UNBUFFERED)] && $::env(TEST_NETS_UNBUFFERED)}]
 if {$unbuffered} {
   set port_net [[$block findBTerm test_mode] getNet]
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match test_mode_tree* [$inst getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        if {![string match test_mode_tree* [[$iterm getInst] getName]]} {
-          $iterm connect $port_net
+  set loads {}
+  set drivers {}
+  set first_inverter ""
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+  global_route -start_incremental
+  set pending [list $port_net 0]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net inverted]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        set flip [regexp {^INV} $master]
+        if {$flip && $first_inverter eq ""} {
+          set first_inverter [$inst getLocation]
         }
+        lappend drivers $inst
+        lappend pending [[$inst findITerm Y] getNet] [expr {$inverted ^ $flip}]
+      } else {
+        lappend loads $iterm $inverted
       }
     }
-    incr removed
   }
-  foreach inst [$block getInsts] {
-    if {[string match test_mode_tree* [$inst getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-    }
+  foreach inst $drivers {
+    $inst setDoNotTouch 0
   }
-  puts "TEST NETS bad input: $removed test_mode tree buffers taken out, loads on the port net"
-  set_wire_rc -clock -layer $clock_wire_layer
-  estimate_parasitics -placement
+  foreach inst $drivers {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_L] test_nets_bad_inverter]
+  $inverter setLocation {*}$first_inverter
+  $inverter setPlacementStatus PLACED
+  [$inverter findITerm A] connect $port_net
+  set inverted_net [odb::dbNet_create $block test_nets_bad_inverted]
+  [$inverter findITerm Y] connect $inverted_net
+  set moved {0 0}
+  foreach {iterm inverted} $loads {
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect [expr {$inverted ? $inverted_net : $port_net}]
+    lset moved $inverted [expr {[lindex $moved $inverted] + 1}]
+  }
+  puts "TEST NETS bad input: [llength $drivers] buffers and inverters taken out, [lindex $moved 0] loads on the test_mode port net, [lindex $moved 1] on one INVx2"
+  if {[$port_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$port_net getWire]
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
 } else {
   extract_for_timing $stage
 }

@@ -59,6 +59,13 @@ foreach head $heads {
 }
 
 # BYPASS
+# Port buffers and their nets are held from repair in the database, which would stop the edit.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 set bypassed 0
 foreach inst [$block getInsts] {
   if {![is_hold_buffer $inst]} {
@@ -101,24 +108,38 @@ proc end_slack {end scene} {
   return [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : ""}]
 }
 
+# A chain is counted against the modes where an end misses hold once it is gone, and
+# separately against those where an end falls below the flow's hold margin.
 set scenes [lmap scene [sta::scenes] {$scene name}]
 set by_modes {}
+set by_margin {}
 dict for {head chain} $chains {
   lassign $chain members ends
-  set modes {}
+  set missed {}
+  set thin {}
   foreach scene $scenes {
     set mode [expr {[regexp {^(shift|capture)_} $scene -> name] ? $name : "func"}]
     foreach end $ends {
       set slack [end_slack $end $scene]
-      if {$slack ne "" && $slack < 0} {
-        lappend modes $mode
-        break
+      if {$slack eq ""} {
+        continue
+      }
+      if {$slack < 0} {
+        lappend missed $mode
+      }
+      if {$slack < $hold_margin} {
+        lappend thin $mode
       }
     }
   }
-  set key [expr {[llength $modes] ? [join [lsort -unique $modes] +] : "none"}]
+  set key [expr {[llength $missed] ? [join [lsort -unique $missed] +] : "none"}]
   dict incr by_modes $key [llength $members]
+  set key [expr {[llength $thin] ? [join [lsort -unique $thin] +] : "none"}]
+  dict incr by_margin $key [llength $members]
 }
 foreach key [lsort [dict keys $by_modes]] {
-  puts [format "HOLD BY MODE %-24s %6d buffers" $key [dict get $by_modes $key]]
+  puts [format "HOLD BY MODE %-24s %6d buffers, an end misses hold without them" $key [dict get $by_modes $key]]
+}
+foreach key [lsort [dict keys $by_margin]] {
+  puts [format "HOLD BY MODE %-24s %6d buffers, an end is within %d ps of a miss without them" $key [dict get $by_margin $key] $hold_margin]
 }
