@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, and each finding was recorded with its failing case. Rows R1 to R11 are the findings of the first review and rows S1 to S3 those of the second. Rows E1 to E5 are the findings of the review of release 1.1, an ECO on the signed-off 1.0 layout that keeps SRAM read data out of the scan flops in capture. The fixes are in the plan and the interface note, and the last column names the testbench run or flow run that covers the case.
+The plan was reviewed twice against the requirements, and each finding was recorded with its failing case. Rows R1 to R11 are the findings of the first review and rows S1 to S3 those of the second. Rows E1 to E5 are the findings of the review of release 1.1, an ECO on the signed-off 1.0 layout that keeps SRAM read data out of the scan flops in capture. The fixes are in the plan and the interface note, and the last column names the testbench run or flow run that covers the case. Rows E1 to E5 name the files and targets of release 1.1 (commit 2f44d2a), which HEAD no longer has. The review of release 1.2 follows the table.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,43 @@ The plan was reviewed twice against the requirements, and each finding was recor
      - medium
      - The aim is restated: no unknown in capture, the increment and forward path testable from the written-count register, the field select and read-data wires listed as untested. A controllable bypass word would need a register, since a combinational bypass from the write data closes a loop through the increment.
      - the interface note's Test mode section and the integration notes' Scan section
+
+Release 1.2 plan review
+-----------------------
+
+Release 1.2 is a full rebuild with the test-mode change in the RTL, capture as a third sign-off mode and spare cells, on 1.0's outline and pins. The review worked cases through the plan's release 1.2 part, the locked limits and the released project. The function of the change held, and so did hold in capture, the capture period, the port skew in capture and the parent's abstract. The findings concern how the three changes meet the existing checks and flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - Capture holds ``scan_en`` at 0, so sign-off searches it for crossings, which it does not do in shift. Its constraints make the ten raw resets asynchronous inputs, and each reaches the first stage of its synchronizer. The only crossing entry for them lists ``func``, so in capture the ten crossings are unlisted and the run fails.
+     - medium
+     - The crossing entry of the raw resets in the sign-off configuration lists the modes ``func`` and ``capture``.
+     - the crossings check of the 1.2 sign-off in ``func``, ``shift`` and ``capture``
+   * - T2
+     - About 60 spare flops out of scan make the floorplan check stop on flops that are not scan flops, the scan shift and capture simulations stop on the chain count, and one-to-one register pairing in equivalence finds no RTL partner.
+     - medium
+     - Every spare carries the prefix ``spare_``, listed in the spare table. The project's checks, simulations and equivalence copies leave out exactly those instances and print how many. An equivalence run also needs every register paired, because the checker passed a netlist with an unpaired spare flop.
+     - ``check-floorplan-spare-renamed``, ``check-scan-spare-renamed``, ``check-xprop-spare-renamed``, ``equivalence-spare-renamed``, ``capture-sim-spare-renamed``, ``test-mode-equiv-spare-renamed``, each on a copy with one spare flop renamed out of the prefix
+   * - T3
+     - At HEAD the path of the 1.0 netlist holds 1.2's netlist, so the capture simulation that must fail on 1.0 finds no unknown. The script that rewired 1.1's ECO gates finds none in a full rebuild, since synthesis folds the gates, and exits, which is no catch for the planted fault. Dropping these bad inputs would bring back E2.
+     - medium
+     - Bad inputs are built from 1.2's own netlist (``scripts/rewire_test_mode.py``). Every ``test_mode`` load except the clock-mux selects is moved onto ``scan_en``, and for the functional comparison onto the complement of ``test_mode``.
+     - ``test-mode-equiv-bad``, ``capture-sim-bad``, ``equivalence-bad-test-mode``, sign-off fault ``test_mode_loads_on_scan_en``
+   * - T4
+     - Every mode holds ``test_mode`` constant, so the flow's timer leaves its slew out while sign-off checks every pin. In 1.1 one branch reached 334 ps against the 320 ps limit that way. In 1.2 the net has about 34 loads along the north band, up to about 250 um from its pin.
+     - medium
+     - The flow builds the ``test_mode`` and clock-gate-enable trees. After routing, ``flow/test_nets.tcl`` checks every pin of the ``test_mode`` and ``scan_en`` nets at each corner with their case analysis lifted, and stops on any pin over its limit.
+     - the test-net check of the 1.2 layout, ``check-test-nets-bad`` (stops on the unbuffered net)
+   * - T5
+     - The floorplan solves the die from the synthesized area at 53%. Run 017's core solves to 395.43 rows, so a netlist about 5 um2 larger gives 396 rows and a 278.10 x 111.24 um die. Every pin moves, and the 31,000 um2 goal still passes.
+     - low
+     - The floorplan takes 1.0's 395 rows and 5,058 sites as fixed values (``core_rows`` and ``core_sites`` in the flow settings). The starting-utilization check stays on the new netlist.
+     - the outline line of the floorplan stage, ``check-outline-pins`` against release 1.1's LEF, ``check-outline-pins-bad``

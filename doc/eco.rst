@@ -1,6 +1,8 @@
 Release 1.1: SRAM read data in scan capture
 ===========================================
 
+This note describes release 1.1 (commit 2f44d2a). Its files in ``eco/``, its ECO stage and its make targets are no longer at HEAD, and release 1.1 is rebuilt from its own commit. Release 1.2 has the same change in the RTL and rebuilds the whole layout (the plan, Test and clock gating).
+
 Release 1.1 is a functional ECO on the signed-off 1.0 layout. In 1.0 the 12 SRAMs are off the scan chains, and in a capture cycle their read data, unknown until a core reset's sweep has written them, reach the written-count register of every read-modify-write loop and the flush and tracker data registers. In 1.1 no SRAM read datum reaches a scan flop in capture, and functional mode is unchanged cycle for cycle. The interface note's Test mode section says what a capture now loads and what it leaves untested.
 
 The change

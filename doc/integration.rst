@@ -3,7 +3,7 @@ Saharsa-MPR integration notes
 
 Saharsa-MPR is delivered as one flat hard block, ``saharsa_mpr``, in ASAP7. The die is 277.45 x 110.97 um (run 017), with one supply net of each kind (``VDD``, ``VSS``) and signals routed on M2 to M7. The block runs ``core_clk`` at 941 ps on the slow corner (SS, 0.63 V, 100 C), takes the eight lanes from the TDC array on its south edge and sends the frame stream to the depth processor from the east end of the same edge. What is seen at the ports is specified in the interface note (Saharsa-MPR interface). These notes add what the chip team needs beyond it.
 
-The layout described here is run 017's final layout (DEF sha256 9fe0f577d176f4da), and its whole sign-off run is run 018. Figures name the run that made them. Those that rest on the SRAM's typical-only view are marked as estimates.
+These notes describe release 1.2. It is a full rebuild of release 1.0's design on the same outline and pins, with release 1.1's test-mode change in the RTL, capture as a third sign-off mode and islands of spare cells. Figures name the run that made them. Most come from release 1.0's final layout (run 017, DEF sha256 9fe0f577d176f4da) and its whole sign-off (run 018). Release 1.2's views carry its own timing, and its sign-off figures are in the release notes (Saharsa-MPR release notes). Figures that rest on the SRAM's typical-only view are marked as estimates.
 
 Pins
 ----
@@ -101,7 +101,7 @@ Every pin is moved onto a track of its layer, so the lanes do not repeat at exac
      - 202.092
      - 205.932
 
-The pins are where they were in run 008. The LEF view holds the exact shapes.
+The pins are where they were in run 008. Release 1.2 takes release 1.0's die, rows and sites as fixed values, and ``make check-outline-pins`` holds its outline, its pins and their order to release 1.1's LEF, which equals 1.0's. The LEF view holds the exact shapes.
 
 Clocks
 ------
@@ -150,7 +150,7 @@ Low skew inside the block does not make its insertion fit the parent's budget, w
 Resets
 ------
 
-The block has ten reset domains, each with an active-low reset port of its own: ``core_rst_n``, ``dsp_rst_n`` and ``lane_rst_n0`` .. ``lane_rst_n7``. Each is taken through two flops of its own domain, so both its assertion and its release act on that domain's clock edges, and a reset must be held for at least 16 cycles of its own clock. Every clock must run while any reset is asserted. There is no scan reset.
+The block has ten reset domains, each with an active-low reset port of its own: ``core_rst_n``, ``dsp_rst_n`` and ``lane_rst_n0`` .. ``lane_rst_n7``. Each is taken through two flops of its own domain, so both its assertion and its release act on that domain's clock edges, and a reset must be held for at least 16 cycles of its own clock. Every clock must run while any reset is asserted. There is no scan reset, and the spare flops have no reset at all (see Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +212,7 @@ Lane 0 must never have more than five control words outstanding (written into it
 Port budgets
 ------------
 
-Every input is driven in the constraints by a ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF, in both modes. The limits bind the same driver and load, so a stronger parent load or a weaker driver must be timed again at the parent. Sign-off times ports in two ways: against the pin for the lanes, and against the mean clock arrival at the block's registers for every other port.
+Every input is driven in the constraints by a ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF, in every mode. The limits bind the same driver and load, so a stronger parent load or a weaker driver must be timed again at the parent. Sign-off times ports in two ways: against the pin for the lanes, and against the mean clock arrival at the block's registers for every other port.
 
 .. list-table:: Functional mode (``test_mode`` 0, ``scan_en`` 0)
    :header-rows: 1
@@ -250,15 +250,19 @@ Every input is driven in the constraints by a ``BUFx4_ASAP7_75t_R`` and every ou
      - held at 0
      -
 
-.. list-table:: Shift mode (``test_mode`` 1, ``scan_en`` 1)
+.. list-table:: Shift mode (``test_mode`` 1, ``scan_en`` 1) and capture mode (``test_mode`` 1, ``scan_en`` 0)
    :header-rows: 1
 
    * - Ports
      - Clock
      - Budget
      - Counted from
-   * - ``scan_in[7:0]``, ``lane_data*``, ``lane_valid*``, ``hist_ready``
+   * - ``scan_in[7:0]``
      - ``scan_clk``, 10 ns
+     - input delay 0 to 4 ns in shift, held at 0 in capture
+     - mean register arrival
+   * - ``lane_data*``, ``lane_valid*``, ``hist_ready``
+     - ``scan_clk``
      - input delay 0 to 4 ns
      - mean register arrival
    * - ``scan_out[7:0]``, ``hist_data[63:0]``, ``hist_valid``
@@ -267,23 +271,23 @@ Every input is driven in the constraints by a ``BUFx4_ASAP7_75t_R`` and every ou
      - mean register arrival
    * - resets
      - ``scan_clk``
-     - held at 1 during shift. At most 600 ps from the pin to the first synchronizer stage, no hold relation
+     - held at 1. At most 600 ps from the pin to the first synchronizer stage, no hold relation
      - the pin
    * - ``core_clk``, ``dsp_clk``, ``lane_clk0`` .. ``lane_clk7``
      -
      - held at 0
      -
 
-Sign-off's limits bind the lane windows (``lane_data*`` at 0.350 to 0.826 ns on both edges and ``lane_valid*`` at 0.350 to 2.002 ns, against the pin), the histogram port (``hist_ready`` at 0 to 0.550 ns, ``hist_data*`` and ``hist_valid`` at 0 to 0.500 ns), the clock periods and the uncertainty of 30 ps for setup and 8 ps for hold. The shift window of 4 ns is the block's own choice for the tester, since the specification sets none. The histogram port's budgets count from inside the block, so the parent must take the arcs from the Liberty view, not the raw delays above.
+Sign-off's limits bind the lane windows (``lane_data*`` at 0.350 to 0.826 ns on both edges and ``lane_valid*`` at 0.350 to 2.002 ns, against the pin), the histogram port (``hist_ready`` at 0 to 0.550 ns, ``hist_data*`` and ``hist_valid`` at 0 to 0.500 ns), the clock periods and the uncertainty of 30 ps for setup and 8 ps for hold. The tester's window of 4 ns is the block's own choice, since the specification sets none. The limits bind no clock period in capture either, so the sign-off configuration gives ``scan_clk`` there the 10 ns of shift. The histogram port's budgets count from inside the block, so the parent must take the arcs from the Liberty view, not the raw delays above.
 
 Scan
 ----
 
-Every flop is a mux-D scan flop (``SDFH`` or ``SDFL``) on one of eight chains. In shift mode ``test_mode`` and ``scan_en`` are both 1 and every domain runs on ``scan_clk`` through its clock mux, at 100 MHz.
+Every flop of the design is a mux-D scan flop (``SDFH`` or ``SDFL``) on one of eight chains. The 55 spare flops (``spare_*``) are the only other flops, and they are on no chain (see Spare cells). While ``test_mode`` is 1 every domain runs on ``scan_clk`` through its clock mux, at 100 MHz. In shift mode ``scan_en`` is 1 as well.
 
 Which flops a chain holds is set after the first global placement. Falling-edge flops come first, and the rest follow tree by tree from late to early clocks (core, dsp, the eight lane trees, then the lanes' word and capture registers). The whole sequence is cut into eight equal chains, so each chain runs through one or more trees. Once the clock tree stands, each chain is stitched again by clock leaf. The registers on one leaf of the tree follow each other in a single run, and the runs come in the order that their first registers had. The chain keeps its last register, which drives ``scan_out`` and is never a synchronizer's first stage. A hop between two registers of one leaf meets hold without a buffer, so the hold buffers on scan hops fell from 2,994 in run 008 to 373 in run 017.
 
-.. list-table::
+.. list-table:: Chains of run 017
    :header-rows: 1
 
    * - Chain
@@ -323,46 +327,31 @@ Which flops a chain holds is set after the first global placement. Falling-edge 
      - 198
      - the other 698 flops of ``lane_clk5``, ``lane_clk6``, ``lane_clk7``, then the lanes' word and rising-edge capture registers
 
-In all 20,858 flops are on the chains, with 1,766 hops between clock leaves (run 017). Each flop's scan input takes the previous flop's QN, so the data invert at every stage. The tree stage writes the chain order, with each flop's edge and the inverters before it, to ``build/layout/4_cts/scan_chains.tsv``. The scan shift check traces the chains of the final netlist afresh from ``scan_in`` to ``scan_out`` and shifts a pattern through every chain with ``test_mode`` and ``scan_en`` at 1 and every reset held at 1. It passed on run 017's final netlist.
+In all 20,858 flops are on the chains, with 1,766 hops between clock leaves (run 017). Each flop's scan input takes the previous flop's QN, so the data invert at every stage. The tree stage writes the chain order, with each flop's edge and the inverters before it, to ``build/layout/4_cts/scan_chains.tsv``. The scan shift check traces the chains of the final netlist afresh from ``scan_in`` to ``scan_out`` and shifts a pattern through every chain with ``test_mode`` and ``scan_en`` at 1 and every reset held at 1. It passed on run 017's final netlist. From release 1.2 on it leaves out the spare flops and prints how many it left out.
 
-The scan clock reaches each of the ten muxes through a buffer chain of its own. Delay stages bring the mean arrival of the ``core_clk`` and ``dsp_clk`` registers to one time at the fast corner, and the lane trees are aimed 45 ps earlier, so that the tester's inputs meet hold at the capture registers without buffers on the lane inputs. Delay can only be added, so a lane tree that is already late in its own right leads by less. In run 017 the tree stage estimated leads of 41, 29 and 8 ps for lanes 5, 6 and 7. Shift is timed at SS, TT and FF. Its hold margin was +13.0 ps at FF in the flow's report of run 017, and +9.8 ps at FF in sign-off's reading of run 018 (``scan_in[2]`` into the scan input of a matcher register).
+The scan clock reaches each of the ten muxes through a buffer chain of its own. Delay stages bring the mean arrival of the ``core_clk`` and ``dsp_clk`` registers to one time at the fast corner, and the lane trees are aimed 45 ps earlier, so that the tester's inputs meet hold at the capture registers without buffers on the lane inputs. Delay can only be added, so a lane tree that is already late in its own right leads by less. In run 017 the tree stage estimated leads of 41, 29 and 8 ps for lanes 5, 6 and 7. Shift and capture are timed at SS, TT and FF. The hold margin of shift was +13.0 ps at FF in the flow's report of run 017, and +9.8 ps at FF in sign-off's reading of run 018 (``scan_in[2]`` into the scan input of a matcher register).
 
-Capture is not a mode of the sign-off constraints. For a capture cycle ``test_mode`` stays at 1, ``scan_en`` goes to 0 for one or more ``scan_clk`` pulses and the resets stay at 1. The clock gates then follow their functional enables, since their test enable is ``scan_en``, and the SRAMs' read and write enables are no longer held off. The SRAMs are not on the chains, and their contents are unknown after power-up until the core reset's sweep has written them.
+Capture
+~~~~~~~
 
-In release 1.0 those unknown read data reach scan flops in every bank and count pair, and capture patterns must mask the written-count, flush-data and tracker-data registers. Release 1.1 removes that unknown. While ``test_mode`` is 1 the increment takes the written-count register and never the SRAM word, and the flush and tracker words keep their shifted-in values in capture (see the interface note, Test mode). A four-state simulation of the routed netlist with every SRAM read unknown (``make capture-sim``) loads the chains with a pattern that opens every SRAM path, captures once and then twice more, and shifts the chains out:
+Capture is the third mode of sign-off, with its own constraints in ``constraints/capture.sdc``. ``test_mode`` stays at 1 and ``scan_en`` is 0 for one or more pulses of ``scan_clk`` at 10 ns, with the tester's window of 0 to 4 ns at the pins as in shift. The resets stay at 1. The clock gates then follow their functional enables, since their test enable is ``scan_en``, and the SRAMs' read and write enables are no longer held off. The parent times capture from the capture-mode Liberty and SDC in ``handoff/1.2`` (see Views). Release 1.1 had timed capture only as an analysis outside sign-off.
 
-.. list-table::
-   :header-rows: 1
+The SRAMs are not on the chains, and their contents are unknown after power-up until the core reset's sweep has written them. In release 1.0 those unknown read data reached scan flops in every bank and count pair in a capture. Release 1.1 removed them with an ECO, and release 1.2 has the same change in its RTL. While ``test_mode`` is 1 the increment takes the written-count register and never the SRAM word, and the flush and tracker words keep their shifted-in values in capture (see the interface note, Test mode). A pattern tool therefore needs no mask for SRAM read data.
 
-   * - Scan flops unknown
-     - Release 1.0
-     - Release 1.1
-   * - after one capture
-     - 960 (192 written count, 512 flush data, 256 tracker data)
-     - 0
-   * - after two more captures
-     - 1,207 (the same, and 247 tracker accumulators)
-     - 0
+``make capture-sim`` shows this on release 1.2's routed netlist, and ``make signoff`` runs it. It is a four-state simulation with every SRAM read unknown. It loads the chains with a pattern that opens every SRAM path, captures once and then twice more, and shifts the chains out. It fails if any scan flop is unknown after the first capture or after the two more, or if any bit shifted out is unknown. On release 1.0's netlist the same simulation found 960 scan flops unknown after one capture (192 written count, 512 flush data, 256 tracker data) and 1,207 after two more.
 
-With release 1.1 a pattern tool needs no mask for SRAM read data. Capture tests the saturating increment and the forward path from the written-count register. It does not test the field select of the SRAM word, the SRAM's read data into the forward mux or the read-data wires into the flush and tracker words, and faults there must be counted as untestable by scan.
+Capture tests the saturating increment and the forward path from the written-count register. It does not test the field select of the SRAM word, the SRAM's read data into the forward mux or the read-data wires into the flush and tracker words, and faults there must be counted as untestable by scan.
 
-A capture mode (``constraints/capture.sdc``, every domain on ``scan_clk`` at 100 MHz, ``scan_en`` at 0, the tester's 4 ns window at the pins) is timed on the 1.1 layout as an analysis with the flow's timer (``make capture-timing``, run 023). It is not a sign-off mode, and sign-off has not timed it. No path misses, and the 768 flush and tracker registers whose clock gates stay closed in capture are not clocked:
+Spare cells
+-----------
 
-.. list-table::
-   :header-rows: 1
+Release 1.2 holds 55 islands of spare cells for a later metal-only ECO, on a grid over the standard-cell area and outside the lane capture fences. Each island has 12 regular-Vt cells: inverters, NAND2, NOR2, AOI22, OAI22, XOR2, a buffer, a plain flop (``DFFHQNx1``) and the tie cell that holds every spare input low. Their outputs are open. Every spare instance is named with the prefix ``spare_``. The plan (Spare cells) gives the grid and the choice of cells.
 
-   * - Corner
-     - Worst setup
-     - Worst hold
-     - Hold endpoints
-   * - SS
-     - +333.5 ps (raw reset bound)
-     - +13.8 ps (``lane_data7[2]`` into its capture flop)
-     - 42,263, none missed
-   * - FF
-     - +474.0 ps (raw reset bound)
-     - +13.0 ps (a crossbar chain hop)
-     - 42,263, none missed
+``handoff/1.2/spare_cells.csv`` lists every spare instance with its cell, island, placement (x and y in um, orientation) and, for a flop, the clock port whose tree reaches it. The views note (Spare-cell table) describes the columns and how the clock is found.
+
+Each spare flop's clock pin is a leaf of the clock tree of its region, on ``core_clk`` or a lane clock, so a register that an ECO builds from it sits on a balanced tree. No island falls in the small ``dsp_clk`` region, so a fix that needs a new ``dsp_clk`` register cannot be made in metal alone.
+
+The spare flops are not scan flops and have no reset. No test sets or observes them, so their content is unknown, and the parent's tests must not read them. A register that an ECO builds from a spare flop is not tested by scan.
 
 Power
 -----
@@ -421,7 +410,7 @@ The 12 SRAMs are the kit's ``fakeregfile_128x64`` (1R1W, 128 x 64, bit write mas
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout into ``build/views``, and ``make check-views`` times the block in a small parent from its LEF and Liberty against the block's own timing. The LEF and Liberty files are also kept in ``handoff/``. The hand-off views note (Hand-off views) describes each view, the conventions of the timing model and the check in detail.
+``make views`` writes the hand-off views of the final layout into ``build/views``, and ``make check-views`` times the block in a small parent from its LEF and Liberty against the block's own timing, in all three modes. ``make handoff`` keeps the LEF, Liberty and block constraint files of release 1.2 and its spare-cell table in ``handoff/1.2``. Release 1.0's LEF and Liberty files stay in ``handoff/lef`` and ``handoff/lib``, and release 1.1's in ``handoff/1.1``. The hand-off views note (Hand-off views) describes each view, the conventions of the timing model and the check in detail.
 
 .. list-table::
    :header-rows: 1
@@ -444,24 +433,31 @@ Views
    * - timing, shift mode
      - ``lib/saharsa_mpr_shift_slow.lib``, ``_shift_fast.lib``
      - parent timing of the scan ports at SS and FF
+   * - timing, capture mode
+     - ``lib/saharsa_mpr_capture_slow.lib``, ``_capture_fast.lib``
+     - parent timing of the tester's ports in capture at SS and FF
    * - parasitics
      - ``spef/saharsa_mpr_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - flat timing of the parent with the block's netlist. The kit has one set of extraction rules, so all three hold the same wires
    * - block constraints
-     - ``sdc/saharsa_mpr.func.sdc``, ``sdc/saharsa_mpr.shift.sdc``
+     - ``sdc/saharsa_mpr.func.sdc``, ``.shift.sdc``, ``.capture.sdc``
      - the block's own constraints for each mode, for flat timing
    * - parent constraints
-     - ``sdc/saharsa_mpr.parent_func.sdc``, ``sdc/saharsa_mpr.parent_shift.sdc``
+     - ``sdc/saharsa_mpr.parent_func.sdc``, ``.parent_shift.sdc``, ``.parent_capture.sdc``
      - fragments that apply each mode's case analysis to the block's instance
+   * - spare cells
+     - ``spare_cells.csv``
+     - the spare instances for a metal-only ECO (see Spare cells)
 
-On run 017's views the check compared 1,648 figures and found the largest difference 0.878 ps, against a tolerance of 2 ps. The hand-off SDC of each mode stands alone. The mode's constraints take each port budget's clock from ``at_mean_arrival``, which places the budget at the mean register arrival, and the views' SDC gives it written out as the clock and the reference pin that it names on the final layout (see the views note, Block constraints). Where the hold margin is small, as in shift mode, the parent should time the block flat rather than from the Liberty views.
+On run 017's views the check compared 1,648 figures and found the largest difference 0.878 ps, against a tolerance of 2 ps. From release 1.2 on it compares the capture views as well. The hand-off SDC of each mode stands alone. The mode's constraints take each port budget's clock from ``at_mean_arrival``, which places the budget at the mean register arrival, and the views' SDC gives it written out as the clock and the reference pin that it names on the final layout (see the views note, Block constraints). Where the hold margin is small, as in shift mode, the parent should time the block flat rather than from the Liberty views.
 
 Limitations
 -----------
 
-- The block is signed off. ``make signoff`` from a clean clone of commit 2d9eb64 with an empty build folder rebuilt run 017's layout exactly and ended ``SIGNOFF PASS`` with 31 checks passed, and every own check passed (run 019). Run 018 before it had failed only on the two pending rows of the clock-pin slew at the typical corner, which now passes (35.4 ps against 60 ps, no pin over).
-- Shift mode keeps the smallest hold margin in the block at FF, as given under Scan, and functional hold at FF follows with +12.0 ps (run 018).
+- At HEAD ``make signoff`` builds release 1.2 and signs it off in the functional, shift and capture modes. Its result is in the release notes. Releases 1.0 and 1.1 were signed off from clean clones of commits 2d9eb64 (run 019) and 2f44d2a (run 023), and each is rebuilt by checking out its commit and running ``make signoff``.
+- In release 1.0 shift mode kept the smallest hold margin in the block at FF, as given under Scan, and functional hold at FF followed with +12.0 ps (run 018).
 - Two mutant survivors of the testbench stay open. Mutant 28 lets lane 4 accept a word one lane clock earlier after a core reset, and mutant 104 lets the histogram port take one more word into its output register in the first cycle of a dsp reset. Both differ from the design only where the interface leaves the outcome free (the edge at which a lane FIFO reopens, ``hist_data`` while ``hist_valid`` is 0), and neither is proved equal to the design.
 - The SRAM views are typical-only, with the limits given under SRAM view.
-- Capture mode is not timed, as described under Scan.
-- The design has 63,059 cells at synthesis and 72,880 after routing (run 017). At synthesis that is about a quarter above the plan's 50,000, and the core grew with it to 273.13 x 106.65 um against the plan's first estimate near 230 x 92 um.
+- Capture leaves the SRAM's read-data paths untested, as described under Scan.
+- The spare flops have no reset and are on no chain, and no spare flop is on ``dsp_clk``, as described under Spare cells.
+- In release 1.0 the design had 63,059 cells at synthesis and 72,880 after routing (run 017). At synthesis that is about a quarter above the plan's 50,000, and the core grew with it to 273.13 x 106.65 um against the plan's first estimate near 230 x 92 um.

@@ -100,16 +100,18 @@ In functional mode ``test_mode`` and ``scan_en`` are 0. All functional clocks ar
 Test mode
 ---------
 
-With ``test_mode`` at 1 every domain runs on ``scan_clk`` through its clock mux. ``scan_en`` at 1 shifts the chains, and each flop takes the previous flop's output. ``scan_en`` at 0 for one or more ``scan_clk`` pulses is a capture, in which every flop takes its functional input, with the exceptions below. The SRAMs are not on the chains, and their read data are unknown until a core reset's sweep has written them.
+With ``test_mode`` at 1 every domain runs on ``scan_clk`` through its clock mux. ``scan_en`` at 1 shifts the chains, and each flop takes the previous flop's output. ``scan_en`` at 0 for one or more ``scan_clk`` pulses is a capture, in which every flop takes its functional input, with the exceptions below. The SRAMs are not on the chains, and their read data are unknown until a core reset's sweep has written them. The spare flops are on no chain and hold no state of the design.
 
-Release 1.1 keeps every SRAM read datum out of the scan flops in capture. Functional mode is the same as in release 1.0, cycle for cycle.
+Shift and capture are timed alike. ``scan_clk`` runs at 10 ns, and the tester drives every input and strobes every output within 4 ns of its edge. Capture is a sign-off mode from release 1.2 on.
+
+No SRAM read datum reaches a scan flop in capture. Release 1.1 brought this in as an ECO, and release 1.2 has the same change in its RTL. Functional mode is the same as in release 1.0, cycle for cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - Registers
      - Capture in release 1.0
-     - Capture in release 1.1
+     - Capture from release 1.1 on
    * - written count of each bank and count pair (12 x 16 flops)
      - stored field of the SRAM word plus 1, or the written count plus 1 where ``forward`` is 1
      - written count plus 1, saturating at 65,535, whatever ``forward`` holds
@@ -123,7 +125,7 @@ Release 1.1 keeps every SRAM read datum out of the scan flops in capture. Functi
      - functional next state
      - functional next state
 
-In release 1.1 a capture therefore tests the saturating increment and the forward path from the written-count register, and the key compare that loads the forward register. It does not test the field select of the SRAM word, the SRAM's read data into the forward mux or the read-data wires into the flush and tracker words. A stuck-at fault on one of those wires, such as bit 0 of the stored field, cannot be detected by scan. Capture also leaves the SRAMs' read and write enables free, so a capture with a hit in the increment stage writes the SRAM.
+From release 1.1 on a capture therefore tests the saturating increment and the forward path from the written-count register, and the key compare that loads the forward register. It does not test the field select of the SRAM word, the SRAM's read data into the forward mux or the read-data wires into the flush and tracker words. A stuck-at fault on one of those wires, such as bit 0 of the stored field, cannot be detected by scan. Capture also leaves the SRAMs' read and write enables free, so a capture with a hit in the increment stage writes the SRAM.
 
 Lane words
 ----------

@@ -3,6 +3,8 @@ Saharsa-MPR plan
 
 Saharsa-MPR is the macropixel router of one ninth of the projector's 576 dots. It takes photon events from the TDC array block on eight source-synchronous lanes, finds the spot window that each SPAD falls in, and counts the hit into that spot's time histogram and into a per-SPAD count. After each subframe a tracker moves the windows that have drifted, and at each frame end the histograms stream out to the depth processor. The block is one flat level, ``saharsa_mpr``, built in ASAP7 for 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C). What is seen at the ports is specified in the interface note. This note gives the structure, the clocking and the floorplan, and derives the main sizes and margins.
 
+This note describes release 1.2, the base for tape-out. Release 1.1 added cells in placed rows, so its tape-out needs new base masks anyway, and we use that spin for a base that a parent can tape out and later mend in metal only. Release 1.2 is a full rebuild of 1.0's design with three changes: release 1.1's test-mode change is in the RTL, capture is a third sign-off mode, and islands of spare cells are placed for a metal-only ECO. The outline, the pins and their order stay those of 1.0 and 1.1, so a parent's abstract does not change. Releases 1.0 and 1.1 rebuild from their own commits (2d9eb64 and 2f44d2a).
+
 Data flow
 ---------
 
@@ -172,7 +174,7 @@ Clocking
      - local at the east end
    * - ``scan_clk``
      - 10 ns
-     - every flop in shift mode
+     - every flop in shift and capture
      - through the clock mux of each domain
 
 All functional clocks are asynchronous to each other. The crossings are 18 Gray pointer buses (two for each lane FIFO and two for the output FIFO) through two-flop synchronizers, the FIFO storage read under a synchronized pointer, the single-bit reset handshake flags through two-flop synchronizers, and the raw resets into their reset synchronizers. Each pointer bus is held to 600 ps from its source register to the first synchronizer stage, with 150 ps of spread across its bits.
@@ -182,7 +184,60 @@ Every reset is taken through two plain flops of its own domain. Assertion is syn
 Test and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every flop is a mux-D scan flop on one of 8 chains, stitched by location after the first global placement, with negedge flops at the head of their chain. In shift mode (``test_mode`` and ``scan_en`` at 1) every domain runs on ``scan_clk`` through its clock mux. The clock gates are ICG cells with their test enable on ``scan_en``, on the FIFO storage rows, the matcher pipelines, the tracker engines and the flush. The SRAM read and write enables are held off while ``scan_en`` is 1.
+Every flop of the design is a mux-D scan flop on one of 8 chains, stitched by location after the first global placement, with negedge flops at the head of their chain. The spare flops are the only other flops, and they are on no chain (see Spare cells). While ``test_mode`` is 1 every domain runs on ``scan_clk`` through its clock mux. The clock gates are ICG cells with their test enable on ``scan_en``, on the FIFO storage rows, the matcher pipelines, the tracker engines and the flush. The SRAM read and write enables are held off while ``scan_en`` is 1.
+
+The SRAMs are not on the chains, and their read data are unknown until a core reset's sweep has written them. With the 1.0 RTL those data reach scan flops in a capture. Release 1.1 removed them with an ECO, and release 1.2 has the same change in ``rtl/``, exactly as 1.1's patch wrote it:
+
+- ``hist_bank`` and ``count_pair`` have a ``test_mode`` input, connected at their 12 instances.
+- The forward select of each read-modify-write loop is ``forward | test_mode``, so in test mode the increment always takes the written-count register.
+- The flush and tracker clock gates are enabled by ``flush_pending & ~test_mode`` and ``tracker_pending & ~test_mode``. Their words keep the shifted-in values in capture and still shift, because ``scan_en`` opens the gates.
+
+Functional mode is unchanged cycle for cycle, and ``LANE_FIFO_DEPTH`` stays 4. The interface note (Test mode) gives what a capture loads and what it leaves untested.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Ports
+   * - ``func``
+     - 0
+     - 0
+     - as in the table above
+     - the specification's budgets
+   * - ``shift``
+     - 1
+     - 1
+     - every domain on ``scan_clk`` at 10 ns
+     - tester's window, 0 to 4 ns from the ``scan_clk`` edge
+   * - ``capture``
+     - 1
+     - 0
+     - every domain on ``scan_clk`` at 10 ns
+     - tester's window, 0 to 4 ns from the ``scan_clk`` edge
+
+Capture is new in release 1.2. The requirements name only the functional and shift modes, so the locked limits bind no period in capture. The sign-off configuration gives ``scan_clk`` the tester's 10 ns and port window there, and the locked uncertainty (30 ps setup, 8 ps hold) applies. The flow times and repairs capture together with ``func`` and ``shift`` at the slow and fast corners and reports it at the typical corner as well. Sign-off times all three modes.
+
+- Capture holds ``scan_en`` at 0, so sign-off searches it for clock-domain crossings, which it does not do in shift. The raw resets are asynchronous inputs in capture as in functional mode, and their crossing entry covers both modes.
+- Capture times the same D pins on the same ``scan_clk`` tree as shift, so the hold buffers that shift needed on functional D pins serve capture too. ``make hold-by-mode`` counts the final database's hold buffers by the modes whose hold they serve.
+
+Test-mode and scan-enable trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every mode holds ``test_mode`` and ``scan_en`` constant, so the flow's timer gives their nets no slew and repair does not buffer them well, while sign-off checks every pin. In release 1.1 one branch of the ``test_mode`` net reached 334 ps against the 320 ps slew limit that way. The flow therefore builds these trees itself (``flow/test_mode_tree.tcl``), after the chains are stitched and before repair:
+
+- Both nets are held during timing-driven global placement, so that placement adds no buffers of its own. Any buffer found on them is removed first. Once built, the tree buffers and their nets are held from repair too, which sees no slew on a constant net and took the first tree apart for inverter pairs of its own.
+- ``test_mode`` drives the clock-mux selects and the gating of the banks and count pairs along the north band, up to 250 um from its pin on the west edge. Its loads are sorted along x and cut into leaves of at most 8 loads within 30 um, each driven by a ``BUFx4``. A branch of ``BUFx4`` buffers runs along x from the pin, one every 50 um, and each feeds the leaves within half a step of it and the next buffer out.
+- The loads of ``scan_en`` other than its scan-flop tree are the test enables of 362 clock gates. They get a tree of the same form, the clock-gate-enable tree.
+- A net behind an inverter of either port, such as the complement of ``test_mode`` on the clock-gate enables, gets a tree of its own from the inverter.
+- The scan-flop tree of ``scan_en`` is built at stitching, with a ``BUFx12f`` root at the pin for the eight chain heads and leaves of at most 16 flops. Leaves of 24 gave up to 328 ps at the slow corner.
+
+After routing, ``flow/test_nets.tcl`` checks both nets at the slow, typical and fast corners, one session each. It lifts the case analysis on ``test_mode`` and ``scan_en``, collects every pin on the nets that they reach through buffers and inverters, and fails the final stage on any pin over its slew or capacitance limit. It also fails when it finds fewer than 100 pins. ``make check-test-nets-bad`` puts ``test_mode`` back as synthesis left it (22 loads on the port, 22 on one ``INVx2``), routes the two nets again globally and must see the check stop. With wires estimated from the placement alone the same input passed, so the bad input routes them.
 
 Floorplan
 ---------
@@ -194,6 +249,91 @@ The plan's first estimate was about 7,800 um2 of cells with scan and 3,370 um2 o
 - South band: lane capture and FIFO write sides at each lane's pins, the output FIFO and histogram port at the east end.
 - All wide interfaces are on the south edge, west to east: lanes 0 to 7 in the TDC array's frozen order (``lane_dataL[0..7]``, ``lane_clkL``, ``lane_validL``, ``lane_dataL[8..15]``), then ``hist_valid``, ``hist_ready`` and ``hist_data[0..63]``. The north edge carries ``core_clk`` and ``core_rst_n`` at its centre, the east edge ``dsp_clk`` and ``dsp_rst_n`` at its south end, and the west edge the lane resets and the scan and test pins.
 - Power: VDD and VSS rails on M1, straps up to M7, and supply pins above the signal layers. Signals are routed on M1 to M7.
+
+Outline
+~~~~~~~
+
+Release 1.2 keeps release 1.0's outline as fixed values in the flow settings (``core_rows``, ``core_sites``) instead of solving it from the netlist's area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - rows and sites
+     - 395 rows of 0.270 um, 5,058 sites of 0.054 um
+   * - core
+     - 273.132 x 106.650 um
+   * - die
+     - 277.452 x 110.970 um (2.16 um margin), 30,789 um2, aspect 2.50
+   * - starting utilization of the 1.2 netlist
+     - 53.12% (10,583.0 um2 of cells, 1,520.5 um2 of scan growth, 3,370.8 um2 of macros)
+
+An outline solved from the area rests on rounding. Run 017's core solved to 395.43 rows, so a netlist about 5 um2 larger gives 396 rows and a 278.10 x 111.24 um die, which moves every pin while still meeting the 31,000 um2 goal. The starting utilization is still that of the new netlist, and the floorplan stops when it lies more than 2 points from the planned 53%. ``make check-outline-pins`` holds the outline, the pins and their order in the final DEF and in the built LEF to release 1.1's committed LEF.
+
+Spare cells
+~~~~~~~~~~~
+
+Islands of spare cells let a later metal-only ECO find a gate or a flop near any point of the logic. ``flow/spares.tcl`` places them after global placement, once the chains and the test-mode and scan-enable trees stand, and before repair and detailed placement, so that legalization makes room for them. Each island holds 12 regular-Vt cells in two rows about its grid point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - adding or removing a qualifying term, forcing a signal
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - an and-or term or a two-way select in one cell
+   * - ``XOR2x1``
+     - 1
+     - a conditional inversion or one bit of a compare
+   * - ``INVx2``
+     - 2
+     - polarity
+   * - ``BUFx2``
+     - 1
+     - drive on a long ECO wire, or delay for hold
+   * - ``DFFHQNx1``
+     - 1
+     - a missing register stage
+   * - ``TIELOx1``
+     - 1
+     - the island's tie net
+
+We chose the cells for these reasons:
+
+- NAND2, NOR2, AOI22, OAI22 and XOR2 cover most fixes that need one gate. The inverters and the buffer fix polarity and drive.
+- The flop adds a register stage, such as a pipeline stage or a delayed enable. It is a plain flop and not a scan flop, so the chains stay those of the netlist. A register added by an ECO is therefore not tested by scan.
+- Every spare input is tied low through the island's own tie cell, so the tie nets stay short and no input floats. Outputs are left open.
+- Spares idle until an ECO uses them, so they are regular-Vt for low leakage, and they add nothing to the SLVT share.
+
+The islands stand on an 11 x 5 grid over the core, at a pitch of 24.8 x 21.3 um. About 1% of 63,000 cells is 53 islands of 12, and 11 x 5 keeps the pitch near square on the 2.56:1 core. A point of the core is then at most 16.4 um from a grid point, which gives a metal-only ECO a reach of about 20 um. A grid point on a macro (with 4 um clearance for the halo and the island) or in a lane capture fence moves along its row to the nearest free spot within half a pitch, and is dropped if there is none. An island inside a lane FIFO region joins that region's group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+   * - islands
+     - 55, none dropped
+   * - cells
+     - 660, about 1% of the cells
+   * - area
+     - 73.8 um2
+   * - farthest standard cell from an island, after legalization
+     - 18.1 um, against an aim of 30 um
+
+The place stage reports the farthest cell and the number of cells beyond 30 um, but does not stop on them.
+
+The spare flop's D is tied low and its clock pin is connected to a domain's root net, the output of its clock mux. The domain is that of the register nearest the grid point, so the clock tree builder gives the flop a leaf of its region's clock. An ECO then finds it on a balanced tree, since a metal-only change can add no clock buffer. In the first 1.2 layout with spares, 46 spare flops are on ``core_clk`` and 9 on lane clocks, one in each lane FIFO region and a second on ``lane_clk6``.
+
+Note that no island falls in the small ``dsp_clk`` region at the east end, so no spare flop is on ``dsp_clk``. A fix that needs a new ``dsp_clk`` register cannot be made in metal alone.
+
+Every spare instance and the island's tie net are named with the prefix ``spare_`` and the island, as in ``spare_c03_r1_nand2_3``, ``spare_c03_r1_dffhqn_11`` and the tie net ``spare_c03_r1_low``. The gates, the tie cells and the tie nets are dont_touch, so repair and resizing leave them alone. The flop is not, because the tree builder must be free to connect its clock pin. With D tied and its output open it has no data path that repair could change. Scan flops are swapped in before the spares exist, so no spare is in a chain. The project's own scan checks, simulations and equivalence copies leave out exactly the instances with the prefix and print how many. The spare table (``handoff/1.2/spare_cells.csv``) lists every spare instance with its cell, island, place and, for the flop, its clock.
 
 Budgets
 -------
