@@ -283,7 +283,7 @@ Sign-off's limits bind the lane windows (``lane_data*`` at 0.350 to 0.826 ns on 
 Scan
 ----
 
-Every flop of the design is a mux-D scan flop (``SDFH`` or ``SDFL``) on one of eight chains. The 55 spare flops (``spare_*``) are the only other flops, and they are on no chain (see Spare cells). While ``test_mode`` is 1 every domain runs on ``scan_clk`` through its clock mux, at 100 MHz. In shift mode ``scan_en`` is 1 as well.
+Every flop of the design is a mux-D scan flop (``SDFH``) on one of eight chains. The 55 spare flops (``spare_*``) are the only other flops, and they are on no chain (see Spare cells). While ``test_mode`` is 1 every domain runs on ``scan_clk`` through its clock mux, at 100 MHz. In shift mode ``scan_en`` is 1 as well.
 
 Which flops a chain holds is set after the first global placement. Falling-edge flops come first, and the rest follow tree by tree from late to early clocks (core, dsp, the eight lane trees, then the lanes' word and capture registers). The whole sequence is cut into eight equal chains, so each chain runs through one or more trees. Once the clock tree stands, each chain is stitched again by clock leaf. The registers on one leaf of the tree follow each other in a single run, and the runs come in the order that their first registers had. The chain keeps its last register, which drives ``scan_out`` and is never a synchronizer's first stage. A hop between two registers of one leaf meets hold without a buffer, so the hold buffers on scan hops fell from 2,994 in run 008 to 373 in run 017.
 
