@@ -19,7 +19,7 @@ Run 024: the limit check on the constant nets
 
 The new post-route check (``flow/test_nets.tcl``) lifts the case analysis on ``test_mode`` and
 ``scan_en`` and holds every pin on their nets to its limits. Its first run, on a layout with only
-the ``test_mode`` tree, stopped at the slow corner::
+the ``test_mode`` tree and 72 islands of a 12 x 6 grid, stopped at the slow corner::
 
     TEST NETS slow: limit broken at u_tracker.g_engine[0].u_engine.u_engine_gate.u_icg/SE ... 320.00  485.06 -165.06 (VIOLATED)
     TEST NETS slow: limit broken at u_hist_port.output_data[5]$_DFFE_PP_/SE ...              320.00  327.60   -7.60 (VIOLATED)
@@ -28,7 +28,7 @@ the ``test_mode`` tree, stopped at the slow corner::
 
 Three classes. The test enables of the 362 clock gates hang on ``scan_en`` beside its scan-flop
 tree, and repair's buffers left the tracker's gates 165 ps over. Leaves of 24 scan-enable pins came
-up to 7.6 ps over, and the root's net to the eight chain heads 1.1 ps over. None of these shows in
+up to 7.6 ps over, and the root's net to the eight chain heads 1.1 ps over. The 72 islands (864 cells, 1.2%) were more than the plan's 1%, so the grid became 11 x 5 (55 islands). None of these shows in
 the flow's own slew report, and release 1.0's sign-off passed with its layout's values under the
 limit. The next layout got a tree for the clock-gate enables (as for ``test_mode``), leaves of 16
 pins and a ``BUFx12f`` root. It stopped again, on 227 pins (worst 570.0 ps at
@@ -73,10 +73,10 @@ bad input puts ``test_mode`` back as synthesis left it.
      - Setup SS
      - Hold FF
    * - 024a
-     - ``test_mode`` only, 24 SE pins a leaf
+     - ``test_mode`` only, 24 SE pins a leaf, 72 islands
      - 37 pins over, worst 485.1 ps
-     - n/a
-     - n/a
+     - +15.1 ps
+     - +10.8 ps
    * - 024b
      - both, every net of both held
      - 227 pins over, worst 570.0 ps

@@ -4,7 +4,7 @@ Runs
 Each row is a run of the layout flow from the placed database that decided something. Slack
 is the worst over both corners of the functional mode and, from run 004 on, the fast corner
 of shift mode (both corners from run 008 on), in ps, on extracted wires where the route was
-reached. From run 010 on they come from the flow's report of each corner alone in its session, over SS, TT and FF. Overflow counts the global route's gcell edges short of tracks. Area is the cell area that the flow reports, macros included. Run 000 is the first synthesis, timed with ideal clocks, and run 006 is sign-off's own reading, worst over every mode and corner. Runs 020 to 022 are the ECO stage of release 1.1 on run 017's routed database, with the slack of the stage's own timing after the ECO. The stage reports no cell area, so those rows give sign-off's, which counts cells alone.
+reached. From run 010 on they come from the flow's report of each corner alone in its session, over SS, TT and FF. Overflow counts the global route's gcell edges short of tracks. Area is the cell area that the flow reports, macros included. Run 000 is the first synthesis, timed with ideal clocks, and run 006 is sign-off's own reading, worst over every mode and corner. Runs 020 to 022 are the ECO stage of release 1.1 on run 017's routed database, with the slack of the stage's own timing after the ECO. The stage reports no cell area, so those rows give sign-off's, which counts cells alone. From run 024 on the rows are release 1.2, with three modes, and the overflow is the global route's edges short of tracks after its last iteration.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +234,30 @@ reached. From run 010 on they come from the flow's report of each corner alone i
      - 0
      - 13,149 (sign-off, cells only)
      - `023_release_1_1.rst <023_release_1_1.rst>`_
+   * - 024
+     - release 1.2, GDS; the flow's limit check on the constant nets stopped it (37, then 227 pins)
+     - +14.9
+     - 0
+     - -14.1 (reference register), +9.5 read again
+     - 0
+     - 0
+     - 16,743
+     - `024_release_1_2_layouts.rst <024_release_1_2_layouts.rst>`_
+   * - 025
+     - release 1.2, GDS, every check of the flow passed; repair had taken the test_mode tree apart
+     - +18.1
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 16,738
+     - `024_release_1_2_layouts.rst <024_release_1_2_layouts.rst>`_
+   * - 026
+     - release 1.2 with the trees held, GDS, then sign-off: SIGNOFF PASS
+     - +20.5 (sign-off; flow +14.9)
+     - 0
+     - +6.9 (sign-off; flow +8.0)
+     - 0
+     - 0
+     - 16,748
+     - `026_release_1_2_signoff.rst <026_release_1_2_signoff.rst>`_
