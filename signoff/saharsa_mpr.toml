@@ -130,6 +130,21 @@ command = "make capture-sim"
 says = "capture_sim: FAIL"
 needs = ["build/layout/final/saharsa_mpr.v"]
 
+# The same loads moved in the synthesized netlist, which sign-off's gate simulation and its
+# comparison with the RTL read: onto scan_en the capture run fails, onto the complement of
+# test_mode the functional comparison does.
+[[fault]]
+name = "test_mode_loads_on_scan_en_synth"
+build = "make fault-synth-test-mode-on-scan-en"
+fails = "gatesim:synth/test=capture"
+release = true
+
+[[fault]]
+name = "test_mode_loads_on_not_test_mode_synth"
+build = "make fault-synth-test-mode-on-not-test-mode"
+fails = "rtl:registers"
+release = true
+
 # HAND-OFF VIEWS
 # The views of release 1.2, committed in handoff/1.2. The SDCs name the final DEF by its sha256.
 [[rebuilt]]

@@ -139,6 +139,16 @@ fault-test-mode-on-scan-en: | test-mode-netlist-present
 	$(PYTHON) scripts/rewire_test_mode.py $(TEST_MODE_NETLIST) $(TEST_MODE_NETLIST).fault --onto scan_en
 	mv $(TEST_MODE_NETLIST).fault $(TEST_MODE_NETLIST)
 
+# Faults for sign-off's own gate simulation and functional equivalence, on the synthesized netlist
+# that both read: the loads moved onto scan_en (the capture run must fail there), and onto the
+# complement of test_mode (the comparison with the RTL must fail).
+.PHONY: fault-synth-test-mode-on-scan-en fault-synth-test-mode-on-not-test-mode
+
+fault-synth-test-mode-on-scan-en fault-synth-test-mode-on-not-test-mode: fault-synth-test-mode-on-%:
+	@test -f $(SYNTH_NETLIST) || { echo "$(SYNTH_NETLIST) is missing: run make synth"; exit 1; }
+	$(PYTHON) scripts/rewire_test_mode.py $(SYNTH_NETLIST) $(SYNTH_NETLIST).fault --onto $(subst -,_,$*)
+	mv $(SYNTH_NETLIST).fault $(SYNTH_NETLIST)
+
 # TEST-MODE EQUIVALENCE
 # Functional equivalence holds test_mode at 0, so capture gets a run of its own against the RTL.
 TEST_MODE_EQUIV_DIR = $(TEST_MODE_DIR)/equiv
