@@ -130,9 +130,9 @@ command = "make capture-sim"
 says = "capture_sim: FAIL"
 needs = ["build/layout/final/saharsa_mpr.v"]
 
-# The same loads moved in the synthesized netlist, which sign-off's gate simulation and its
-# comparison with the RTL read: onto scan_en the capture run fails, onto the complement of
-# test_mode the functional comparison does.
+# The same loads moved in the synthesized netlist: onto scan_en the capture run fails in gate
+# simulation of that netlist, onto the complement of test_mode its functional comparison with
+# the routed netlist does.
 [[fault]]
 name = "test_mode_loads_on_scan_en_synth"
 build = "make fault-synth-test-mode-on-scan-en"
@@ -142,7 +142,7 @@ release = true
 [[fault]]
 name = "test_mode_loads_on_not_test_mode_synth"
 build = "make fault-synth-test-mode-on-not-test-mode"
-fails = "rtl:registers"
+fails = "equiv:registers"
 release = true
 
 # HAND-OFF VIEWS

@@ -140,8 +140,8 @@ fault-test-mode-on-scan-en: | test-mode-netlist-present
 	mv $(TEST_MODE_NETLIST).fault $(TEST_MODE_NETLIST)
 
 # Faults for sign-off's own gate simulation and functional equivalence, on the synthesized netlist
-# that both read: the loads moved onto scan_en (the capture run must fail there), and onto the
-# complement of test_mode (the comparison with the RTL must fail).
+# that both read: the loads moved onto scan_en (the capture run must fail in gate simulation), and
+# onto the complement of test_mode (the routed netlist must no longer equal it).
 .PHONY: fault-synth-test-mode-on-scan-en fault-synth-test-mode-on-not-test-mode
 
 fault-synth-test-mode-on-scan-en fault-synth-test-mode-on-not-test-mode: fault-synth-test-mode-on-%:
