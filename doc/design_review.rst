@@ -126,24 +126,24 @@ Release 1.2 is a full rebuild with the test-mode change in the RTL, capture as a
      - Capture holds ``scan_en`` at 0, so sign-off searches it for crossings, which it does not do in shift. Its constraints make the ten raw resets asynchronous inputs, and each reaches the first stage of its synchronizer. The only crossing entry for them lists ``func``, so in capture the ten crossings are unlisted and the run fails.
      - medium
      - The crossing entry of the raw resets in the sign-off configuration lists the modes ``func`` and ``capture``.
-     - the crossings check of the 1.2 sign-off in ``func``, ``shift`` and ``capture``
+     - the crossings check of the 1.2 sign-off in ``func``, ``shift`` and ``capture`` (11 of 11, runs 026 and 027)
    * - T2
      - About 60 spare flops out of scan make the floorplan check stop on flops that are not scan flops, the scan shift and capture simulations stop on the chain count, and one-to-one register pairing in equivalence finds no RTL partner.
      - medium
      - Every spare carries the prefix ``spare_``, listed in the spare table. The project's checks, simulations and equivalence copies leave out exactly those instances and print how many. An equivalence run also needs every register paired, because the checker passed a netlist with an unpaired spare flop.
-     - ``check-floorplan-spare-renamed``, ``check-scan-spare-renamed``, ``check-xprop-spare-renamed``, ``equivalence-spare-renamed``, ``capture-sim-spare-renamed``, ``test-mode-equiv-spare-renamed``, each on a copy with one spare flop renamed out of the prefix
+     - ``check-floorplan-spare-renamed``, ``check-scan-spare-renamed``, ``check-xprop-spare-renamed``, ``equivalence-spare-renamed``, ``capture-sim-spare-renamed``, ``test-mode-equiv-spare-renamed``, each on a copy with one spare flop renamed out of the prefix, runs 026 and 027
    * - T3
      - At HEAD the path of the 1.0 netlist holds 1.2's netlist, so the capture simulation that must fail on 1.0 finds no unknown. The script that rewired 1.1's ECO gates finds none in a full rebuild, since synthesis folds the gates, and exits, which is no catch for the planted fault. Dropping these bad inputs would bring back E2.
      - medium
      - Bad inputs are built from 1.2's own netlist (``scripts/rewire_test_mode.py``). Every ``test_mode`` load except the clock-mux selects is moved onto ``scan_en``, and for the functional comparison onto the complement of ``test_mode``.
-     - ``test-mode-equiv-bad``, ``capture-sim-bad``, ``equivalence-bad-test-mode``, sign-off fault ``test_mode_loads_on_scan_en``
+     - ``test-mode-equiv-bad``, ``capture-sim-bad``, ``equivalence-bad-test-mode``, sign-off faults ``test_mode_loads_on_scan_en`` (capture simulation), ``test_mode_loads_on_scan_en_synth`` (capture run in gate simulation) and ``test_mode_loads_on_not_test_mode_synth`` (netlist comparison), runs 026 and 027
    * - T4
      - Every mode holds ``test_mode`` constant, so the flow's timer leaves its slew out while sign-off checks every pin. In 1.1 one branch reached 334 ps against the 320 ps limit that way. In 1.2 the net has about 34 loads along the north band, up to about 250 um from its pin.
      - medium
      - The flow builds the ``test_mode`` and clock-gate-enable trees. After routing, ``flow/test_nets.tcl`` checks every pin of the ``test_mode`` and ``scan_en`` nets at each corner with their case analysis lifted, and stops on any pin over its limit.
-     - the test-net check of the 1.2 layout, ``check-test-nets-bad`` (stops on the unbuffered net)
+     - the test-net check of the 1.2 layout (worst 243.1 ps at SS, run 026; it stopped run 024 on 37 and then 227 pins), ``check-test-nets-bad`` (stops on the net as synthesis left it, 47 pins over)
    * - T5
      - The floorplan solves the die from the synthesized area at 53%. Run 017's core solves to 395.43 rows, so a netlist about 5 um2 larger gives 396 rows and a 278.10 x 111.24 um die. Every pin moves, and the 31,000 um2 goal still passes.
      - low
      - The floorplan takes 1.0's 395 rows and 5,058 sites as fixed values (``core_rows`` and ``core_sites`` in the flow settings). The starting-utilization check stays on the new netlist.
-     - the outline line of the floorplan stage, ``check-outline-pins`` against release 1.1's LEF, ``check-outline-pins-bad``
+     - the outline line of the floorplan stage (53.12%, 395 rows, 5,058 sites), ``check-outline-pins`` against release 1.1's LEF, ``check-outline-pins-bad``, runs 026 and 027
