@@ -1,10 +1,204 @@
 Saharsa-MPR release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the tape-out base: a full rebuild of ``saharsa_mpr`` that a parent can tape out and later mend with a metal-only ECO. Release 1.1 added cells in placed rows, so its tape-out needs new base masks anyway. Release 1.2 makes three changes and nothing else. The test-mode change of 1.1 is in the RTL, capture is a third sign-off mode, and 55 islands of spare cells stand over the core. The outline, the pins and their order are those of 1.0 and 1.1, and the block LEF is byte for byte 1.1's. The plan (Release 1.2) gives the reasons and derivations.
+
+Release record
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Commit of the release
+     - b4eed37; the commits after it change documents and run records only
+   * - RTL
+     - 1.0's with 1.1's ``eco/test_mode.patch`` applied in ``rtl/`` (commit 53075dd, the patch applied to 2d9eb64's ``rtl/`` gives an empty diff), 63,029 cells at synthesis
+   * - Layout
+     - run 026, rebuilt by the release run from an empty build folder (run 027)
+   * - Final DEF, sha256
+     - ``74d8c8159a26557ffc2aba1050c6d99f101ddb2cf6b7d51678074a5e9504cc87``, equal to run 026's; routed netlist ``fa64b098``
+   * - ``make signoff``, whole sign-off, last line
+     - ``SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels`` (run 027, 83 minutes with the checks)
+   * - Project's checks (``make checks``)
+     - 8 passed, 0 failed: clocks, lanes, Gray pointers, cells, outline and pins against 1.1's LEF, scan shift, four-state reset, views in a parent (run 027); ``make checks-bad`` 13 of 13 rejected
+   * - Test-mode checks (``make test-mode-checks``)
+     - 8 passed, 0 failed: the capture run's mutants, the capture simulation and its two bad inputs, the test-mode equivalence and its two bad inputs, the functional comparison's bad input (run 027)
+   * - ``signoff run signoff/saharsa_mpr.toml --release``, last line
+     - at landing (05:49, 84 minutes in) every check had passed and the faults step was running its last fault, the rewired synthesized netlist in gate simulation (caught in a separate run: 1,168 errors in the capture run); the verdict line was not yet written (run 027)
+   * - Items on ``signoff/pending`` at release
+     - none
+
+The three changes
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - What it is
+     - Where it is checked
+   * - test-mode change in the RTL
+     - ``test_mode`` ports on ``hist_bank`` and ``count_pair``, the forward select forced and the flush and tracker clock-gate enables held while ``test_mode`` is 1, exactly as 1.1's patch
+     - sign-off's functional equivalence, the test-mode equivalence, the capture simulation, the bench's capture run and its mutants
+   * - capture as a sign-off mode
+     - ``constraints/capture.sdc``: ``test_mode`` 1, ``scan_en`` 0, every domain on ``scan_clk`` at 10 ns through its clock mux, the tester's 0 to 4 ns window; the flow times and repairs it with ``func`` and ``shift``
+     - sign-off's slack, crossings, electrical and SDC checks in all three modes; capture views in a parent
+   * - spare cells
+     - 55 islands of 12 regular-Vt cells (2 INVx2, 2 NAND2x1, 2 NOR2x1, AOI22x1, OAI22x1, XOR2x1, BUFx2, DFFHQNx1, TIELOx1) on an 11 x 5 grid, 660 cells, 73.8 um2, farthest cell 18.1 um from an island, none in a lane capture fence
+     - the spare table ``handoff/1.2/spare_cells.csv``, the own checks that leave out ``spare_*`` and fail on a renamed spare
+
+Two flow changes came with them. The floorplan takes 1.0's 395 rows and 5,058 sites as fixed values (starting utilization of the new netlist 53.12%). The flow builds trees for ``test_mode`` and for the clock-gate test enables of ``scan_en``, holds them from repair, and after routing checks every pin on both nets with their case analysis lifted (worst 243.1 ps at SS against 320 ps).
+
+Figures
+~~~~~~~
+
+From the sign-off of run 026 and the own checks on its layout. SRAM paths and power are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - setup, worst: func SS / shift SS / capture SS
+     - +22.4 / +339.4 ps / not a sign-off mode
+     - +20.5 / +368.6 / +368.6 ps
+   * - hold, worst: func FF / shift FF / capture FF
+     - +12.0 / +9.8 ps / not a sign-off mode
+     - +6.9 / +6.9 / +6.9 ps (one matcher path, all three modes)
+   * - hold of the lane inputs, shift and capture, SS
+     - +14.6 ps (shift)
+     - +21.3 ps
+   * - cells at synthesis / after routing
+     - 63,041 / 72,909
+     - 63,029 / 73,438 (660 spare)
+   * - hold buffers
+     - 3,464
+     - 3,291
+   * - lane 3 insertion (worst lane)
+     - 114.9 ps (lane 3)
+     - 112.0 ps (lane 6: 114.6 ps)
+   * - core_clk insertion / skew, SS
+     - 328.5 / 43.7 ps
+     - 329.5 / 36.7 ps
+   * - SLVT share
+     - 4.1%
+     - 7.1%
+   * - IR drop, VDD
+     - 2.30%
+     - 2.36%
+   * - power on the workload, TT (estimate)
+     - 114.5 mW
+     - 114.8 mW
+   * - die area
+     - 30,789 um2
+     - 30,789 um2
+
+Proofs and tests
+~~~~~~~~~~~~~~~~
+
+Each ran on 1.2's routed netlist and each bad input failed as it must (runs 026 and 027). The bad inputs are copies of 1.2's own netlist made by ``scripts/rewire_test_mode.py``: every ``test_mode`` load except the 20 clock-mux selects (24 loads) moved onto ``scan_en``, or onto the complement of ``test_mode`` for the functional comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof or test
+     - Result
+     - Bad input
+   * - test-mode equivalence (``test_mode`` 1, ``scan_en`` 0, SRAM pins compared)
+     - equivalent, every register paired
+     - loads on ``scan_en``: not equivalent (768 points)
+   * - functional equivalence (sign-off's ``rtl`` and ``equiv``, and ``make equivalence``)
+     - equivalent
+     - loads on ``~test_mode``: the project's run not equivalent (784 points, ``make equivalence-bad-test-mode``); sign-off's fault ``test_mode_loads_on_not_test_mode_synth`` caught by ``equiv`` (960 registers' next states differ)
+   * - four-state capture simulation, every SRAM read unknown
+     - no unknown scan flop after one capture or two more, 660 spares left out
+     - loads on ``scan_en``: 960 unknown after one capture; one spare renamed: stops on the flop outside scan
+   * - bench capture run, on the RTL and in sign-off's gate simulation
+     - passes
+     - 9 of 9 mutants of the changed lines (the change removed among them) caught; sign-off's fault ``test_mode_loads_on_scan_en_synth``: the capture run fails in gate simulation of the copy (1,168 errors)
+   * - sign-off fault ``test_mode_loads_on_scan_en``
+     - caught (``capture_sim: FAIL``)
+     -
+   * - limit check on the ``test_mode`` and ``scan_en`` nets, every corner
+     - pass, worst 243.1 ps (SS)
+     - ``test_mode`` as synthesis left it: 47 pins over, worst 1,132.7 ps
+   * - outline, pins and order against 1.1's LEF
+     - equal
+     - two pins swapped and one moved: rejected
+
+The 1.0 project faults stay in the configuration: three bench faults, the Gray pointer made binary and the lane capture moved out of its fence.
+
+Views
+~~~~~
+
+``make views`` writes the views of 1.0 plus capture-mode Liberty at SS and FF, a standalone capture SDC and the spare table. ``make handoff`` copies the LEF, the seven Liberty files, the three standalone SDCs and the spare table into ``handoff/1.2``, where sign-off compares them with the rebuilt ones. The parent check compared 2,432 figures within 2 ps, worst 0.891 ps (run 026).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``handoff/1.2``
+     - sha256
+   * - abstract (equal to 1.0's and 1.1's)
+     - ``lef/saharsa_mpr.lef``
+     - ``14b66bc1793c8a4232b13b8d2f90434c55d079c13913150cf6873e255af0f2ae``
+   * - timing, functional, SS
+     - ``lib/saharsa_mpr_slow.lib``
+     - ``d68f80c42c11a956206c567a4d8d5a1e8ac522258be9a6b966133a7d63f86452``
+   * - timing, functional, TT
+     - ``lib/saharsa_mpr_typical.lib``
+     - ``ec92f3077ddeb2017bed2f32f784c4ffc6e72f0b4b1ad57a82ad6bcca69f2b95``
+   * - timing, functional, FF
+     - ``lib/saharsa_mpr_fast.lib``
+     - ``d61a8032b8b31b35aa36520f0b8454bb51c6c1cea746a919a195aeef43d058f3``
+   * - timing, shift, SS
+     - ``lib/saharsa_mpr_shift_slow.lib``
+     - ``13a05d75e1a35cc8d3656e68e59f0c1319cad052c2b5c4566a554520c9691300``
+   * - timing, shift, FF
+     - ``lib/saharsa_mpr_shift_fast.lib``
+     - ``2db09f5234024e2c0e8b020b7935d76999ef9ba343611071d9de12aac71ef57a``
+   * - timing, capture, SS
+     - ``lib/saharsa_mpr_capture_slow.lib``
+     - ``fad7a9cbd81771114f741f34a533858cc93c99bc639b014c71018fcd0ec239e7``
+   * - timing, capture, FF
+     - ``lib/saharsa_mpr_capture_fast.lib``
+     - ``32a597fdb26c8d150fddea6422942e09199694d88be523b4cb5cd67a8fca6da5``
+   * - constraints, functional mode, standalone
+     - ``sdc/saharsa_mpr.func.sdc``
+     - ``7fe53a05f0fc165f000792f7039770f9a9b04e42dd3dc1e8678d34e05f6afed7``
+   * - constraints, shift mode, standalone
+     - ``sdc/saharsa_mpr.shift.sdc``
+     - ``8e62e5a469ef6ee1b68bf131bd803fc7b55eaa421be080bd489307cd8832693b``
+   * - constraints, capture mode, standalone
+     - ``sdc/saharsa_mpr.capture.sdc``
+     - ``aa517e2f9b36fe6232385d6b60fe74c6d9e36d8c53788a9cca230218c5154086``
+   * - spare-cell table
+     - ``spare_cells.csv``
+     - ``cddeec0367cffaae13f0ee173194f21da23ec173718d3ff82071b099eabb68dd``
+
+The GDS, netlists and SPEF of the layout are written by ``make views`` and not committed.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Hold at FF is the thinnest margin: +6.9 ps on one matcher path in all three modes (+9.8 ps in 1.1). The flow repairs hold to 10 ps at FF on its own extraction, and sign-off read 1.2 ps less (+8.0 ps against +6.9 ps).
+- No spare flop is on ``dsp_clk``: no island falls in its small region above the histogram pins, and each spare flop takes the clock of its nearest register. A metal-only fix that needs a new ``dsp_clk`` register cannot be made with these spares. Spare flops are not scan flops and have no reset.
+- Capture does not test the field select of the SRAM word, the SRAM's read data into the forward mux or the read-data wires into the flush and tracker words (review finding E5). Faults there are untestable by scan.
+- The hold buffers that shift needs on functional D pins (901 needed in shift and capture, 791 in all three modes, on estimated wires) stay; capture needs the same ones, so no exception could remove them.
+- Mutant survivors 29 and 104 of sign-off's draw are neither killed nor proved (tb/README.rst).
+- The SRAM has a typical view only, so timing through it and its power are estimates. It has no layout.
+- Cells are 26% over the 50,000 of the first plan at the smallest accepted lane FIFO depth.
+
 Release 1.1
 -----------
 
-Release 1.1 keeps the SRAMs' read data out of the scan flops in capture. It is a functional ECO on the routed layout of release 1.0: the RTL change is a patch in ``eco/``, and the layout change is a script on the 1.0 database, which make rebuilds from the unchanged 1.0 scripts. Functional mode is the same as in 1.0, cycle for cycle, and the ports, pins, outline, placement and clock tree of 1.0 are kept. ``doc/eco.rst`` describes the change, the ECO stage, its proofs and tests and the capture timing.
+Release 1.1 keeps the SRAMs' read data out of the scan flops in capture. Its files and make targets, named below, are those of its commit (2f44d2a); HEAD no longer has them. It is a functional ECO on the routed layout of release 1.0: the RTL change is a patch in ``eco/``, and the layout change is a script on the 1.0 database, which make rebuilds from the unchanged 1.0 scripts. Functional mode is the same as in 1.0, cycle for cycle, and the ports, pins, outline, placement and clock tree of 1.0 are kept. ``doc/eco.rst`` describes the change, the ECO stage, its proofs and tests and the capture timing.
 
 Release record
 ~~~~~~~~~~~~~~

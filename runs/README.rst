@@ -261,3 +261,12 @@ reached. From run 010 on they come from the flow's report of each corner alone i
      - 0
      - 16,748
      - `026_release_1_2_signoff.rst <026_release_1_2_signoff.rst>`_
+   * - 027
+     - make signoff from a clean clone of b4eed37, then --release: SIGNOFF PASS
+     - +20.5
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 16,748
+     - `027_release_1_2.rst <027_release_1_2.rst>`_
