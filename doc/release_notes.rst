@@ -29,7 +29,7 @@ Release record
    * - Test-mode checks (``make test-mode-checks``)
      - 8 passed, 0 failed: the capture run's mutants, the capture simulation and its two bad inputs, the test-mode equivalence and its two bad inputs, the functional comparison's bad input (run 027)
    * - ``signoff run signoff/saharsa_mpr.toml --release``, last line
-     - at landing (05:49, 84 minutes in) every check had passed and the faults step was running its last fault, the rewired synthesized netlist in gate simulation (caught in a separate run: 1,168 errors in the capture run); the verdict line was not yet written (run 027)
+     - every check passed and all eight planted faults were caught; the last step, the faulted gate simulation repeated on a clean copy, was still running at the session's end, so the verdict line was not written and the release bar stays open (run 027)
    * - Items on ``signoff/pending`` at release
      - none
 

@@ -43,7 +43,22 @@ The own checks on that layout:
    * - mutants of the test-mode change in the capture run
      - 9 of 9 caught
 
-``signoff run signoff/saharsa_mpr.toml --release`` started on the same clone at 04:25. At 05:49 every check had passed (the same 31 lines as above, with the drc deck on more windows) and the faults step had run seven of its eight faults: the three bench faults, the Gray pointer made binary (crossings), the lane capture moved out of its fence, the routed netlist's test_mode loads on ``scan_en`` (capture simulation) and the synthesized netlist's loads on the complement of ``test_mode`` (netlist comparison, 960 registers differ) each failed their check. The last, the synthesized netlist's loads on ``scan_en`` in gate simulation, was still running; a separate run of that fault alone had caught it (the capture run failed with 1,168 errors). The run's verdict line was not written when this record was.
+``signoff run signoff/saharsa_mpr.toml --release`` started on the same clone at 04:25. Every check
+passed (the same 31 lines as above, with the drc deck on more windows), and every one of the eight
+planted faults failed its check inside the run: the three bench faults, the Gray pointer made binary
+(crossings), the lane capture moved out of its fence, the routed netlist's ``test_mode`` loads on
+``scan_en`` (capture simulation), the synthesized netlist's loads on the complement of ``test_mode``
+(netlist comparison, 960 registers differ) and, at 06:55, the synthesized netlist's loads on
+``scan_en`` in gate simulation::
+
+    FAIL  gatesim      21 of 22 items passed, 5233 s
+            fail synth/test=capture: fails from seed1, seed2, seed3, ones: BENCH FAIL: 1168 errors in run capture
+
+The run then started the same gate simulation on a clean copy, to confirm that the item passes
+there, one bench run at a time. At the pace of the fault's own run (87 minutes) that ends after this
+session's end, so the run's verdict line was not written. The release bar is open until a
+``--release`` run of this commit ends in its verdict; every check and fault it judges has been seen
+to pass or be caught here.
 
 CI (``.ci/run`` with an empty ``HOME``, on a clean clone of the same commit) passed 11 of 11 steps
 in 11.7 minutes, beside this run's layout.
