@@ -30,7 +30,7 @@ SYNTH_WORDS   := $(SYNTH_DIR)/$(TOP).words.v
 EQ_DIR        := build/equivalence
 VIEWS_DIR     := build/views
 
-.PHONY: all synth synth-trial place check-place check-floorplan equivalence early signoff views spare-table check-views check-views-bad handoff design ci tool-versions clean FORCE
+.PHONY: all synth synth-trial synth-trial-sdc place check-place check-floorplan equivalence early signoff views spare-table check-views check-views-bad handoff design ci tool-versions clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(SYNTH_DIR)/depth%/inputs.sha256 $(SYNTH_DIR)/depth%/$(TOP).synth.v
 
@@ -66,6 +66,12 @@ $(SYNTH_DIR)/depth%/inputs.sha256: FORCE
 
 $(SYNTH_DIR)/depth%/$(TOP).synth.v: $(SYNTH_DIR)/depth%/inputs.sha256
 	$(call synth_netlist,$(SYNTH_DIR)/depth$*,$*,$(RTL_LIST),$(FUNC_SDC))
+
+# Trial build against another functional SDC, into a folder named after it:
+# make synth-trial-sdc SDC=constraints/func_1200mhz.sdc
+synth-trial-sdc:
+	@test -f "$(SDC)" || { echo "give SDC, a functional constraint file"; exit 1; }
+	$(call synth_netlist,$(SYNTH_DIR)/$(basename $(notdir $(SDC))),$(LANE_FIFO_DEPTH),$(RTL_LIST),$(SDC))
 
 # LAYOUT
 place: synth
