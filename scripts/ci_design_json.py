@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write design.json from the RTL file list and the bench's list of runs, or check that it is current."""
+"""Write design.json and the 1.2 GHz grade's design_1200mhz.json from the RTL file list and the bench's
+list of runs, or check that they are current."""
 
 import argparse
 import json
@@ -7,12 +8,22 @@ import sys
 from pathlib import Path
 
 TOP = "saharsa_mpr"
-CLOCKS = [
-    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "dsp_clk", "period_ns": 1.25, "target_ns": 1.25},
-    *({"port": f"lane_clk{lane}", "period_ns": 2.352, "target_ns": 2.352} for lane in range(8)),
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0},
-]
+
+# The grade's cases that follow the core period stand in their own folder of tests/cases, and it adds
+# one run of its own.
+GRADES = {
+    "design.json": {"core_ns": 0.941, "sdc": "constraints/func.sdc", "folder": None, "runs": []},
+    "design_1200mhz.json": {"core_ns": 0.833, "sdc": "constraints/func_1200mhz.sdc", "folder": "1200mhz", "runs": ["+test=guard"]},
+}
+
+
+def clocks(core_ns):
+    return [
+        {"port": "core_clk", "period_ns": core_ns, "target_ns": core_ns},
+        {"port": "dsp_clk", "period_ns": 1.25, "target_ns": 1.25},
+        *({"port": f"lane_clk{lane}", "period_ns": 2.352, "target_ns": 2.352} for lane in range(8)),
+        {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0},
+    ]
 
 
 def lines_of(path):
@@ -38,14 +49,29 @@ def case_files(runs):
     return files
 
 
-def design(root):
+def in_folder(root, runs, folder):
+    """Point every run whose case files stand in tests/cases/FOLDER at that folder, as tb/run_bench.sh does."""
+    if folder is None:
+        return runs
+    moved = []
+    for run in runs:
+        words = run.split()
+        for index, word in enumerate(words):
+            name = word.split("=", 1)[1] if word.startswith("+test=") else None
+            if name and (root / "tests/cases" / folder / f"{name}.stim").exists():
+                words[index] = f"+test={folder}/{name}"
+        moved.append(" ".join(words))
+    return moved
+
+
+def design(root, grade):
     bench_files = lines_of(root / "tb/files.f") or ["tb/saharsa_mpr_tb.sv"]
-    runs = lines_of(root / "tb/runs.txt")
+    runs = in_folder(root, lines_of(root / "tb/runs.txt") + grade["runs"], grade["folder"])
     return {
         "top": TOP,
         "files": lines_of(root / "rtl/files.f"),
         "inc": [],
-        "clocks": CLOCKS,
+        "clocks": clocks(grade["core_ns"]),
         "reset": {"port": "core_rst_n", "active": "low", "sync": False},
         "more_resets": [{"port": "dsp_rst_n", "active": "low", "sync": False}]
         + [{"port": f"lane_rst_n{lane}", "active": "low", "sync": False} for lane in range(8)],
@@ -60,7 +86,7 @@ def design(root):
         "model": "model/saharsa_mpr_model.py",
         "macros": ["fakeregfile_128x64"],
         "platform": "asap7",
-        "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
+        "flow": {"config": "flow/flow.mk", "sdc": [grade["sdc"]]},
         "goal": None,
         "lineage": {"kind": "own", "documents": []},
     }
@@ -69,17 +95,26 @@ def design(root):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", default=".")
-    parser.add_argument("--check", action="store_true", help="fail if design.json differs from what the lists give")
+    parser.add_argument("--check", action="store_true", help="fail if a design JSON differs from what the lists give")
     args = parser.parse_args()
     root = Path(args.root)
-    text = json.dumps(design(root), indent=2) + "\n"
-    target = root / "design.json"
-    if args.check:
+    faults = []
+    for name, grade in GRADES.items():
+        content = design(root, grade)
+        text = json.dumps(content, indent=2) + "\n"
+        target = root / name
+        if not args.check:
+            target.write_text(text)
+            continue
         if not target.exists() or target.read_text() != text:
-            sys.exit("design.json is out of date with rtl/files.f, tb/files.f or tb/runs.txt: run 'make design'")
-        print("design.json is current")
-        return
-    target.write_text(text)
+            faults.append(f"{name} is out of date with rtl/files.f, tb/files.f, tb/runs.txt or the grade's cases: run 'make design'")
+        missing = [path for path in content["bench"]["data"] if not (root / path).exists()]
+        if missing:
+            faults.append(f"{name} names case files that do not exist: {' '.join(missing)}")
+        if not faults:
+            print(f"{name} is current")
+    if faults:
+        sys.exit("\n".join(faults))
 
 
 if __name__ == "__main__":

@@ -10,7 +10,7 @@ BENCH_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno
                  --x-initial unique --x-assign unique --top-module saharsa_mpr_tb
 BENCH_TASKSET := $(if $(BENCH_CPUS),taskset -c $(BENCH_CPUS))
 
-.PHONY: bench-checks bench-depths $(addprefix bench-depth,$(BENCH_DEPTHS)) mutant-proofs mutant-proof-output mutant-proofs-bad
+.PHONY: bench-checks bench-1200mhz bench-depths $(addprefix bench-depth,$(BENCH_DEPTHS)) mutant-proofs mutant-proof-output mutant-proofs-bad
 
 # $(call bench_build,FOLDER,EXTRA FLAGS)
 define bench_build
@@ -23,6 +23,13 @@ endef
 bench-checks:
 	$(call bench_build,$(BENCH_DIR)/built,)
 	$(BENCH_TASKSET) tb/run_bench.sh $(BENCH_DIR)/built/obj/bench $(BENCH_DIR)/built/runs tb/runs.txt tests/cases $(BENCH_PERIOD)
+
+# THE 1.2 GHZ GRADE
+# Runs whose case files follow the core period read tests/cases/1200mhz, and the rest read tests/cases.
+bench-1200mhz:
+	$(call bench_build,$(BENCH_DIR)/1200mhz,)
+	{ cat tb/runs.txt; echo +test=guard; } > $(BENCH_DIR)/1200mhz/runs.txt
+	$(BENCH_TASKSET) tb/run_bench.sh $(BENCH_DIR)/1200mhz/obj/bench $(BENCH_DIR)/1200mhz/runs $(BENCH_DIR)/1200mhz/runs.txt tests/cases/1200mhz 0.833
 
 # EVERY RUN AT OTHER LANE FIFO DEPTHS
 # Runs that follow the depth read tests/cases/depthN, and the rest read the cases of the built depth.
