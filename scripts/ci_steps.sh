@@ -54,6 +54,7 @@ collect() {
 }
 
 toml=signoff/saharsa_mpr.toml
+grade_toml=signoff/saharsa_mpr_1200mhz.toml
 
 step design       -              python3 scripts/ci_design_json.py --check
 step unit         -              make unit UNIT_DIR=build/ci/unit
@@ -63,6 +64,12 @@ if [ "${result[design]}" = pass ]; then
     function_start=$SECONDS
     signoff run $toml --only lock,design,bench,coverage,mutants --out build/ci/function > build/ci/function.log 2>&1 &
     function_pid=$!
+fi
+# The 1.2 GHz grade's lock, design and bench checks, with the core at 0.833 ns.
+if [ "${result[design]}" = pass ]; then
+    grade_start=$SECONDS
+    signoff run $grade_toml --only lock,design,bench --out build/ci/grade > build/ci/grade.log 2>&1 &
+    grade_pid=$!
 fi
 # The bench at depths 8 and 16, its bound checks and the mutant proofs, beside the layout steps.
 benches_start=$SECONDS
@@ -93,6 +100,12 @@ if [ "${result[design]}" = pass ]; then
     collect function "$function_pid" "$function_start"
 else
     step function design true
+fi
+
+if [ "${result[design]}" = pass ]; then
+    collect grade "$grade_pid" "$grade_start"
+else
+    step grade design true
 fi
 
 collect benches "$benches_pid" "$benches_start"

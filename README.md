@@ -24,7 +24,7 @@ Release 1.2 is the layout of run 026 (commit df612b0's flow), signed off in run 
 
 | Target | Limit | Measured, release 1.2 (1.1) | Source |
 |---|---|---|---|
-| setup, every mode and corner | slack >= 0 | +20.5 ps worst (func, SS, lane 0 FIFO to `drop_backlog`) (+22.4 ps); capture +368.6 ps (not a sign-off mode) | sign-off, run 026 |
+| setup, every mode and corner | slack >= 0 | +20.5 ps worst (func, SS, lane 0 FIFO to `drop_backlog`) (+22.4 ps); capture, a sign-off mode since 1.2, +368.6 ps worst (SS) (1.1 timed capture only as an analysis, +339.4 ps) | sign-off, run 026 |
 | hold, every mode and corner | slack >= 0 | +6.9 ps worst (FF, one matcher path in func, shift and capture) (+9.8 ps, shift) | sign-off, run 026 |
 | core_clk insertion / skew | <= 350 ps / <= 80 ps | 329.5 / 36.7 ps (SS) (328.5 / 43.7 ps), 214.3 / 32.9 ps (FF) (213.6 / 33.7 ps) | own check, run 026 |
 | dsp_clk insertion / skew | <= 350 ps / <= 80 ps | 132.4 / 1.4 ps (SS) (128.1 / 1.4 ps), 82.7 / 1.4 ps (FF) (80.7 / 1.8 ps) | own check, run 026 |
