@@ -51,7 +51,7 @@ CHECK_TARGETS := check-clocks check-lanes check-gray check-cells check-outline-p
 CHECK_BAD_TARGETS := check-clocks-bad check-lanes-bad check-gray-bad check-cells-bad check-outline-pins-bad check-scan-bad \
   check-xprop-bad check-views-bad check-view-sdc-bad $(CHECK_SPARE_TARGETS)
 
-.PHONY: checks checks-bad lane-table $(CHECK_TARGETS) $(CHECK_BAD_TARGETS)
+.PHONY: checks checks-bad lane-table path-classes $(CHECK_TARGETS) $(CHECK_BAD_TARGETS)
 
 export PLATFORM_DIR
 check_timing_env = CHECK_DEF=$(1) CHECK_SPEF=$(2) CHECK_TREE=$(3) CHECK_RESULT=$(4) FUNC_SDC=$(CHECK_SDC) \
@@ -121,6 +121,12 @@ check-clocks: $(CHECK_TIMING_INPUTS)
 
 check-lanes: $(CHECK_TIMING_INPUTS)
 	$(call check_verdict,check_lanes,$(call check_timing,$(CHECK_DEF),$(CHECK_SPEF),$(CHECK_TREE),$(CHECK_DIR)/lanes.txt,check_lanes),$(CHECK_DIR)/lanes.log,$(CHECK_DEF))
+
+# SETUP MISSES BY PATH CLASS: a report, not one of the checks. For the grade's study:
+# make path-classes CHECK_SDC=constraints/func_1200mhz.sdc CHECK_DIR=DIR (the routed database), or with
+# CHECK_DEF=build/layout/3_place/saharsa_mpr.def CHECK_SPEF= CHECK_TREE=0 (the placement).
+path-classes: $(CHECK_TIMING_INPUTS)
+	$(call check_verdict,path_classes,$(call check_timing,$(CHECK_DEF),$(CHECK_SPEF),$(CHECK_TREE),$(CHECK_DIR)/path_classes.txt,path_classes),$(CHECK_DIR)/path_classes.log,$(CHECK_DEF))
 
 check-gray: $(CHECK_TIMING_INPUTS)
 	$(call check_verdict,check_gray,$(call check_timing,$(CHECK_DEF),$(CHECK_SPEF),$(CHECK_TREE),$(CHECK_DIR)/gray.txt,check_gray),$(CHECK_DIR)/gray.log,$(CHECK_DEF))
