@@ -29,7 +29,7 @@ Release record
    * - Test-mode checks (``make test-mode-checks``)
      - 8 passed, 0 failed: the capture run's mutants, the capture simulation and its two bad inputs, the test-mode equivalence and its two bad inputs, the functional comparison's bad input (run 027)
    * - ``signoff run signoff/saharsa_mpr.toml --release``, last line
-     - every check passed and all eight planted faults were caught; the last step, the faulted gate simulation repeated on a clean copy, was still running at the session's end, so the verdict line was not written and the release bar stays open (run 027)
+     - ``SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels``, with all eight planted faults caught, 90 minutes, on a clean clone rebuilt by ``make signoff`` (run 028; run 027's ended with its session before the verdict)
    * - Items on ``signoff/pending`` at release
      - none
 

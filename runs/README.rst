@@ -270,3 +270,21 @@ reached. From run 010 on they come from the flow's report of each corner alone i
      - 0
      - 16,748
      - `027_release_1_2.rst <027_release_1_2.rst>`_
+   * - 028
+     - make signoff from a clean clone of b4eed37, then --release to its verdict: SIGNOFF PASS, 8 of 8 faults caught
+     - +20.5
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 16,748
+     - `028_release_1_2_verdict.rst <028_release_1_2_verdict.rst>`_
+   * - 029
+     - 1.2 GHz grade on 1.2: cases, --only lock,design,bench PASS; timer at 0.833 ns
+     - -84.4 (flow's timer, routed)
+     - 358
+     - not run
+     - -
+     - -
+     - -
+     - `029_grade_step_one.rst <029_grade_step_one.rst>`_

@@ -40,6 +40,11 @@ proc owner_name {pin} {
   return [get_full_name [get_cells -of_objects $pin]]
 }
 
+# Name of a path end's clock; a path to an output's budget has none.
+proc clock_name {clock} {
+  return [expr {$clock eq "" ? "none" : [get_full_name $clock]}]
+}
+
 # FAILING ENDPOINTS, worst path each, at the slow corner; slacks in the SDC's unit, ps
 set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 \
   -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
@@ -66,7 +71,7 @@ foreach path_end $ends {
     }
   }
   lappend rows [list $class $slack $key [get_full_name $start] $end_name \
-    [get_full_name [get_property $path_end endpoint_clock]] $end]
+    [clock_name [get_property $path_end endpoint_clock]] $end]
 }
 
 # CROSS-CHECK against the timer's own total and worst slack

@@ -4,7 +4,9 @@ Saharsa-MPR is the spot-tracking macropixel router of a stacked SPAD depth senso
 
 ![Layout of saharsa_mpr, release 1.2](doc/layout.png)
 
-**Status: release 1.2 signed off (SIGNOFF PASS); its `--release` verdict is still to be recorded.** `make signoff` from a clean clone of commit b4eed37 with an empty build folder rebuilt release 1.2 exactly (final DEF of run 026), signed it off (`SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels`), and passed its own checks (8 of 8) and the test-mode checks (8 of 8), in 83 minutes (run 027). `signoff run signoff/saharsa_mpr.toml --release` on the same clone passed every check and caught all eight planted faults, but its last step, the gate simulation repeated on a clean copy to confirm the faulted item, was still running at the end of the session, so its verdict line is not recorded and the release bar stays open until a `--release` run of b4eed37 ends.
+**Status: release 1.2 signed off (SIGNOFF PASS) and released: `signoff run signoff/saharsa_mpr.toml --release` on a clean clone of commit b4eed37, rebuilt by `make signoff` (exact final DEF, 31 checks passed, own checks 8 of 8, test-mode checks 8 of 8), ended in `SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels` with all eight planted faults caught (run 028).**
+
+**1.2 GHz grade (release 1.3, step one), open:** the grade's cases (`tests/cases/1200mhz`) and `design_1200mhz.json` pass on 1.2's RTL at 0.833 ns (12 of 12 runs, throughput 2,833 per 1,000 cycles), and `signoff run signoff/saharsa_mpr_1200mhz.toml --only lock,design,bench` passes (run 029). On 1.2's layout at 0.833 ns the flow's timer finds 358 failing endpoints, worst -84.4 ps, total -6,055.6 ps (routed) and 517, worst -126.2 ps (placement); the grade's whole sign-off on 1.2's layout and the closure proposal are not done (run 029).
 
 Release 1.2 is the tape-out base. It rebuilds the block with release 1.1's test-mode change in the RTL, capture as a third sign-off mode (`func`, `shift`, `capture`) and 55 islands of spare cells for a later metal-only ECO, on the outline, pins and pin order of 1.0 and 1.1 (the block LEF is byte for byte 1.1's). `signoff/pending` is empty. Releases are named by commit, none is tagged:
 
@@ -53,7 +55,7 @@ Closed: the RTL of every unit at full size, the testbench with its capture run (
 
 Open:
 
-- The `--release` run of b4eed37 (run 027) passed every check and caught all eight planted faults, but ended with the session before its last step (the faulted gate simulation repeated on a clean copy, about 90 minutes one run at a time) wrote the verdict line.
+- The 1.2 GHz grade: the whole sign-off of the grade on 1.2's layout (IR drop at the grade's power, hold and setup per mode and corner) and the written closure proposal are open (run 029).
 - Hold at FF is thin: +6.9 ps on one matcher path in all three modes (+9.8 ps in 1.1). The flow's own figure was +8.0 ps.
 - No spare flop is on `dsp_clk`, so a metal-only fix that needs a new `dsp_clk` register cannot use the spares. Spare flops are not scan flops and hold no reset.
 - Capture does not test the field select of the SRAM word, the SRAM's read data into the forward mux or the read-data wires into the flush and tracker words (review finding E5). Faults there are untestable by scan.
