@@ -6,7 +6,7 @@ Saharsa-MPR is the spot-tracking macropixel router of a stacked SPAD depth senso
 
 **Status: release 1.2 signed off (SIGNOFF PASS) and released: `signoff run signoff/saharsa_mpr.toml --release` on a clean clone of commit b4eed37, rebuilt by `make signoff` (exact final DEF, 31 checks passed, own checks 8 of 8, test-mode checks 8 of 8), ended in `SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels` with all eight planted faults caught (run 028).**
 
-**1.2 GHz grade (release 1.3, step one), open:** the grade's cases (`tests/cases/1200mhz`) and `design_1200mhz.json` pass on 1.2's RTL at 0.833 ns (12 of 12 runs, throughput 2,833 per 1,000 cycles), and `signoff run signoff/saharsa_mpr_1200mhz.toml --only lock,design,bench` passes (run 029). On 1.2's layout at 0.833 ns the flow's timer finds 358 failing endpoints, worst -84.4 ps, total -6,055.6 ps (routed) and 517, worst -126.2 ps (placement); the grade's whole sign-off on 1.2's layout and the closure proposal are not done (run 029).
+**1.2 GHz grade (release 1.3, step one), open:** the grade's cases (`tests/cases/1200mhz`) and `design_1200mhz.json` pass on 1.2's RTL at 0.833 ns (12 of 12 runs, throughput 2,833 per 1,000 cycles), and `signoff run signoff/saharsa_mpr_1200mhz.toml --only lock,design,bench` passes (run 029). On 1.2's layout at 0.833 ns the flow's timer finds 358 failing endpoints, worst -84.4 ps, total -6,055.6 ps (routed) and 517, worst -126.2 ps (placement); the grade's whole sign-off on 1.2's layout and the closure proposal are not done (run 029). CI with its new grade step (the same `--only lock,design,bench` run) has not been run as a whole since that step was added.
 
 Release 1.2 is the tape-out base. It rebuilds the block with release 1.1's test-mode change in the RTL, capture as a third sign-off mode (`func`, `shift`, `capture`) and 55 islands of spare cells for a later metal-only ECO, on the outline, pins and pin order of 1.0 and 1.1 (the block LEF is byte for byte 1.1's). `signoff/pending` is empty. Releases are named by commit, none is tagged:
 
