@@ -148,6 +148,26 @@ The guard interval that the sender keeps after a marker covers the pipeline drai
      - 686
      - 720
 
+The 1.2 GHz grade (core clock 0.833 ns) keeps these cycle counts; only the lane clock, 2.352 ns, is unchanged, so the guards in lane clocks shrink. The flush is paced by the port: 1,092 x 1.25 ns = 1,365 ns, or 1,639 core cycles at 0.833 ns, which we round up to whole hundreds for the FIFO fill and the crossings (1,700; at 0.941 ns the same rule gives the 1,500 above). Each guard keeps the margin that release 1.2 gives over its lane-clock count (96 - 86 = 10 after a subframe end, 720 - 686 = 34 after a frame end):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker at 0.833 ns
+     - Core cycles
+     - Lane clocks
+     - Guard
+   * - subframe end
+     - 20 + 2 + 192 = 214
+     - 214 x 0.833 / 2.352 = 75.8, so 76
+     - 86
+   * - frame end
+     - 214 + 1,700 = 1,914
+     - 1,914 x 0.833 / 2.352 = 677.9, so 678
+     - 712
+
+The case generator derives the same figures from the core period (``model/gen_cases.py --core-ps 833``, its ``guards()``), and the grade's run ``guard`` sends every subframe and frame end with them (runs, record 029).
+
 A lane whose marker is late behind contention delays the barrier, and the other lanes' words then wait in their FIFOs, which hold ``LANE_FIFO_DEPTH`` words without loss.
 
 Clocking

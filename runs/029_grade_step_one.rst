@@ -18,7 +18,7 @@ lane clocks); at 833 ps the same sweep ends after 46 lane clocks, the lane FIFOs
 lane clocks earlier, and more words are counted. With the windows derived from the period
 (``reopen_window``), the grade's resets run passes on the unchanged RTL. No design fault was found.
 
-Guards (derived in the generator's ``guards()``; doc/plan.rst does not yet carry the derivation):
+Guards (derived in the generator's ``guards()`` and in doc/plan.rst, Barrier, tracker and flush):
 the subframe guard is the drain, idle check and tracker allowance of 214 core cycles plus the
 margin of 1.2's 96 lane clocks: 86 lane clocks at 0.833 ns (96 at 0.941). The frame guard adds the
 flush of 1,092 port words at 1.25 ns, rounded up to hundreds of core cycles (1,700 at 0.833 ns):
