@@ -2,6 +2,9 @@
 # into the classes of the plan's section "Release 1.3: the 1.2 GHz speed grade", with count, worst
 # and total slack of each class and the stages of its worst path.
 #
+# It also gives, for each class, the delay of hold buffers on the failing endpoints' worst paths,
+# and how many of those endpoints would meet setup without it.
+#
 # Inputs as the other timing checks (check_session.tcl): CHECK_DEF with CHECK_SPEF on the routed
 # database, or without it on a placement (parasitics estimated, clocks ideal, as the flow times a
 # placement), FUNC_SDC, CHECK_RESULT. The report is written to CHECK_RESULT and its paths beside it.
@@ -45,6 +48,32 @@ proc clock_name {clock} {
   return [expr {$clock eq "" ? "none" : [get_full_name $clock]}]
 }
 
+# Delay of the path's stages through hold buffers, which hold repair names hold<N>: the arrival at
+# each such buffer's output less the arrival at the point before it, its input pin (the path's
+# points hold input and output pins), so the wires into the buffers are not counted.
+proc hold_buffer_delay {path_end} {
+  set points [get_property $path_end points]
+  if {[llength $points] < 2} {
+    error "no path points read at [get_full_name [get_property $path_end endpoint]]"
+  }
+  set delay 0.0
+  set previous ""
+  foreach point $points {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {![string is double -strict $arrival]} {
+      error "no arrival read at [get_full_name $pin]"
+    }
+    if {$previous ne "" && ![get_property -object_type pin $pin is_port]
+        && [get_property $pin direction] eq "output"
+        && [regexp {^hold\d+$} [get_full_name [get_cells -of_objects $pin]]]} {
+      set delay [expr {$delay + $arrival - $previous}]
+    }
+    set previous $arrival
+  }
+  return $delay
+}
+
 # FAILING ENDPOINTS, worst path each, at the slow corner; slacks in the SDC's unit, ps
 set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 \
   -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
@@ -71,7 +100,7 @@ foreach path_end $ends {
     }
   }
   lappend rows [list $class $slack $key [get_full_name $start] $end_name \
-    [clock_name [get_property $path_end endpoint_clock]] $end]
+    [clock_name [get_property $path_end endpoint_clock]] $end [hold_buffer_delay $path_end]]
 }
 
 # CROSS-CHECK against the timer's own total and worst slack
@@ -110,6 +139,7 @@ puts $out "Database: $run; $parasitics; clocks [expr {$tree_built eq "1" ? "prop
 puts $out "Failing endpoints: [llength $rows]; worst [format %.1f $timer_wns_ps] ps; total [format %.1f $timer_tns_ps] ps (the timer's own figures, equal to the sum below)"
 puts $out ""
 puts $out [format "%-17s %7s %10s %12s  %s" class count "worst ps" "total ps" "worst path"]
+set hold_lines {}
 set paths_file [file rootname $result_file].paths.txt
 set paths [open $paths_file w]
 foreach {name pattern} $classes {
@@ -125,6 +155,20 @@ foreach {name pattern} $classes {
   set worst [lindex $members 0]
   lassign $worst - slack key start end clock end_pin
   puts $out [format "%-17s %7d %10.1f %12.1f  %s" $name [llength $members] $slack $total $key]
+  set with_hold 0
+  set hold_total 0.0
+  set freed 0
+  foreach row $members {
+    set hold [lindex $row 7]
+    if {$hold > 0} {
+      incr with_hold
+      set hold_total [expr {$hold_total + $hold}]
+      if {[lindex $row 1] + $hold >= 0} {
+        incr freed
+      }
+    }
+  }
+  lappend hold_lines [format "%-17s %7d %7d %12.1f %7d" $name [llength $members] $with_hold $hold_total $freed]
   puts $paths "=== $name: worst of [llength $members], $key"
   with_output_to_variable report [list report_checks -path_delay max -scenes slow -to $end_pin \
     -format full_clock_expanded -fields {fanout capacitance slew} -digits 1]
@@ -132,10 +176,17 @@ foreach {name pattern} $classes {
 }
 close $paths
 puts $out ""
-puts $out "Endpoints (class, slack ps, start -> end, end clock):"
+puts $out "Hold buffers on the failing endpoints' worst paths (delay through cells named hold<N>; 'met without' counts"
+puts $out "the endpoints whose slack would be 0 or more without that delay):"
+puts $out [format "%-17s %7s %7s %12s %7s" class count "with" "hold ps" "met without"]
+foreach line $hold_lines {
+  puts $out $line
+}
+puts $out ""
+puts $out "Endpoints (class, slack ps, hold-buffer delay ps, start -> end, end clock):"
 foreach row $rows {
-  lassign $row name slack key start end clock end_pin
-  puts $out [format "%-17s %8.1f  %s  (%s)" $name $slack $key $clock]
+  lassign $row name slack key start end clock end_pin hold
+  puts $out [format "%-17s %8.1f %6.1f  %s  (%s)" $name $slack $hold $key $clock]
 }
 close $out
 puts "path_classes: PASS [llength $rows] failing endpoints classified, written to $result_file and $paths_file"
