@@ -1,5 +1,5 @@
 029 The 1.2 GHz grade, step one: cases, configuration and a first study on release 1.2
-=====================================================================================
+======================================================================================
 
 All on release 1.2's RTL and layout (final DEF sha256 ``74d8c815``, the build of run 028); no file
 under ``rtl/``, ``constraints/`` or ``flow/`` changed.
@@ -69,11 +69,5 @@ project's 53% plus or minus 0.5. Synthesis therefore stays at 1.2's constraints.
 
 Not done in this step
 ---------------------
-- The grade's whole sign-off on 1.2's layout (setup and hold per mode and corner, IR drop at the
-  grade's power against the plan's upper estimate of 2.67%): not run.
-- The stages of each class's worst path are written by ``make path-classes`` beside its table but
-  are not excerpted here.
-- The written proposal. First reading of the figures only: the tracker (52% of endpoints routed)
-  and the FIFO read side's ``drop_backlog`` counter carry most of the total; the SRAM RMW class is
-  -11.2 ps routed, within reach of sizing and Vt; whether any class needs an RTL stage is not
-  decided.
+The grade's whole sign-off on 1.2's layout, the stages of each class's worst path and the written
+proposal were not done in this run; they are in runs 030 and 031 (``030_grade_baseline.rst``).

@@ -288,3 +288,21 @@ reached. From run 010 on they come from the flow's report of each corner alone i
      - -
      - -
      - `029_grade_step_one.rst <029_grade_step_one.rst>`_
+   * - 030
+     - 1.2 GHz grade's whole sign-off on 1.2's layout (DEF 74d8c815): SIGNOFF FAIL on setup (func, SS) and the unrecorded figures; sign-off's figures
+     - -75.3
+     - -2,723
+     - +6.9
+     - 0
+     - 0
+     - 16,748
+     - `030_grade_baseline.rst <030_grade_baseline.rst>`_
+   * - 031
+     - trial: the flow at 0.833 ns on 1.2's netlist, floorplan to GDS (DEF d7485913); the grade's sign-off times it clean (+21.8 setup, +10.2 hold)
+     - +15.0
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 16,769
+     - `030_grade_baseline.rst <030_grade_baseline.rst>`_

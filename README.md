@@ -6,9 +6,9 @@ Saharsa-MPR is the spot-tracking macropixel router of a stacked SPAD depth senso
 
 **Status: release 1.2 signed off (SIGNOFF PASS) and released: `signoff run signoff/saharsa_mpr.toml --release` on a clean clone of commit b4eed37, rebuilt by `make signoff` (exact final DEF, 31 checks passed, own checks 8 of 8, test-mode checks 8 of 8), ended in `SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels` with all eight planted faults caught (run 028).**
 
-**1.2 GHz grade (release 1.3, step one), open:** the grade's cases (`tests/cases/1200mhz`) and `design_1200mhz.json` pass on 1.2's RTL at 0.833 ns (12 of 12 runs, throughput 2,833 per 1,000 cycles), and `signoff run signoff/saharsa_mpr_1200mhz.toml --only lock,design,bench` passes (run 029). On 1.2's layout at 0.833 ns the flow's timer finds 358 failing endpoints, worst -84.4 ps, total -6,055.6 ps (routed) and 517, worst -126.2 ps (placement); the grade's whole sign-off on 1.2's layout and the closure proposal are not done (run 029). CI with its new grade step (the same `--only lock,design,bench` run) has not been run as a whole since that step was added.
+**1.2 GHz grade (release 1.3, step one), open:** the grade's cases (`tests/cases/1200mhz`) and `design_1200mhz.json` pass on 1.2's RTL at 0.833 ns (12 of 12 runs, throughput 2,833 per 1,000 cycles; run 029). The grade's whole sign-off on release 1.2's layout fails setup only (func, SS: -75.3 ps, 177 endpoints, -2,723 ps in all) beside its unrecorded figures; IR drop 2.61% at the grade's power *est.* (run 030). Both misses stand in `tb/pending`. A trial of the flow at 0.833 ns on 1.2's unchanged netlist met the grade (sign-off setup +21.8 ps, hold +10.2 ps, 9.28% SLVT, outline and pins of 1.1), so the closure proposal needs no RTL change (run 031, not released; both in runs/030_grade_baseline.rst). Closing the grade (step two) is open. CI, with the grade's `--only lock,design,bench` step, passed 12 of 12 steps from a clean clone with an empty HOME in 8.4 minutes (commit a5a80b0).
 
-Release 1.2 is the tape-out base. It rebuilds the block with release 1.1's test-mode change in the RTL, capture as a third sign-off mode (`func`, `shift`, `capture`) and 55 islands of spare cells for a later metal-only ECO, on the outline, pins and pin order of 1.0 and 1.1 (the block LEF is byte for byte 1.1's). `signoff/pending` is empty. Releases are named by commit, none is tagged:
+Release 1.2 is the tape-out base. It rebuilds the block with release 1.1's test-mode change in the RTL, capture as a third sign-off mode (`func`, `shift`, `capture`) and 55 islands of spare cells for a later metal-only ECO, on the outline, pins and pin order of 1.0 and 1.1 (the block LEF is byte for byte 1.1's). Its sign-off has no open item; `tb/pending` holds the grade's two open rows only. Releases are named by commit, none is tagged:
 
 | Release | Commit | Rebuild and sign-off |
 |---|---|---|
@@ -55,7 +55,7 @@ Closed: the RTL of every unit at full size, the testbench with its capture run (
 
 Open:
 
-- The 1.2 GHz grade: the whole sign-off of the grade on 1.2's layout (IR drop at the grade's power, hold and setup per mode and corner) and the written closure proposal are open (run 029).
+- The 1.2 GHz grade is not closed: on release 1.2's layout its sign-off misses setup by 75.3 ps (func, SS) and has no recorded figures (run 030, `tb/pending`). The proposal (runs 030 and 031) is to let the flow repair against the grade's period; its trial met both configurations' timing on 1.2's netlist but has no views and is not released.
 - Hold at FF is thin: +6.9 ps on one matcher path in all three modes (+9.8 ps in 1.1). The flow's own figure was +8.0 ps.
 - No spare flop is on `dsp_clk`, so a metal-only fix that needs a new `dsp_clk` register cannot use the spares. Spare flops are not scan flops and hold no reset.
 - Capture does not test the field select of the SRAM word, the SRAM's read data into the forward mux or the read-data wires into the flush and tracker words (review finding E5). Faults there are untestable by scan.
@@ -80,6 +80,7 @@ The RTL was frozen at commit 2da3d9c (lane FIFO depth 4, 62,739 cells at synthes
 | `make signoff` | rebuilds release 1.2 from the RTL to GDS and the views, runs its whole sign-off, the own checks and the test-mode checks |
 | `make test-mode-checks` | the test-mode equivalence, the capture simulation, the functional comparison's bad input and the capture run's mutants, each with its bad input |
 | `make check-test-nets-bad`, `make hold-by-mode` | the post-route limit check on `test_mode` and `scan_en` stopping on the net as synthesis left it; the hold buffers sorted by the modes that need them |
+| `make path-classes CHECK_SDC=constraints/func_1200mhz.sdc CHECK_DIR=DIR CHECK_SPEF=build/checks/saharsa_mpr.spef` | setup misses at the grade's period by path class, with the hold-buffer delay on each class's failing paths (on a placement: `CHECK_DEF=build/layout/3_place/saharsa_mpr.def CHECK_SPEF= CHECK_TREE=0`) |
 | `make checks` | the own checks of the targets that sign-off does not measure, and the views in a parent (`make checks-bad` shows each failing on a bad input) |
 | `make views`, `make handoff` | the hand-off views: GDS, LEF, Liberty per corner and mode (capture too), netlists, SPEF per corner, SDC per mode and parent fragments, the spare-cell table; the copy into `handoff/1.2` |
 | `make unit`, `make bench-depths` | the FIFO unit benches; the bench at lane FIFO depths 8 and 16 |
