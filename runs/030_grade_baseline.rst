@@ -77,6 +77,15 @@ FIFO read side 85 (-84.9, -2,387.3), tracker 300 (-126.2, -10,667.1), other 49 (
 The sign-off timer reads fewer misses on the routed database (177 endpoints, -2,723 ps in all)
 than the flow's timer (358, -6,055.6 ps); the worst endpoint is the same.
 
+Worst path of each class on the placement (ideal clocks, no hold buffers yet): tracker -126.2,
+``weight_x[3]`` to engine 0's ``x_moment[20]``, of which the weight's fan-out takes 234.8 ps through
+four buffers (117.2 after routing and repair) and the add 562.1; SRAM RMW -92.6, bank 1's
+``update_key[1]`` through its select at 118 to 149 ps slews (fan-out 6, then 16: 222.8) and the
+increment into the write data; FIFO read side -84.9, lane 4's ``read_slot[0]`` to
+``drop_backlog[13]``; matcher and select -54.5, lane 0's ``compare_match[4]`` to ``hit_spad[4]``
+(the lowest-match select); other -48.8, lane 2's ``hit_bank[1]`` to its reader's
+``reserved_pulse``; ports -3.2, lane 7's ``valid_rise`` as chain 7's last flop to ``scan_out[7]``.
+
 Worst path of each class on the routed database (stages from ``path_classes.paths.txt``, delay
 in ps, slow corner; clock insertion at the launch flop about 300 ps):
 
