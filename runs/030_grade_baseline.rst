@@ -156,7 +156,6 @@ signoff/saharsa_mpr_1200mhz.toml -j 12``, own ``--out``, 44 min, beside the tria
 
     ERROR rebuilt      0 of 1 items passed, 0 s
             error run: rebuilt.built: there is no file build/views/lef/saharsa_mpr.lef
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     FAIL  slack        54 of 55 items passed, 1060 s
             fail pending/setup/func/SS: nothing fails under the pending row saharsa_mpr_1200mhz:slack:setup/func/SS: remove the row
     OPEN  record       0 of 1 items passed, 0 s
