@@ -55,7 +55,9 @@ The flow's timer at 0.833 ns, slow corner, on the same routed database (extracte
 propagated clocks) and on its placement (``3_place``, DEF ``0a188432``, estimated parasitics,
 ideal clocks). These figures equal run 029's; the hold-buffer columns are new
 (``make path-classes`` now sums, for each failing endpoint's worst path, the cell delay of the
-buffers that hold repair inserted, named ``hold<N>``).
+buffers that hold repair inserted, named ``hold<N>``). On the FIFO class's worst path it gives
+156.9 ps, against 157.2 ps for the same four stages read off the path's report with the wires
+into them, which the sum leaves out.
 
 ==================  =====  ========  ========  ==============  =================  =============
 class (routed)      count  worst ps  total ps  with hold bufs  hold-buffer delay  met without
