@@ -5,6 +5,8 @@ Saharsa-MPR is the macropixel router of one ninth of the projector's 576 dots. I
 
 This note describes release 1.2, the base for tape-out. Release 1.1 added cells in placed rows, so its tape-out needs new base masks anyway, and we use that spin for a base that a parent can tape out and later mend in metal only. Release 1.2 is a full rebuild of 1.0's design with three changes: release 1.1's test-mode change is in the RTL, capture is a third sign-off mode, and islands of spare cells are placed for a metal-only ECO. The outline, the pins and their order stay those of 1.0 and 1.1, so a parent's abstract does not change. Releases 1.0 and 1.1 rebuild from their own commits (2d9eb64 and 2f44d2a).
 
+Release 1.3 is release 1.2's RTL and netlist laid out once more, against a 1.2 GHz core clock (0.833 ns), so that one macro serves the specification's grade (1.0625 GHz) and a faster one (section "One layout for two grades"). It also adds a spare flop of its own on ``dsp_clk`` and on each lane clock (section "Spare cells"). Release 1.2 rebuilds from its own commit (b4eed37).
+
 Data flow
 ---------
 
@@ -351,9 +353,22 @@ The place stage reports the farthest cell and the number of cells beyond 30 um, 
 
 The spare flop's D is tied low and its clock pin is connected to a domain's root net, the output of its clock mux. The domain is that of the register nearest the grid point, so the clock tree builder gives the flop a leaf of its region's clock. An ECO then finds it on a balanced tree, since a metal-only change can add no clock buffer. In the first 1.2 layout with spares, 46 spare flops are on ``core_clk`` and 9 on lane clocks, one in each lane FIFO region and a second on ``lane_clk6``.
 
-Note that no island falls in the small ``dsp_clk`` region at the east end, so no spare flop is on ``dsp_clk``. A fix that needs a new ``dsp_clk`` register cannot be made in metal alone.
+In release 1.2 no island falls in the small ``dsp_clk`` region at the east end, so no spare flop is on ``dsp_clk``, and a fix that needs a new ``dsp_clk`` register cannot be made in metal alone. The lane clocks' spare flops are there only because grid points happen to fall in the lane FIFO regions.
 
-Every spare instance and the island's tie net are named with the prefix ``spare_`` and the island, as in ``spare_c03_r1_nand2_3``, ``spare_c03_r1_dffhqn_11`` and the tie net ``spare_c03_r1_low``. The gates, the tie cells and the tie nets are dont_touch, so repair and resizing leave them alone. The flop is not, because the tree builder must be free to connect its clock pin. With D tied and its output open it has no data path that repair could change. Scan flops are swapped in before the spares exist, so no spare is in a chain. The project's own scan checks, simulations and equivalence copies leave out exactly the instances with the prefix and print how many. The spare table (``handoff/1.2/spare_cells.csv``) lists every spare instance with its cell, island, place and, for the flop, its clock.
+Release 1.3 therefore adds a spare flop of its own on each clock that a metal-only fix may need outside ``core_clk``: one on ``dsp_clk`` in the histogram port region, and one on each lane clock in that lane's FIFO region, on the FIFO write side (``spare_clock_flops`` in the flow settings). None goes into a capture fence, whose branch from the lane's clock pin to the capture flops (114.6 ps in release 1.2, against 120 ps) is kept short; a flop there would also move the lane's mean arrival, which the capture registers are held to. Each is a small island of its own, a tie cell and the flop, named after its clock, as in ``spare_dsp_clk_dffhqn_1`` and ``spare_lane_clk3_tielo_0``, and its clock pin is on its domain's root net, as for the islands. The tree builder then gives it a leaf of the FIFO write side's or the port side's tree. The 55 islands stay where they are. This adds 9 flops and 9 tie cells, 3.0 um2, after global placement, so the starting utilization does not change.
+
+Every spare instance and the island's tie net are named with the prefix ``spare_`` and the island, as in ``spare_c03_r1_nand2_3``, ``spare_c03_r1_dffhqn_11`` and the tie net ``spare_c03_r1_low``. The gates, the tie cells and the tie nets are dont_touch, so repair and resizing leave them alone. The flop is not, because the tree builder must be free to connect its clock pin. With D tied and its output open it has no data path that repair could change. Scan flops are swapped in before the spares exist, so no spare is in a chain. The project's own scan checks, simulations and equivalence copies leave out exactly the instances with the prefix and print how many. The spare table (``handoff/1.3/spare_cells.csv``) lists every spare instance with its cell, island (a grid point, or the clock of a flop of its own), place and, for the flop, its clock.
+
+One layout for two grades
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is signed off twice on one layout: against the specification's limits with the core at 1.0625 GHz (0.941 ns), and against the 1.2 GHz grade's limits with the core at 0.833 ns. The lane, ``dsp_clk`` and scan clocks do not change. The grade's functional SDC, ``constraints/func_1200mhz.sdc``, holds every constraint of ``constraints/func.sdc`` and differs from it in the core period alone.
+
+- Layout: the flow places, builds the trees, repairs and routes against the grade's functional SDC, beside the shift and capture SDCs. It is the flow's setting ``LAYOUT_FUNC_SDC`` (``flow/flow.mk``), not a command-line choice. A path that meets its check at 0.833 ns meets it at 0.941 ns, since every other bound, uncertainty and derate is the same and the core clock's edges only move apart; hold does not depend on the period. A layout that meets the grade therefore meets the specification's clock too, and both sign-offs confirm it.
+- Synthesis keeps ``constraints/func.sdc``. The outline is fixed at a core of 29,129.5 um2, and the floorplan check allows a starting utilization of 53% plus or minus 0.5. A trial synthesis at 0.833 ns started at 53.51%, since the timing-driven mapping spends the room on upsizing, while release 1.2's netlist starts at 53.12% (runs, record 030). The study's trial layout met the grade on 1.2's netlist with repair alone (run 031).
+- Views: the block's Liberty gives its timing at its pins, which does not depend on the core period, so one set serves both grades. The hand-off holds a standalone functional SDC for each grade, ``saharsa_mpr.func.sdc`` and ``saharsa_mpr.func_1200mhz.sdc``, and the parent check times the functional views under both (``flow/parent/parent_func.sdc`` and ``parent_func_1200mhz.sdc``).
+- The own checks (clock insertion and skew, lanes, Gray pointers) read ``constraints/func.sdc``. None of their figures depends on the core period.
+- IR drop: each sign-off takes power from the workload at its own core period, so the grade's figure binds (2.61% on release 1.2's layout, against 3%, *est.*, runs, record 030).
 
 Budgets
 -------

@@ -51,7 +51,7 @@ proc read_stage {stage {corners {}}} {
   global layout_dir design
   read_libraries $corners
   read_db $layout_dir/$stage/$design.odb
-  read_sdc $::env(FUNC_SDC)
+  read_sdc $::env(LAYOUT_FUNC_SDC)
   set_wire_values
 }
 
@@ -315,7 +315,7 @@ proc report_figures {label} {
 # hop between clock trees need hold repair in shift mode, and capture times the functional
 # paths on the same scan clock tree.
 proc read_modes {} {
-  read_sdc -mode func $::env(FUNC_SDC)
+  read_sdc -mode func $::env(LAYOUT_FUNC_SDC)
   # The scene comes first, or the tester's port delays find no register arrival to count from.
   foreach mode {shift capture} sdc [list $::env(SHIFT_SDC) $::env(CAPTURE_SDC)] {
     set_mode $mode
@@ -335,7 +335,7 @@ proc read_modes {} {
 # the choice rested on arrivals without wires, and one lane register 46 ps early at the fast
 # corner became the reference of every scan input.
 proc reread_modes {} {
-  read_sdc -mode func $::env(FUNC_SDC)
+  read_sdc -mode func $::env(LAYOUT_FUNC_SDC)
   read_sdc -mode shift $::env(SHIFT_SDC)
   read_sdc -mode capture $::env(CAPTURE_SDC)
   foreach mode {shift capture func} {

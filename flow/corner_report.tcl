@@ -8,7 +8,7 @@ set code [dict get $corner_process $corner]
 set ::clock_tree_built 1
 read_libraries [list $corner]
 read_db $layout_dir/$stage/$design.odb
-read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode func $::env(LAYOUT_FUNC_SDC)
 foreach mode {shift capture} sdc [list $::env(SHIFT_SDC) $::env(CAPTURE_SDC)] {
   set_mode $mode
   define_scene ${corner}_$mode -mode $mode -liberty [dict get $::corner_liberty $code]

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_libraries
 read_verilog $::env(SYNTH_NETLIST)
 link_design $design
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(LAYOUT_FUNC_SDC)
 set_wire_values
 set block [ord::get_db_block]
 

@@ -7,6 +7,12 @@ DESIGN          ?= saharsa_mpr
 LAYOUT_DIR      ?= build/layout
 SYNTH_NETLIST   ?= build/synth/$(DESIGN).synth.v
 FUNC_SDC        ?= constraints/func.sdc
+# The layout's functional SDC: the flow places, builds the trees, repairs and routes against the
+# 1.2 GHz grade's core period, whose SDC holds every constraint of FUNC_SDC with a shorter core
+# period, so that one layout meets both grades. Synthesis and the views keep FUNC_SDC, and the
+# grade's hand-off SDC is written from this one (doc/plan.rst, "One layout for two grades").
+GRADE_FUNC_SDC  ?= constraints/func_1200mhz.sdc
+LAYOUT_FUNC_SDC ?= $(GRADE_FUNC_SDC)
 SHIFT_SDC       ?= constraints/shift.sdc
 CAPTURE_SDC     ?= constraints/capture.sdc
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
@@ -14,7 +20,7 @@ LAYOUT_THREADS  ?= 8
 LAYOUT_CPUS     ?= 0-7
 PYTHON          ?= python3
 
-export LAYOUT_DIR SYNTH_NETLIST FUNC_SDC SHIFT_SDC CAPTURE_SDC PLATFORM_DIR LAYOUT_THREADS PNR_HOOKS
+export LAYOUT_DIR SYNTH_NETLIST FUNC_SDC LAYOUT_FUNC_SDC SHIFT_SDC CAPTURE_SDC PLATFORM_DIR LAYOUT_THREADS PNR_HOOKS
 
 # Each stage is one batch run of the router on pinned cores, with its log in logs/ under
 # the stage's name or the second argument, and the environment that the third adds.
@@ -48,7 +54,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) $(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.tcl flow/power_grid.tcl
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(LAYOUT_FUNC_SDC) $(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.tcl flow/power_grid.tcl
 SCAN_INPUTS      = $(FLOORPLAN_ODB) $(LAYOUT_COMMON) flow/scan_swap.tcl
 PLACE_INPUTS     = $(SCAN_ODB) $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/test_mode_tree.tcl flow/spares.tcl
 
@@ -79,7 +85,7 @@ FINAL_DEF = $(LAYOUT_DIR)/final/$(DESIGN).def
 FINAL_GDS = $(LAYOUT_DIR)/final/$(DESIGN).gds
 LAYOUT_PNG = doc/layout.png
 
-CTS_INPUTS   = $(PLACE_ODB) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(LAYOUT_COMMON) flow/cts.tcl flow/corner_report.tcl
+CTS_INPUTS   = $(PLACE_ODB) $(LAYOUT_FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(LAYOUT_COMMON) flow/cts.tcl flow/corner_report.tcl
 ROUTE_INPUTS = $(CTS_ODB) $(LAYOUT_COMMON) flow/route.tcl
 ECO_INPUTS   = $(ROUTE_ODB) $(LAYOUT_COMMON) flow/eco.tcl
 FINAL_INPUTS = $(ECO_ODB) $(LAYOUT_COMMON) flow/final.tcl flow/corner_report.tcl flow/test_nets.tcl
@@ -132,10 +138,11 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fakeregfile_.*' --out $@
 
 # The picture shows where each unit's registers were placed, the macros and the clock
-# trunks, drawn from the final DEF without the power grid, with a ring round each spare island.
+# trunks, drawn from the final DEF without the power grid, with a ring round each spare island
+# and a ring of another colour round each spare flop of its own clock, which release 1.3 adds.
 $(LAYOUT_PNG): $(FINAL_DEF) scripts/layout_picture.py
 	taskset -c $(LAYOUT_CPUS) $(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(FINAL_DEF) \
-	  $(addprefix --lef ,$(GDS_LEFS)) --mark '^spare_(c\d+_r\d+)_' --out $@
+	  $(addprefix --lef ,$(GDS_LEFS)) --mark '^spare_(c\d+_r\d+)_' --mark-new '^spare_(dsp_clk|lane_clk\d)_' --out $@
 
 # HAND-OFF VIEWS
 include flow/views.mk
@@ -143,7 +150,7 @@ include flow/views.mk
 # CHECKS
 # The placed design stops the flow on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an open supply.
-$(PLACE_CHECKED): $(PLACE_ODB) $(FUNC_SDC) flow/place_checks.tcl
+$(PLACE_CHECKED): $(PLACE_ODB) $(LAYOUT_FUNC_SDC) flow/place_checks.tcl
 	@rm -f $@
 	$(call run_layout,place_checks)
 	@touch $@

@@ -19,7 +19,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells 
     return $result
   } $command $command]
 }
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(LAYOUT_FUNC_SDC)
 foreach query $unmatched {
   lappend failures "constraint matches nothing: $query"
 }

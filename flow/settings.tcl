@@ -73,6 +73,10 @@ set spare_cells {INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1
 set spare_flop DFFHQNx1_ASAP7_75t_R
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_reach 30                 ;# um from every cell to its nearest island
+# A spare flop of its own on each of these clocks, in the region named beside it: dsp_clk on
+# the histogram port side, each lane clock on its FIFO write side, never in a capture fence.
+set spare_clock_flops {dsp_clk hist_port lane_clk0 lane0_fifo lane_clk1 lane1_fifo lane_clk2 lane2_fifo
+  lane_clk3 lane3_fifo lane_clk4 lane4_fifo lane_clk5 lane5_fifo lane_clk6 lane6_fifo lane_clk7 lane7_fifo}
 
 # TIMING CORNERS
 set corners {slow fast}            ;# setup at the first, hold at both

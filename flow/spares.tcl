@@ -136,6 +136,63 @@ for {set row 0} {$row < $spare_rows} {incr row} {
       [llength $cells] $clock [expr {$region ne "" ? ", in region [$region getName]" : ""}]]
   }
 }
+
+# A spare flop of its own on each clock that the spare table must show, in that clock's region
+# outside the capture fences: each lane's on its FIFO write side, dsp_clk's on the histogram
+# port side. Each is an island of its own, a tie cell and the flop, named after its clock, and
+# hangs on the domain root, so the tree builder gives it a leaf of that region's tree and
+# never one of a lane's capture branches, which stand in the capture fences.
+set clock_spares 0
+foreach {clock region_name} $spare_clock_flops {
+  set region [$block findRegion $region_name]
+  if {$region eq "NULL"} {
+    error "spare flop of $clock: no region $region_name"
+  }
+  if {[string match *_capture $region_name]} {
+    error "spare flop of $clock: $region_name is a capture fence"
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set y [expr {[$box yMin] + (($y - [$box yMin]) / [dbu $row_height]) * [dbu $row_height]}]
+  set stem ${spare_prefix}${clock}
+  set low [odb::dbNet_create $block ${stem}_low]
+  set group [lindex [$region getGroups] 0]
+  set offset 0
+  set index 0
+  foreach name [list $spare_tie $spare_flop] {
+    set master [[ord::get_db] findMaster $name]
+    regexp {^([A-Z]+[0-9]*)} $name -> kind
+    set inst [odb::dbInst_create $block $master ${stem}_[string tolower $kind]_$index]
+    $inst setLocation [expr {$x + $offset}] $y
+    incr offset [$master getWidth]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      $iterm connect $low
+    }
+    if {$name eq $spare_tie} {
+      [$inst findITerm L] connect $low
+      $inst setDoNotTouch 1
+    } else {
+      [$inst findITerm CLK] connect [domain_root $clock]
+    }
+    $group addInst $inst
+    incr spare_count
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr index
+  }
+  $low setDoNotTouch 1
+  incr clock_spares
+  puts [format "SPARES flop %s at (%.1f, %.1f) um on %s, in region %s" $stem [microns $x] [microns $y] $clock $region_name]
+}
+puts [format "SPARES %d flops of their own, one on each of %s" $clock_spares \
+  [join [dict keys $spare_clock_flops] ", "]]
 puts [format "SPARES %d islands, %d cells, %.1f um2" [llength $islands] $spare_count $spare_area]
 
 # Distance from every placed standard cell to its nearest island, once legalized.

@@ -8,7 +8,7 @@ set stage $::env(REPORT_STAGE)
 set ::clock_tree_built 1
 read_libraries [list $corner]
 read_db $layout_dir/$stage/$design.odb
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(LAYOUT_FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_wire_values
 set block [ord::get_db_block]

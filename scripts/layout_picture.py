@@ -24,6 +24,7 @@ MACRO_EDGE = 0xe0e4f0
 FENCE = 0xffffff
 CLOCK = 0xb8bcc8
 MARK = 0x00ff80
+MARK_NEW = 0xff40c0
 HIDDEN = re.compile(r"(FILLER|TAPCELL|DECAP)")
 
 
@@ -121,6 +122,8 @@ def main():
     parser.add_argument("--max-bytes", type=int, default=300_000)
     parser.add_argument("--mark", help="regular expression of cell names drawn with a ring, such as an ECO's cells; "
                         "cells whose names give the same first group, such as a spare island, share one ring")
+    parser.add_argument("--mark-new", help="regular expression of cells drawn with a ring of another colour, "
+                        "such as the spares that a release adds; grouped as --mark")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -149,6 +152,7 @@ def main():
     fence_layer = add_layer(view, layout, 31, FENCE, dither=1, width=1)
     clock_layer = add_layer(view, layout, 32, CLOCK)
     mark_layer = add_layer(view, layout, 33, MARK, frame=MARK, width=2)
+    mark_new_layer = add_layer(view, layout, 34, MARK_NEW, frame=MARK_NEW, width=2)
 
     top.shapes(die_layer).insert(db.DBox(*die))
     patterns = [re.compile(pattern) for _, pattern, _ in UNITS]
@@ -172,10 +176,10 @@ def main():
         else:
             top.shapes(other_layer).insert(box)
     # A marked cell is a few pixels wide, so a ring of 4 um around it shows where it stands.
-    marked = 0
-    groups = {}
-    if args.mark:
-        mark = re.compile(args.mark)
+    def mark_cells(pattern, layer, outer, inner):
+        mark = re.compile(pattern)
+        groups = {}
+        marked = 0
         for name, component in components.items():
             match = mark.match(name)
             if match:
@@ -183,13 +187,24 @@ def main():
                 box = footprint(component, sizes)
                 groups[key] = groups[key] + box if key in groups else box
                 marked += 1
+        for box in groups.values():
+            ring = db.Region(box.enlarged(outer, outer).to_itype(layout.dbu))
+            ring -= db.Region(box.enlarged(inner, inner).to_itype(layout.dbu))
+            top.shapes(layer).insert(ring)
+        return marked, groups
+
+    marked, groups = 0, {}
+    marked_new, groups_new = 0, {}
+    if args.mark:
+        marked, groups = mark_cells(args.mark, mark_layer, 2.0, 1.4)
         if marked == 0:
             print(f"layout_picture: no cell matches {args.mark}", file=sys.stderr)
             return 1
-        for box in groups.values():
-            ring = db.Region(box.enlarged(2.0, 2.0).to_itype(layout.dbu))
-            ring -= db.Region(box.enlarged(1.4, 1.4).to_itype(layout.dbu))
-            top.shapes(mark_layer).insert(ring)
+    if args.mark_new:
+        marked_new, groups_new = mark_cells(args.mark_new, mark_new_layer, 3.2, 2.4)
+        if marked_new == 0:
+            print(f"layout_picture: no cell matches {args.mark_new}", file=sys.stderr)
+            return 1
     for x0, y0, x1, y1 in fences:
         top.shapes(fence_layer).insert(db.DBox(x0, y0, x1, y1))
 
@@ -225,6 +240,8 @@ def main():
     print(f"layout_picture: {trunks} clock flight lines")
     if args.mark:
         print(f"layout_picture: {marked} cells marked with {len(groups)} rings")
+    if args.mark_new:
+        print(f"layout_picture: {marked_new} cells marked with {len(groups_new)} rings of #{MARK_NEW:06x}")
     size = os.path.getsize(args.out)
     print(f"layout_picture: wrote {args.out}, {args.width} x {height} pixels, {size} bytes")
     if size > args.max_bytes:

@@ -51,7 +51,8 @@ foreach inst [$block getInsts] {
   if {![string match $spare_prefix* $name]} {
     continue
   }
-  if {![regexp "^${spare_prefix}(c\\d+_r\\d+)_" $name -> island]} {
+  # An island is a grid point (c<column>_r<row>) or a clock whose spare flop stands alone.
+  if {![regexp "^${spare_prefix}(c\\d+_r\\d+|dsp_clk|lane_clk\\d)_" $name -> island]} {
     lappend failures "$name names no island"
     continue
   }
