@@ -9,6 +9,8 @@ FUNC_SDC  := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 CAPTURE_SDC := constraints/capture.sdc
 SIGNOFF   := signoff/$(TOP).toml
+# The 1.2 GHz grade signs off the same layout against its own limits.
+SIGNOFF_GRADE := signoff/$(TOP)_1200mhz.toml
 
 # Empty keeps the RTL's default.
 LANE_FIFO_DEPTH ?=
@@ -104,7 +106,8 @@ early:
 signoff: synth
 	$(MAKE) -f $(LAYOUT_MK) $(FINAL_TARGET)
 	$(MAKE) views
-	signoff run $(SIGNOFF); status=$$?; $(MAKE) checks || status=1; $(MAKE) test-mode-checks || status=1; exit $$status
+	signoff run $(SIGNOFF); status=$$?; signoff run $(SIGNOFF_GRADE) || status=1; \
+	  $(MAKE) checks || status=1; $(MAKE) test-mode-checks || status=1; exit $$status
 
 design:
 	python3 scripts/ci_design_json.py

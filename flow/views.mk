@@ -13,8 +13,12 @@ VIEW_LIBS       = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lib/$(DESIGN)_$(
   $(foreach corner,$(SHIFT_CORNERS),$(VIEWS_DIR)/lib/$(DESIGN)_shift_$(corner).lib) \
   $(foreach corner,$(CAPTURE_CORNERS),$(VIEWS_DIR)/lib/$(DESIGN)_capture_$(corner).lib)
 VIEW_SPEFS      = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spef/$(DESIGN)_$(corner).spef)
+# The hand-off SDCs: one for each mode, and the 1.2 GHz grade's functional one beside the
+# specification's. One Liberty of functional mode serves both grades, since the block's timing
+# at its pins does not depend on the core period.
 VIEW_MODES      = func shift capture
-VIEW_BLOCK_SDC  = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/sdc/$(DESIGN).$(mode).sdc)
+VIEW_SDC_MODES  = func func_1200mhz shift capture
+VIEW_BLOCK_SDC  = $(foreach mode,$(VIEW_SDC_MODES),$(VIEWS_DIR)/sdc/$(DESIGN).$(mode).sdc)
 VIEW_PARENT_SDC = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/sdc/$(DESIGN).parent_$(mode).sdc)
 SPARE_TABLE     = $(VIEWS_DIR)/spare_cells.csv
 VIEW_FILES      = $(VIEW_GDS) $(VIEW_LEF) $(VIEW_NETLISTS) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_BLOCK_SDC) $(VIEW_PARENT_SDC) \
@@ -82,6 +86,9 @@ endef
 $(VIEWS_DIR)/sdc/$(DESIGN).func.sdc: $(FUNC_SDC) $(FINAL_DEF) $(VIEW_SPEFS) $(LAYOUT_COMMON) scripts/write_view_sdc.tcl
 	$(call write_view_sdc,func,$(FUNC_SDC))
 
+$(VIEWS_DIR)/sdc/$(DESIGN).func_1200mhz.sdc: $(GRADE_FUNC_SDC) $(FINAL_DEF) $(VIEW_SPEFS) $(LAYOUT_COMMON) scripts/write_view_sdc.tcl
+	$(call write_view_sdc,func_1200mhz,$(GRADE_FUNC_SDC))
+
 $(VIEWS_DIR)/sdc/$(DESIGN).shift.sdc: $(SHIFT_SDC) $(FINAL_DEF) $(VIEW_SPEFS) $(LAYOUT_COMMON) scripts/write_view_sdc.tcl
 	$(call write_view_sdc,shift,$(SHIFT_SDC))
 
@@ -101,8 +108,8 @@ $(VIEWS_DIR)/sdc/$(DESIGN).parent_%.sdc: flow/parent/block_%.sdc
 # changed as the views' constraints are, and every figure must agree within the tolerance, in ps.
 CHECK_VIEWS_DIR       ?= $(VIEWS_DIR)/check
 CHECK_VIEWS_LIB_DIR   ?= $(VIEWS_DIR)/lib
-CHECK_VIEWS_CASES     ?= $(addprefix func:,$(VIEW_CORNERS)) $(addprefix shift:,$(SHIFT_CORNERS)) \
-  $(addprefix capture:,$(CAPTURE_CORNERS))
+CHECK_VIEWS_CASES     ?= $(addprefix func:,$(VIEW_CORNERS)) $(addprefix func_1200mhz:,$(VIEW_CORNERS)) \
+  $(addprefix shift:,$(SHIFT_CORNERS)) $(addprefix capture:,$(CAPTURE_CORNERS))
 CHECK_VIEWS_TOLERANCE ?= 2
 PARENT_NETLIST         = flow/parent/saharsa_parent.v
 
@@ -120,8 +127,8 @@ check-views: check-view-sdc
 	@cases=""; \
 	for case in $(CHECK_VIEWS_CASES); do \
 	  mode=$${case%%:*}; corner=$${case#*:}; \
-	  if [ $$mode = func ]; then lib=$(CHECK_VIEWS_LIB_DIR)/$(DESIGN)_$$corner.lib; \
-	  else lib=$(CHECK_VIEWS_LIB_DIR)/$(DESIGN)_$${mode}_$$corner.lib; fi; \
+	  case $$mode in func*) lib=$(CHECK_VIEWS_LIB_DIR)/$(DESIGN)_$$corner.lib;; \
+	  *) lib=$(CHECK_VIEWS_LIB_DIR)/$(DESIGN)_$${mode}_$$corner.lib;; esac; \
 	  sdc=$(CHECK_VIEWS_DIR)/block_$$mode.sdc; \
 	  { grep -v '^ *set_driving_cell' $(VIEWS_DIR)/sdc/$(DESIGN).$$mode.sdc && printf '%s\n' '$(VIEW_RESET_LINE)'; } > $$sdc || rm -f $$sdc; \
 	  echo "check_views: timing $$mode at $$corner"; \
@@ -174,7 +181,7 @@ check_view_sdc = CHECK_VIEW_SDC=$(1) CHECK_VIEW_NETLIST=$(CHECK_VIEW_SDC_NETLIST
 check-view-sdc:
 	@mkdir -p $(CHECK_VIEWS_DIR)
 	@status=0; \
-	for mode in $(VIEW_MODES); do \
+	for mode in $(VIEW_SDC_MODES); do \
 	  log=$(CHECK_VIEWS_DIR)/sdc_$$mode.log; \
 	  if $(call check_view_sdc,$(VIEWS_DIR)/sdc/$(DESIGN).$$mode.sdc,$$log) && grep -q '^check_view_sdc: PASS' $$log; then \
 	    grep '^check_view_sdc: PASS' $$log; \
@@ -234,10 +241,10 @@ $(SPARE_TABLE): $(FINAL_DEF) $(FUNC_SDC) $(LAYOUT_COMMON) scripts/spare_table.tc
 spare-table: $(SPARE_TABLE)
 
 # HAND-OFF COPY
-# The LEF, Liberty and SDC views of release 1.2 and its spare table are committed in
-# handoff/1.2, where sign-off compares them with the ones just built. Those of 1.0 and 1.1 stay
-# where they are.
-HANDOFF_DIR   ?= handoff/1.2
+# The LEF, Liberty and SDC views of release 1.3 and its spare table are committed in
+# handoff/1.3, where sign-off compares them with the ones just built. Those of earlier releases
+# stay where they are.
+HANDOFF_DIR   ?= handoff/1.3
 HANDOFF_FILES  = $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_BLOCK_SDC) $(SPARE_TABLE)
 
 .PHONY: handoff

@@ -147,9 +147,14 @@ def liberty_view(path):
     return {"pins": pins, "supplies": supplies, "templates": templates}
 
 
+def is_functional(mode):
+    """Both grades' functional modes, func and func_1200mhz, share one Liberty and one set of arcs."""
+    return mode.startswith("func")
+
+
 def expected_arcs(mode):
     arcs = []
-    if mode == "func":
+    if is_functional(mode):
         for lane in range(8):
             clock = f"lane_clk{lane}"
             for bit in range(16):
@@ -281,7 +286,7 @@ INSERTION_TABLES = {("rise", "rise"): ("positive_unate", "cell_rise"), ("fall", 
 
 def compare_insertion(case, view, block, derates, tolerance, rows):
     mode, corner = case
-    clocks = FUNC_CLOCKS if mode == "func" else ["scan_clk"]
+    clocks = FUNC_CLOCKS if is_functional(mode) else ["scan_clk"]
     worst = {}
     for clock in clocks:
         arcs = [arc for arc in view["pins"].get(clock, {}).get("arcs", []) if arc["type"].endswith("clock_tree_path")]

@@ -15,7 +15,8 @@ proc bus_bits {name width} {
 }
 
 set resets {core_rst_n dsp_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3 lane_rst_n4 lane_rst_n5 lane_rst_n6 lane_rst_n7}
-if {$mode eq "func"} {
+# Both grades' functional modes (func, func_1200mhz) time the same pins.
+if {[string match func* $mode]} {
   set inputs [concat [bus_bits lane_data0 16] lane_valid0 hist_ready $resets]
   set outputs [concat hist_valid [bus_bits hist_data 64]]
   set clocks {core_clk dsp_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 lane_clk4 lane_clk5 lane_clk6 lane_clk7}
