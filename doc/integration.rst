@@ -205,9 +205,9 @@ After ``core_rst_n`` is released, the sender must wait for the sweep and for the
 
 1. Configuration writes go on lane 0. They are executed in lane 0's stream order whatever the lane's state, so they may be sent before any lane is admitted. Registers keep their reset values until written, so only the registers that change need a write.
 2. Every lane sends a frame end. Each lane joins on it, and a frame barrier forms once every discarding lane has joined, or 64 core cycles after the first lane joined. The lanes are admitted there.
-3. The first frame is sent, with empty histograms. The sender sends nothing on any lane for the guard of 720 lane clocks after the frame end, and photons count from then on.
+3. The first frame is sent, with empty histograms. The sender sends nothing on any lane for the guard of 720 lane clocks after the frame end (712 where the core clock is the 1.2 GHz grade's, 0.833 ns), and photons count from then on.
 
-Lane 0 must never have more than five control words outstanding (written into its FIFO but not yet read by the core), counted while the lane waits at a barrier too. A burst of configuration writes is therefore at most four words, followed by a photon or a gap long enough for the core to read them. A control word beyond the limit can be lost, which sets the control-loss flag of the next trailer. The register map and the guard intervals are in the interface note, sections "Configuration registers" and "Lane states and barriers".
+Lane 0 must never have more than five control words outstanding (written into its FIFO but not yet read by the core), counted while the lane waits at a barrier too. A burst of configuration writes is therefore at most four words, followed by a photon or a gap long enough for the core to read them. A control word beyond the limit can be lost, which sets the control-loss flag of the next trailer. The register map and the guard intervals are in the interface note, sections "Configuration registers" and "Lane states and barriers". The guards after each marker are 96 lane clocks after a subframe end and 720 after a frame end with the specification's core clock (1.0625 GHz), and 86 and 712 with the 1.2 GHz grade's core clock; each pair belongs to the core clock that the parent runs, with the lane clocks at 2.352 ns.
 
 Port budgets
 ------------

@@ -231,6 +231,23 @@ A barrier is released when every admitted lane waits at a marker and the pipelin
 
 At a subframe barrier the tracker runs. At a frame barrier the tracker runs and then the flush. The lanes are released when these end. The sender keeps a guard interval after each marker on every lane, in which it sends nothing: 96 lane clocks after a subframe end, and 720 after a frame end. Words that arrive in the guard wait in the FIFO like any others.
 
+The guards are counted in lane clocks, but the work that they cover is counted in core cycles, so each belongs to one core clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core clock
+     - Guard after a subframe end
+     - Guard after a frame end
+   * - 1.0625 GHz (0.941 ns), the specification's
+     - 96 lane clocks
+     - 720 lane clocks
+   * - 1.2 GHz (0.833 ns), the faster grade
+     - 86 lane clocks
+     - 712 lane clocks
+
+Both hold for a lane clock of 2.352 ns. A parent that runs the block at 1.2 GHz may keep the longer guards. The plan derives both pairs (section "Barrier, tracker and flush").
+
 Matching and counting
 ~~~~~~~~~~~~~~~~~~~~~
 
