@@ -146,27 +146,33 @@ fails = "equiv:registers"
 release = true
 
 # HAND-OFF VIEWS
-# The views of release 1.2, committed in handoff/1.2. The SDCs name the final DEF by its sha256.
+# The views of release 1.3, committed in handoff/1.3: one layout, built against the 1.2 GHz grade's
+# core period, signed off in both grades. One Liberty set serves both; each grade has its own
+# standalone functional SDC. The SDCs name the final DEF by its sha256.
 [[rebuilt]]
-committed = "handoff/1.2/lef/saharsa_mpr.lef"
+committed = "handoff/1.3/lef/saharsa_mpr.lef"
 built = "build/views/lef/saharsa_mpr.lef"
 
 [[rebuilt]]
-committed = "handoff/1.2/lib/saharsa_mpr_*.lib"
+committed = "handoff/1.3/lib/saharsa_mpr_*.lib"
 built = "build/views/lib/saharsa_mpr_*.lib"
 
 [[rebuilt]]
-committed = "handoff/1.2/sdc/saharsa_mpr.func.sdc"
+committed = "handoff/1.3/sdc/saharsa_mpr.func.sdc"
 built = "build/views/sdc/saharsa_mpr.func.sdc"
 
 [[rebuilt]]
-committed = "handoff/1.2/sdc/saharsa_mpr.shift.sdc"
+committed = "handoff/1.3/sdc/saharsa_mpr.func_1200mhz.sdc"
+built = "build/views/sdc/saharsa_mpr.func_1200mhz.sdc"
+
+[[rebuilt]]
+committed = "handoff/1.3/sdc/saharsa_mpr.shift.sdc"
 built = "build/views/sdc/saharsa_mpr.shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/1.2/sdc/saharsa_mpr.capture.sdc"
+committed = "handoff/1.3/sdc/saharsa_mpr.capture.sdc"
 built = "build/views/sdc/saharsa_mpr.capture.sdc"
 
 [[rebuilt]]
-committed = "handoff/1.2/spare_cells.csv"
+committed = "handoff/1.3/spare_cells.csv"
 built = "build/views/spare_cells.csv"
