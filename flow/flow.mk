@@ -190,12 +190,16 @@ check-floorplan-bad:
 	fi
 
 # Hold buffers of the final database by the modes whose hold they serve, on estimated wires.
+# HOLD_BY_MODE_ENDS (a regular expression of end instances) prints those ends' slack without
+# their chains in every scene, as in make -f flow/flow.mk hold-by-mode HOLD_BY_MODE_ENDS=drop_backlog.
 .PHONY: hold-by-mode
+HOLD_BY_MODE_ENDS ?=
 hold-by-mode: $(FINAL_DEF)
 	@mkdir -p $(LAYOUT_DIR)/logs
-	REPORT_STAGE=final taskset -c $(LAYOUT_CPUS) $(PNR) -threads $(LAYOUT_THREADS) -exit scripts/hold_buffers_by_mode.tcl \
+	HOLD_BY_MODE_ENDS='$(HOLD_BY_MODE_ENDS)' REPORT_STAGE=final taskset -c $(LAYOUT_CPUS) $(PNR) -threads $(LAYOUT_THREADS) -exit scripts/hold_buffers_by_mode.tcl \
 	  > $(LAYOUT_DIR)/logs/hold_by_mode.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/hold_by_mode.log; exit 1; }
-	@grep '^HOLD BY MODE' $(LAYOUT_DIR)/logs/hold_by_mode.log
+	@grep '^HOLD BY MODE' $(LAYOUT_DIR)/logs/hold_by_mode.log | grep -v '^HOLD BY MODE END'
+	@ends=$$(grep -c '^HOLD BY MODE END' $(LAYOUT_DIR)/logs/hold_by_mode.log || true); echo "$$ends ends printed, in the log"
 
 # The limit check on the test_mode and scan_en nets must stop on the routed design with the
 # test_mode tree taken out.

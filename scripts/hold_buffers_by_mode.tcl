@@ -110,17 +110,24 @@ proc end_slack {end scene} {
 
 # A chain is counted against the modes where an end misses hold once it is gone, and
 # separately against those where an end falls below the flow's hold margin.
+# With HOLD_BY_MODE_ENDS (a regular expression of end instances), the hold slack of each such
+# end without its chain is printed for every scene, one line an end.
 set scenes [lmap scene [sta::scenes] {$scene name}]
+set end_pattern [expr {[info exists ::env(HOLD_BY_MODE_ENDS)] ? $::env(HOLD_BY_MODE_ENDS) : ""}]
 set by_modes {}
 set by_margin {}
 dict for {head chain} $chains {
   lassign $chain members ends
   set missed {}
   set thin {}
+  set shown {}
   foreach scene $scenes {
     set mode [expr {[regexp {^(shift|capture)_} $scene -> name] ? $name : "func"}]
     foreach end $ends {
       set slack [end_slack $end $scene]
+      if {$end_pattern ne "" && [regexp -- $end_pattern [lindex $end 1]]} {
+        dict lappend shown [join [lrange $end 1 end] /] "$scene=[expr {$slack eq {} ? {untimed} : $slack}]"
+      }
       if {$slack eq ""} {
         continue
       }
@@ -131,6 +138,9 @@ dict for {head chain} $chains {
         lappend thin $mode
       }
     }
+  }
+  dict for {end values} $shown {
+    puts "HOLD BY MODE END $end, chain of [llength $members] from $head, slack without it: [join $values { }]"
   }
   set key [expr {[llength $missed] ? [join [lsort -unique $missed] +] : "none"}]
   dict incr by_modes $key [llength $members]
