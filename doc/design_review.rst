@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, and each finding was recorded with its failing case. Rows R1 to R11 are the findings of the first review and rows S1 to S3 those of the second. Rows E1 to E5 are the findings of the review of release 1.1, an ECO on the signed-off 1.0 layout that keeps SRAM read data out of the scan flops in capture. The fixes are in the plan and the interface note, and the last column names the testbench run or flow run that covers the case. Rows E1 to E5 name the files and targets of release 1.1 (commit 2f44d2a), which HEAD no longer has. The review of release 1.2 follows the table.
+The plan was reviewed twice against the requirements, and each finding was recorded with its failing case. Rows R1 to R11 are the findings of the first review and rows S1 to S3 those of the second. Rows E1 to E5 are the findings of the review of release 1.1, an ECO on the signed-off 1.0 layout that keeps SRAM read data out of the scan flops in capture. The fixes are in the plan and the interface note, and the last column names the testbench run or flow run that covers the case. Rows E1 to E5 name the files and targets of release 1.1 (commit 2f44d2a), which HEAD no longer has. The reviews of releases 1.2 and 1.3 follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,38 @@ Release 1.2 is a full rebuild with the test-mode change in the RTL, capture as a
      - low
      - The floorplan takes 1.0's 395 rows and 5,058 sites as fixed values (``core_rows`` and ``core_sites`` in the flow settings). The starting-utilization check stays on the new netlist.
      - the outline line of the floorplan stage (53.12%, 395 rows, 5,058 sites), ``check-outline-pins`` against release 1.1's LEF, ``check-outline-pins-bad``, runs 026 and 027
+
+Release 1.3 plan review
+-----------------------
+
+Release 1.3 closes the same block at a 1.2 GHz core clock (0.833 ns) on one drop-in layout that signs off in both grades. The review read the requirements, the plan with its release 1.3 part, the locked limits and the released project, and worked cases through them. The SRAM budget at 0.833 ns (508 ps), the throughput figure (2,833 against a goal of 2,830), the tracker time (178 ns, 76 lane clocks), the SRAM's minimum period, the 600 ps crossing bound and the lane FIFO's stall tolerance (11.3 core cycles) held. The findings concern the outline's room, the cases that judge the grade, the specification's configuration and the IR drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The outline is fixed at a core of 29,129.5 um2, and the floorplan and cell checks allow a starting utilization of 53% plus or minus 0.5. Release 1.2 starts at 53.12%, which leaves about 111 um2. A timing-driven synthesis at 0.833 ns spends that room on upsizing, and a matcher stage of 40 bits per lane (117 um2) alone gives 53.52% and fails both checks.
+     - high
+     - Synthesis stays at 1.2's constraints unless a trial at 0.833 ns fits; the grade is closed in placement, the clock tree and repair. The flow's functional SDC is the grade's (``LAYOUT_FUNC_SDC``), synthesis keeps ``constraints/func.sdc`` (plan, "One layout for two grades").
+     - the trial synthesis at 0.833 ns (53.51%, runs, record 030); the 1.3 layout on 1.2's netlist at 53.12% (run 032, ``check-cells``, ``check-outline-pins``)
+   * - G2
+     - The model writes every case with a 941 ps core clock, and the resets run's reset windows follow the 128-cycle sweep. On 1.2's RTL with the core at 0.833 ns the bench passed 10 of 11 runs; the resets run stopped at ``fields sum to 767, expected 520 to 736``. No case sends with the grade's shorter guard, and cases written during closure would judge the grade by files written beside the design change.
+     - high
+     - The generator takes the core period (``model/gen_cases.py --core-ps 833``) and writes the grade's cases, one run with the shorter guard, into ``tests/cases/1200mhz``. They ran on 1.2's unchanged RTL and were then locked with the bench, before any layout change.
+     - the grade's bench on 1.2's RTL (12 of 12 runs, run 029); the grade's sign-off's ``lock``, ``design`` and ``bench`` on 1.3 (run 032)
+   * - G3
+     - The specification's configuration compares ``handoff/1.2``, whose spare table and SDCs name 1.2's layout, and its recorded setup slack (20.5 ps) differs from a layout closed at 0.833 ns by far more than 2% of the period.
+     - low
+     - The limits stay. Both configurations' ``[[rebuilt]]`` entries move to ``handoff/1.3``, with the grade's functional SDC beside the specification's, and both record their figures from the 1.3 layout.
+     - both configurations' whole sign-offs of 1.3 with ``rebuilt`` and ``record`` (run 032)
+   * - G4
+     - Sign-off takes power from the workload at each configuration's core period, so the two grades give two IR drops. Scaling all of 1.2's 16.5 mV by 941/833 gives 18.6 mV (2.67%), not the 2.5% first written.
+     - low
+     - The grade's figure binds; the plan quotes 2.67% as the upper estimate.
+     - the grade's sign-off of 1.2's layout (2.61%, run 030) and of 1.3 (run 032), *est.*
