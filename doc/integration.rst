@@ -334,7 +334,7 @@ The scan clock reaches each of the ten muxes through a buffer chain of its own. 
 Capture
 ~~~~~~~
 
-Capture is the third mode of sign-off, with its own constraints in ``constraints/capture.sdc``. ``test_mode`` stays at 1 and ``scan_en`` is 0 for one or more pulses of ``scan_clk`` at 10 ns, with the tester's window of 0 to 4 ns at the pins as in shift. The resets stay at 1. The clock gates then follow their functional enables, since their test enable is ``scan_en``, and the SRAMs' read and write enables are no longer held off. The parent times capture from the capture-mode Liberty and SDC in ``handoff/1.2`` (see Views). Release 1.1 had timed capture only as an analysis outside sign-off.
+Capture is the third mode of sign-off, with its own constraints in ``constraints/capture.sdc``. ``test_mode`` stays at 1 and ``scan_en`` is 0 for one or more pulses of ``scan_clk`` at 10 ns, with the tester's window of 0 to 4 ns at the pins as in shift. The resets stay at 1. The clock gates then follow their functional enables, since their test enable is ``scan_en``, and the SRAMs' read and write enables are no longer held off. The parent times capture from the capture-mode Liberty and SDC in ``handoff/1.3`` (see Views). Release 1.1 had timed capture only as an analysis outside sign-off.
 
 The SRAMs are not on the chains, and their contents are unknown after power-up until the core reset's sweep has written them. In release 1.0 those unknown read data reached scan flops in every bank and count pair in a capture. Release 1.1 removed them with an ECO, and release 1.2 has the same change in its RTL. While ``test_mode`` is 1 the increment takes the written-count register and never the SRAM word, and the flush and tracker words keep their shifted-in values in capture (see the interface note, Test mode). A pattern tool therefore needs no mask for SRAM read data.
 
@@ -345,11 +345,11 @@ Capture tests the saturating increment and the forward path from the written-cou
 Spare cells
 -----------
 
-Release 1.2 holds 55 islands of spare cells for a later metal-only ECO, on a grid over the standard-cell area and outside the lane capture fences. Each island has 12 regular-Vt cells: inverters, NAND2, NOR2, AOI22, OAI22, XOR2, a buffer, a plain flop (``DFFHQNx1``) and the tie cell that holds every spare input low. Their outputs are open. Every spare instance is named with the prefix ``spare_``. The plan (Spare cells) gives the grid and the choice of cells.
+Releases 1.2 and 1.3 hold 55 islands of spare cells for a later metal-only ECO, on a grid over the standard-cell area and outside the lane capture fences. Each island has 12 regular-Vt cells: inverters, NAND2, NOR2, AOI22, OAI22, XOR2, a buffer, a plain flop (``DFFHQNx1``) and the tie cell that holds every spare input low. Their outputs are open. Every spare instance is named with the prefix ``spare_``. The plan (Spare cells) gives the grid and the choice of cells.
 
-``handoff/1.2/spare_cells.csv`` lists every spare instance with its cell, island, placement (x and y in um, orientation) and, for a flop, the clock port whose tree reaches it. The views note (Spare-cell table) describes the columns and how the clock is found.
+``handoff/1.3/spare_cells.csv`` lists every spare instance with its cell, island, placement (x and y in um, orientation) and, for a flop, the clock port whose tree reaches it. The views note (Spare-cell table) describes the columns and how the clock is found.
 
-Each spare flop's clock pin is a leaf of the clock tree of its region, on ``core_clk`` or a lane clock, so a register that an ECO builds from it sits on a balanced tree. No island falls in the small ``dsp_clk`` region, so a fix that needs a new ``dsp_clk`` register cannot be made in metal alone.
+Each spare flop's clock pin is a leaf of the clock tree of its region, on ``core_clk`` or a lane clock, so a register that an ECO builds from it sits on a balanced tree. No island falls in the small ``dsp_clk`` region, so release 1.3 adds a spare flop of its own, with its tie cell, on ``dsp_clk`` in the histogram port region and one on each lane clock in that lane's FIFO region, outside the capture fences (``spare_dsp_clk_*``, ``spare_lane_clk0_*`` to ``spare_lane_clk7_*``). In 1.2 a fix that needs a new ``dsp_clk`` register cannot be made in metal alone; in 1.3 it can.
 
 The spare flops are not scan flops and have no reset. No test sets or observes them, so their content is unknown, and the parent's tests must not read them. A register that an ECO builds from a spare flop is not tested by scan.
 
@@ -410,7 +410,7 @@ The 12 SRAMs are the kit's ``fakeregfile_128x64`` (1R1W, 128 x 64, bit write mas
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout into ``build/views``, and ``make check-views`` times the block in a small parent from its LEF and Liberty against the block's own timing, in all three modes. ``make handoff`` keeps the LEF, Liberty and block constraint files of release 1.2 and its spare-cell table in ``handoff/1.2``. Release 1.0's LEF and Liberty files stay in ``handoff/lef`` and ``handoff/lib``, and release 1.1's in ``handoff/1.1``. The hand-off views note (Hand-off views) describes each view, the conventions of the timing model and the check in detail.
+``make views`` writes the hand-off views of the final layout into ``build/views``, and ``make check-views`` times the block in a small parent from its LEF and Liberty against the block's own timing, in all three modes and, in functional mode, under each grade's core clock. ``make handoff`` keeps the LEF, Liberty and block constraint files of release 1.3, with each grade's functional SDC, and its spare-cell table in ``handoff/1.3``. Release 1.0's LEF and Liberty files stay in ``handoff/lef`` and ``handoff/lib``, release 1.1's in ``handoff/1.1`` and release 1.2's in ``handoff/1.2``. The hand-off views note (Hand-off views) describes each view, the conventions of the timing model and the check in detail.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,167 @@
 Saharsa-MPR release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 makes one drop-in macro serve two grades: the specification's core clock of 1.0625 GHz and a faster grade of 1.2 GHz (0.833 ns) at SS. The lane, ``dsp_clk`` and scan clocks do not change. It is release 1.2's RTL and synthesized netlist laid out again, with the flow placing, building the trees, repairing and routing against the grade's functional SDC, and a spare flop of its own on ``dsp_clk`` and on each lane clock. The outline, the pins and their order are those of 1.1 and 1.2, and the block LEF is byte for byte 1.1's. The plan (One layout for two grades; Spare cells) gives the reasons, and review rows G1 to G4 the findings.
+
+Release record
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Commit of the release
+     - 20c2b96 (candidate); the commits after it change documents and run records only
+   * - RTL and netlist
+     - release 1.2's, unchanged (63,029 cells at synthesis, with ``constraints/func.sdc``)
+   * - Layout
+     - run 032, final DEF sha256 ``c6570607e483ae0237d17d9d3e3aedd02bf192834ee7ccb774da4d2d56e6d5df``
+   * - Whole sign-offs on that layout, last lines
+     - ``SIGNOFF PASS saharsa_mpr: 30 passed; not applicable: frozen, antenna, levels, record`` and ``SIGNOFF PASS saharsa_mpr_1200mhz: 30 passed; not applicable: frozen, antenna, levels, record`` (run 032, each with ``--record``, so ``record`` wrote its figures and compared none)
+   * - Project's checks (``make checks``)
+     - 8 passed, 0 failed (run 032)
+   * - Test-mode checks (``make test-mode-checks``)
+     - 8 passed, 0 failed (run 032)
+   * - Release run from a clean clone: ``make signoff`` and ``signoff run ... --release`` of both configurations
+     - run 033, not yet recorded
+   * - Items in ``tb/pending`` at release
+     - none
+
+The change
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - What it is
+     - Where it is checked
+   * - the layout's functional SDC
+     - ``LAYOUT_FUNC_SDC`` in ``flow/flow.mk``: ``constraints/func_1200mhz.sdc``, which differs from ``constraints/func.sdc`` in the core period alone. Synthesis, the views' Liberty and the own checks keep ``func.sdc``
+     - both configurations' sign-off; ``check-cells`` (starting utilization 53.12%), ``check-outline-pins``
+   * - spare flops on every clock domain
+     - one ``DFFHQNx1`` with its ``TIELOx1`` in the histogram port region on ``dsp_clk``, and one in each lane's FIFO region on its lane clock, outside the capture fences (18 cells, 3.0 um2); the 55 islands stay
+     - the spare table (``handoff/1.3/spare_cells.csv``: 64 flops, 1 on ``dsp_clk``, 2 or 3 on each lane clock); ``check-lanes`` (lane 3's capture insertion 114.6 ps); the picture marks them
+   * - the grade's hand-off
+     - a standalone functional SDC for each grade; the parent check times the functional views under both
+     - ``check-views`` (3,896 figures, worst 0.799 ps), ``check-view-sdc``; both configurations' ``rebuilt`` (13 of 13)
+
+Figures
+~~~~~~~
+
+From the sign-offs and own checks of run 032. SRAM paths and power are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3 at 1.0625 GHz
+     - 1.3 at 1.2 GHz
+   * - setup, worst: func SS / shift SS / capture SS
+     - +20.5 / +368.6 / +368.6 ps
+     - +33.4 / +337.4 / +337.4 ps
+     - +33.4 / +337.4 / +337.4 ps (1.2's layout: -75.3 ps, run 030)
+   * - hold, worst: func FF / shift FF / capture FF
+     - +6.9 / +6.9 / +6.9 ps
+     - +10.5 / +10.5 / +10.5 ps
+     - the same
+   * - hold, worst of all: shift and capture SS
+     - +21.3 ps
+     - +9.4 ps (``lane_data7[14]`` to its capture flop)
+     - the same
+   * - throughput on the workload
+     - 3,200 per 1,000 cycles
+     - 3,200
+     - 2,833 (goal 2,830)
+   * - power on the workload, TT
+     - 114.8 mW
+     - 115.0 mW
+     - 125.5 mW
+   * - IR drop, VDD / VSS
+     - 2.36% / 2.16%
+     - 2.30% / 2.20%
+     - 2.52% / 2.44%
+   * - cells after routing / SLVT share
+     - 73,438 / 7.1%
+     - 73,404 / 8.29%
+     - the same layout
+   * - core_clk insertion / skew, SS
+     - 329.5 / 36.7 ps
+     - 316.2 / 34.2 ps
+     - the same layout
+   * - hold buffers
+     - 3,291
+     - 3,091
+     - the same layout
+
+Views
+~~~~~
+
+``make views`` writes 1.2's views and the grade's standalone functional SDC; ``make handoff`` copies them into ``handoff/1.3``, where both configurations' ``rebuilt`` entries compare them. One Liberty set serves both grades, since the block's timing at its pins does not depend on the core period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``handoff/1.3``
+     - sha256
+   * - abstract (equal to 1.1's and 1.2's)
+     - ``lef/saharsa_mpr.lef``
+     - ``14b66bc1793c8a4232b13b8d2f90434c55d079c13913150cf6873e255af0f2ae``
+   * - timing, functional, SS (both grades)
+     - ``lib/saharsa_mpr_slow.lib``
+     - ``0808138ca6b6418a99519129def6b1397b21efcf03134c1bb8ac3aae67207ae0``
+   * - timing, functional, TT (both grades)
+     - ``lib/saharsa_mpr_typical.lib``
+     - ``623899b89842825a2269c5dcae96e7ef4e15dcb9e0826e4fe6709e8f1d2073d9``
+   * - timing, functional, FF (both grades)
+     - ``lib/saharsa_mpr_fast.lib``
+     - ``1852a8c766e6f197e0ec879e6e9514d28134ef70af4cdbac555542f65c6976f3``
+   * - timing, shift, SS
+     - ``lib/saharsa_mpr_shift_slow.lib``
+     - ``66b355f10810cbed08e9118fee2ea4d03e116bf591feb2f1f58852740b5ff8d3``
+   * - timing, shift, FF
+     - ``lib/saharsa_mpr_shift_fast.lib``
+     - ``0015217e0a9aaa81762c1c101e7d47eae7246e3d0a1a6be9c6a89651391f52ce``
+   * - timing, capture, SS
+     - ``lib/saharsa_mpr_capture_slow.lib``
+     - ``ac4553252773dfef392b1fb739e1cfc6008ba57353683d703194c40fbe82b9de``
+   * - timing, capture, FF
+     - ``lib/saharsa_mpr_capture_fast.lib``
+     - ``652f8e5b1b37d417f68af1fd5fedb0dedadbd055d9e0f856f9e56b7eb3b75a4f``
+   * - constraints, functional mode at 1.0625 GHz, standalone
+     - ``sdc/saharsa_mpr.func.sdc``
+     - ``f55a67bb3e3dc6d06a0d6dd8c628c516dfbdf6ab0e5fc2ac20be5391c83ef86f``
+   * - constraints, functional mode at 1.2 GHz, standalone
+     - ``sdc/saharsa_mpr.func_1200mhz.sdc``
+     - ``10e1475c1221ad7e5205845376dfecdf7e482658cf700623a2108fd10754bad2``
+   * - constraints, shift mode, standalone
+     - ``sdc/saharsa_mpr.shift.sdc``
+     - ``ded010c10447d56ff2e2d07e72b944c1aad715815645ea45e28af7607339c838``
+   * - constraints, capture mode, standalone
+     - ``sdc/saharsa_mpr.capture.sdc``
+     - ``d5bdf4e9e113788a94de8a3610af1f37408fe55b037b9ae833cafd40476d2bf9``
+   * - spare-cell table
+     - ``spare_cells.csv``
+     - ``14b1b0e1f0ab6f03b638d2beaedbeb14efec7ef149d490df6d6c9f8fe73949c5``
+
+The GDS, netlists and SPEF of the layout are written by ``make views`` and not committed.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Hold is the thinnest margin: +9.4 ps (shift and capture, SS, a lane input into its capture flop) and +10.5 ps at FF in every mode.
+- The 134 hold buffers on ``drop_backlog``'s D pins serve shift and capture at FF (-6.7 ps without them, on the flow's estimated wires) and stay; they lengthen the grade's worst setup path, which meets by 33.4 ps.
+- A parent that runs the core at 1.2 GHz keeps the grade's guards (86 lane clocks after a subframe end, 712 after a frame end; interface note, Lane states and barriers).
+- Capture does not test the field select of the SRAM word, the SRAM's read data into the forward mux or the read-data wires into the flush and tracker words (review finding E5).
+- Mutant survivors 29 and 104 of sign-off's draw are neither killed nor proved (tb/README.rst).
+- The SRAM has a typical view only, so timing through it and its power are estimates. It has no layout.
+
 Release 1.2
 -----------
 

@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-The block is handed to chip integration as a hard macro. ``make views`` writes every view from the final database of the layout flow into ``build/views``, and ``make check-views`` times the block in a small parent from its LEF and Liberty and compares the result with the block's own timing. The LEF, the Liberty files, the block constraints and the spare-cell table of release 1.2 are also kept in ``handoff/1.2``, where sign-off compares them with the ones just built. Release 1.0's LEF and Liberty files stay in ``handoff/lef`` and ``handoff/lib``, and release 1.1's in ``handoff/1.1``.
+The block is handed to chip integration as a hard macro. ``make views`` writes every view from the final database of the layout flow into ``build/views``, and ``make check-views`` times the block in a small parent from its LEF and Liberty and compares the result with the block's own timing. The LEF, the Liberty files, the block constraints and the spare-cell table of release 1.3 are also kept in ``handoff/1.3``, where both sign-off configurations compare them with the ones just built. Release 1.0's LEF and Liberty files stay in ``handoff/lef`` and ``handoff/lib``, release 1.1's in ``handoff/1.1`` and release 1.2's in ``handoff/1.2``. Release 1.3 serves two grades, the specification's core clock of 1.0625 GHz and 1.2 GHz: one Liberty set serves both, since the block's timing at its pins does not depend on the core period, and each grade has its own standalone functional SDC, ``saharsa_mpr.func.sdc`` and ``saharsa_mpr.func_1200mhz.sdc``.
 
 ``LAYOUT_DIR`` and ``VIEWS_DIR`` select another final database and folder, as in ``make views LAYOUT_DIR=build/other/layout VIEWS_DIR=build/other/views``, with the same rules (``FINAL_DEF`` may be given instead of ``LAYOUT_DIR``). The target never starts a layout stage. It takes the final DEF as it stands and stops if that file is missing.
 
@@ -39,7 +39,7 @@ Views
      - ``spef/saharsa_mpr_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - extracted wires of the routed block, for flat timing with the netlist
    * - block constraints
-     - ``sdc/saharsa_mpr.func.sdc``, ``.shift.sdc``, ``.capture.sdc``
+     - ``sdc/saharsa_mpr.func.sdc``, ``.func_1200mhz.sdc`` (the 1.2 GHz grade), ``.shift.sdc``, ``.capture.sdc``
      - the block's own constraints of each mode with the reference pins written out, for flat timing with the netlist and SPEF
    * - parent constraints
      - ``sdc/saharsa_mpr.parent_func.sdc``, ``.parent_shift.sdc``, ``.parent_capture.sdc``
@@ -192,7 +192,7 @@ The rest stays with the parent, because it depends on where the block's pins are
 View check
 ----------
 
-``make check-views`` runs two timer sessions for each mode and corner (functional at SS, TT and FF, shift and capture at SS and FF). The parent session reads the technology LEF, the block's LEF and one Liberty view, links ``flow/parent/saharsa_parent.v`` (the block wired straight to the parent's ports) and reads ``flow/parent/parent_func.sdc``, ``parent_shift.sdc`` or ``parent_capture.sdc``. These carry the block's clocks, uncertainties, derates, loads and port budgets to the parent's ports and source the fragment above. The block session reads the routed DEF, the view's SPEF of the corner and the mode's hand-off SDC, with the two changes that the views' constraints have (no input driving cells, no reset bound), so it needs no sign-off procedure either. Both then report, at the block's pins:
+``make check-views`` runs two timer sessions for each mode and corner (functional at SS, TT and FF in each grade, shift and capture at SS and FF). The 1.2 GHz grade's functional cases read the same Liberty, the grade's hand-off SDC on the block's side and ``flow/parent/parent_func_1200mhz.sdc``, ``parent_func.sdc`` with the core clock at 833 ps, on the parent's. The parent session reads the technology LEF, the block's LEF and one Liberty view, links ``flow/parent/saharsa_parent.v`` (the block wired straight to the parent's ports) and reads ``flow/parent/parent_func.sdc``, ``parent_shift.sdc`` or ``parent_capture.sdc``. These carry the block's clocks, uncertainties, derates, loads and port budgets to the parent's ports and source the fragment above. The block session reads the routed DEF, the view's SPEF of the corner and the mode's hand-off SDC, with the two changes that the views' constraints have (no input driving cells, no reset bound), so it needs no sign-off procedure either. Both then report, at the block's pins:
 
 - the required times of lane 0 (16 data bits on both edges and valid), ``hist_ready`` and every raw reset, or of ``scan_in`` and the resets in shift mode, for each launch edge and data transition, early (hold) and late (setup). Capture mode takes the pins of functional mode, against ``scan_clk``;
 - the arrival times of ``hist_valid`` and the 64 ``hist_data`` bits, or of ``scan_out`` in shift mode, or of all three in capture mode, early and late.
@@ -349,4 +349,4 @@ The clock is found by tracing the flop's ``CLK`` net back to an input port, thro
 Hand-off copy
 -------------
 
-``make handoff`` copies the LEF, the seven Liberty views, the three block constraint files and the spare table from ``build/views`` into ``handoff/1.2``, and stops if one of them is missing. Sign-off compares each committed file with the one just built. The block constraint files name the final DEF by its sha256, so a committed copy matches only the layout that it came from. The copies of releases 1.0 and 1.1 are left as they are.
+``make handoff`` copies the LEF, the seven Liberty views, the four block constraint files and the spare table from ``build/views`` into ``handoff/1.3``, and stops if one of them is missing. Sign-off compares each committed file with the one just built. The block constraint files name the final DEF by its sha256, so a committed copy matches only the layout that it came from. The copies of releases 1.0, 1.1 and 1.2 are left as they are.

@@ -4,7 +4,7 @@ Runs
 Each row is a run of the layout flow from the placed database that decided something. Slack
 is the worst over both corners of the functional mode and, from run 004 on, the fast corner
 of shift mode (both corners from run 008 on), in ps, on extracted wires where the route was
-reached. From run 010 on they come from the flow's report of each corner alone in its session, over SS, TT and FF. Overflow counts the global route's gcell edges short of tracks. Area is the cell area that the flow reports, macros included. Run 000 is the first synthesis, timed with ideal clocks, and run 006 is sign-off's own reading, worst over every mode and corner. Runs 020 to 022 are the ECO stage of release 1.1 on run 017's routed database, with the slack of the stage's own timing after the ECO. The stage reports no cell area, so those rows give sign-off's, which counts cells alone. From run 024 on the rows are release 1.2, with three modes, and the overflow is the global route's edges short of tracks after its last iteration.
+reached. From run 010 on they come from the flow's report of each corner alone in its session, over SS, TT and FF. Overflow counts the global route's gcell edges short of tracks. Area is the cell area that the flow reports, macros included. Run 000 is the first synthesis, timed with ideal clocks, and run 006 is sign-off's own reading, worst over every mode and corner. Runs 020 to 022 are the ECO stage of release 1.1 on run 017's routed database, with the slack of the stage's own timing after the ECO. The stage reports no cell area, so those rows give sign-off's, which counts cells alone. From run 024 on the rows are release 1.2, with three modes, and the overflow is the global route's edges short of tracks after its last iteration. Run 032 is release 1.3, laid out against the 1.2 GHz grade's core period; its slack columns are sign-off's, which both grades share there.
 
 .. list-table::
    :header-rows: 1
@@ -306,3 +306,12 @@ reached. From run 010 on they come from the flow's report of each corner alone i
      - 0
      - 16,769
      - `030_grade_baseline.rst <030_grade_baseline.rst>`_
+   * - 032
+     - release 1.3: the flow against 0.833 ns (``LAYOUT_FUNC_SDC``) on 1.2's netlist with a spare flop on ``dsp_clk`` and each lane clock (DEF c6570607); SIGNOFF PASS in both grades, figures recorded; sign-off's figures
+     - +33.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 16,751
+     - `032_release_1_3_layout.rst <032_release_1_3_layout.rst>`_
