@@ -340,14 +340,22 @@ The islands stand on an 11 x 5 grid over the core, at a pitch of 24.8 x 21.3 um.
 
    * - Figure
      - Release 1.2
+     - Release 1.3 (run 032)
    * - islands
      - 55, none dropped
+     - 55, none dropped, and 9 spare flops of their own
    * - cells
      - 660, about 1% of the cells
+     - 678
    * - area
      - 73.8 um2
+     - 76.8 um2
+   * - spare flops by clock
+     - 46 ``core_clk``, 9 on lane clocks, none on ``dsp_clk``
+     - 46 ``core_clk``, 1 ``dsp_clk``, 17 on lane clocks (2 on each, 3 on ``lane_clk6``)
    * - farthest standard cell from an island, after legalization
      - 18.1 um, against an aim of 30 um
+     - 17.9 um
 
 The place stage reports the farthest cell and the number of cells beyond 30 um, but does not stop on them.
 
@@ -368,7 +376,7 @@ Release 1.3 is signed off twice on one layout: against the specification's limit
 - Synthesis keeps ``constraints/func.sdc``. The outline is fixed at a core of 29,129.5 um2, and the floorplan check allows a starting utilization of 53% plus or minus 0.5. A trial synthesis at 0.833 ns started at 53.51%, since the timing-driven mapping spends the room on upsizing, while release 1.2's netlist starts at 53.12% (runs, record 030). The study's trial layout met the grade on 1.2's netlist with repair alone (run 031).
 - Views: the block's Liberty gives its timing at its pins, which does not depend on the core period, so one set serves both grades. The hand-off holds a standalone functional SDC for each grade, ``saharsa_mpr.func.sdc`` and ``saharsa_mpr.func_1200mhz.sdc``, and the parent check times the functional views under both (``flow/parent/parent_func.sdc`` and ``parent_func_1200mhz.sdc``).
 - The own checks (clock insertion and skew, lanes, Gray pointers) read ``constraints/func.sdc``. None of their figures depends on the core period.
-- IR drop: each sign-off takes power from the workload at its own core period, so the grade's figure binds (2.61% on release 1.2's layout, against 3%, *est.*, runs, record 030).
+- IR drop: each sign-off takes power from the workload at its own core period, so the grade's figure binds: 2.52% on release 1.3's layout against 2.30% for the specification's grade, and 3% allowed (run 032; 2.61% on release 1.2's layout, run 030; all *est.*).
 
 Budgets
 -------
