@@ -26,8 +26,10 @@ Release record
      - 8 passed, 0 failed (run 032)
    * - Test-mode checks (``make test-mode-checks``)
      - 8 passed, 0 failed (run 032)
-   * - Release run from a clean clone: ``make signoff`` and ``signoff run ... --release`` of both configurations
-     - run 033, not yet recorded
+   * - ``make signoff`` on a clean clone of 20c2b96 with an empty build folder
+     - exact rebuild (final DEF ``c6570607``), ``SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels`` and ``SIGNOFF PASS saharsa_mpr_1200mhz: 31 passed; not applicable: frozen, antenna, levels``, own checks 8 of 8, test-mode checks 8 of 8, 110 minutes (run 033)
+   * - ``signoff run ... --release`` of both configurations on that build
+     - running its planted faults when this was written (run 033); not yet recorded
    * - Items in ``tb/pending`` at release
      - none
 
