@@ -4,7 +4,7 @@ Saharsa-MPR release notes
 Release 1.3
 -----------
 
-Release 1.3 makes one drop-in macro serve two grades: the specification's core clock of 1.0625 GHz and a faster grade of 1.2 GHz (0.833 ns) at SS. The lane, ``dsp_clk`` and scan clocks do not change. It is release 1.2's RTL and synthesized netlist laid out again, with the flow placing, building the trees, repairing and routing against the grade's functional SDC, and a spare flop of its own on ``dsp_clk`` and on each lane clock. The outline, the pins and their order are those of 1.1 and 1.2, and the block LEF is byte for byte 1.1's. The plan (One layout for two grades; Spare cells) gives the reasons, and review rows G1 to G4 the findings.
+Release 1.3 is the tape-out base of both grades, replacing 1.2. It makes one drop-in macro serve two grades: the specification's core clock of 1.0625 GHz and a faster grade of 1.2 GHz (0.833 ns) at SS. The lane, ``dsp_clk`` and scan clocks do not change. It is release 1.2's RTL and synthesized netlist laid out again, with the flow placing, building the trees, repairing and routing against the grade's functional SDC, and a spare flop of its own on ``dsp_clk`` and on each lane clock. The outline, the pins and their order are those of 1.1 and 1.2, and the block LEF is byte for byte 1.1's. The plan (One layout for two grades; Spare cells) gives the reasons, and review rows G1 to G4 the findings.
 
 Release record
 ~~~~~~~~~~~~~~
@@ -15,7 +15,7 @@ Release record
    * - Item
      - Value
    * - Commit of the release
-     - 20c2b96 (candidate); the commits after it change documents and run records only
+     - 20c2b96; the commits after it change documents and run records only
    * - RTL and netlist
      - release 1.2's, unchanged (63,029 cells at synthesis, with ``constraints/func.sdc``)
    * - Layout
@@ -29,7 +29,7 @@ Release record
    * - ``make signoff`` on a clean clone of 20c2b96 with an empty build folder
      - exact rebuild (final DEF ``c6570607``), ``SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels`` and ``SIGNOFF PASS saharsa_mpr_1200mhz: 31 passed; not applicable: frozen, antenna, levels``, own checks 8 of 8, test-mode checks 8 of 8, 110 minutes (run 033)
    * - ``signoff run ... --release`` of both configurations on that build
-     - running its planted faults when this was written (run 033); not yet recorded
+     - ``SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels`` and ``SIGNOFF PASS saharsa_mpr_1200mhz: 31 passed; not applicable: frozen, antenna, levels``, each with all eight planted faults caught (run 033, side by side, 198 and 214 minutes)
    * - Items in ``tb/pending`` at release
      - none
 
@@ -167,7 +167,7 @@ Known limitations
 Release 1.2
 -----------
 
-Release 1.2 is the tape-out base: a full rebuild of ``saharsa_mpr`` that a parent can tape out and later mend with a metal-only ECO. Release 1.1 added cells in placed rows, so its tape-out needs new base masks anyway. Release 1.2 makes three changes and nothing else. The test-mode change of 1.1 is in the RTL, capture is a third sign-off mode, and 55 islands of spare cells stand over the core. The outline, the pins and their order are those of 1.0 and 1.1, and the block LEF is byte for byte 1.1's. The plan (Release 1.2) gives the reasons and derivations.
+Release 1.2 was the tape-out base until release 1.3: a full rebuild of ``saharsa_mpr`` that a parent can tape out and later mend with a metal-only ECO. Release 1.1 added cells in placed rows, so its tape-out needs new base masks anyway. Release 1.2 makes three changes and nothing else. The test-mode change of 1.1 is in the RTL, capture is a third sign-off mode, and 55 islands of spare cells stand over the core. The outline, the pins and their order are those of 1.0 and 1.1, and the block LEF is byte for byte 1.1's. The plan (Release 1.2) gives the reasons and derivations.
 
 Release record
 ~~~~~~~~~~~~~~

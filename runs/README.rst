@@ -316,7 +316,7 @@ reached. From run 010 on they come from the flow's report of each corner alone i
      - 16,751
      - `032_release_1_3_layout.rst <032_release_1_3_layout.rst>`_
    * - 033
-     - release 1.3 from a clean clone of 20c2b96: ``make signoff`` SIGNOFF PASS in both grades (31 passed each), exact rebuild (DEF c6570607); the ``--release`` runs
+     - release 1.3 from a clean clone of 20c2b96: ``make signoff`` SIGNOFF PASS in both grades (31 passed each), exact rebuild (DEF c6570607); both ``--release`` runs SIGNOFF PASS, faults 8 of 8 each
      - +33.4
      - 0
      - +9.4

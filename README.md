@@ -6,13 +6,13 @@ Saharsa-MPR is the spot-tracking macropixel router of a stacked SPAD depth senso
 
 **Status: release 1.2 signed off (SIGNOFF PASS) and released: `signoff run signoff/saharsa_mpr.toml --release` on a clean clone of commit b4eed37, rebuilt by `make signoff` (exact final DEF, 31 checks passed, own checks 8 of 8, test-mode checks 8 of 8), ended in `SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels` with all eight planted faults caught (run 028).**
 
-**Release 1.3, the 1.2 GHz grade on one drop-in layout: both grades signed off on the layout of run 032 (commit 20c2b96, final DEF `c6570607`):** `SIGNOFF PASS saharsa_mpr: 30 passed` (1.0625 GHz, the specification's limits) and `SIGNOFF PASS saharsa_mpr_1200mhz: 30 passed` (1.2 GHz, the grade's locked limits), in `func`, `shift` and `capture` at SS, TT and FF, each with its figures recorded. Setup +33.4 ps and hold +9.4 ps in both; IR drop 2.30% (1.0625 GHz) and 2.52% (1.2 GHz) *est.*; own checks 8 of 8, test-mode checks 8 of 8; `tb/pending` is empty. From a clean clone of 20c2b96 with an empty build folder, `make signoff` rebuilt the layout exactly and ended in SIGNOFF PASS for both configurations (31 passed each), own checks 8 of 8 and test-mode checks 8 of 8 (run 033); both `--release` runs were still running their planted faults when this was written, so release 1.2 stays the tape-out base until they pass. CI passed 12 of 12 steps from a clean clone of 20c2b96 with an empty HOME, in about 15 minutes beside the release build (run 033).
+**Status: release 1.3 released in both grades, the tape-out base of both, replacing 1.2. On a clean clone of commit 20c2b96, `signoff run signoff/saharsa_mpr.toml --release` ended in `SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels` and `signoff run signoff/saharsa_mpr_1200mhz.toml --release` in `SIGNOFF PASS saharsa_mpr_1200mhz: 31 passed; not applicable: frozen, antenna, levels`, each with all eight planted faults caught (run 033).** Both grades were signed off on the layout of run 032 (commit 20c2b96, final DEF `c6570607`): `SIGNOFF PASS saharsa_mpr: 30 passed` (1.0625 GHz, the specification's limits) and `SIGNOFF PASS saharsa_mpr_1200mhz: 30 passed` (1.2 GHz, the grade's locked limits), in `func`, `shift` and `capture` at SS, TT and FF, each with its figures recorded. Setup +33.4 ps and hold +9.4 ps in both; IR drop 2.30% (1.0625 GHz) and 2.52% (1.2 GHz) *est.*; own checks 8 of 8, test-mode checks 8 of 8; `tb/pending` is empty. From a clean clone of 20c2b96 with an empty build folder, `make signoff` rebuilt the layout exactly and ended in SIGNOFF PASS for both configurations (31 passed each), own checks 8 of 8 and test-mode checks 8 of 8 (run 033); both `--release` runs then passed (run 033). CI passed 12 of 12 steps from a clean clone of 20c2b96 with an empty HOME, in about 15 minutes beside the release build (run 033).
 
-Release 1.2 is the tape-out base until release 1.3's release run passes. It rebuilds the block with release 1.1's test-mode change in the RTL, capture as a third sign-off mode (`func`, `shift`, `capture`) and 55 islands of spare cells for a later metal-only ECO, on the outline, pins and pin order of 1.0 and 1.1 (the block LEF is byte for byte 1.1's). Its sign-off has no open item. Release 1.3 lays out 1.2's unchanged netlist again against the 1.2 GHz grade's core period (0.833 ns) and adds a spare flop of its own on `dsp_clk` and on each lane clock; its outline, pins and LEF are 1.2's. Releases are named by commit, none is tagged:
+Release 1.2 (superseded by 1.3) rebuilt the block with release 1.1's test-mode change in the RTL, capture as a third sign-off mode (`func`, `shift`, `capture`) and 55 islands of spare cells for a later metal-only ECO, on the outline, pins and pin order of 1.0 and 1.1 (the block LEF is byte for byte 1.1's). Its sign-off has no open item. Release 1.3 lays out 1.2's unchanged netlist again against the 1.2 GHz grade's core period (0.833 ns) and adds a spare flop of its own on `dsp_clk` and on each lane clock; its outline, pins and LEF are 1.2's. Releases are named by commit, none is tagged:
 
 | Release | Commit | Rebuild and sign-off |
 |---|---|---|
-| 1.3 (candidate) | 20c2b96 | `make signoff` at that commit (or HEAD): synthesis to GDS and views, `signoff run` of `signoff/saharsa_mpr.toml` and of `signoff/saharsa_mpr_1200mhz.toml`, `make checks`, `make test-mode-checks` |
+| 1.3 | 20c2b96 | `make signoff` at that commit (or HEAD): synthesis to GDS and views, `signoff run` of `signoff/saharsa_mpr.toml` and of `signoff/saharsa_mpr_1200mhz.toml`, `make checks`, `make test-mode-checks` |
 | 1.2 | b4eed37 | `git checkout b4eed37 && make signoff`: synthesis to GDS and views, `signoff run signoff/saharsa_mpr.toml`, `make checks`, `make test-mode-checks` |
 | 1.1 | 2f44d2a | `git checkout 2f44d2a && make signoff`: rebuilds 1.0, signs it off, then builds the ECO of 1.1 and signs it off with `signoff/saharsa_mpr_eco.toml` |
 | 1.0 | 2d9eb64 | `git checkout 2d9eb64 && make signoff` |
@@ -56,7 +56,6 @@ Closed: the RTL of every unit at full size, the testbench with its capture run (
 
 Open:
 
-- Release 1.3's `--release` verdicts are not recorded yet: both runs (with the six release-only planted faults of each configuration) were in their faults on the clean clone of run 033, whose `make signoff` passed. Until both verdicts pass, release 1.2 stays the tape-out base of the 1.0625 GHz grade.
 - Hold is thin: +9.4 ps worst (shift and capture, SS, a lane input into its capture flop) and +10.5 ps at FF in all three modes. The flow's own figure was +9.1 ps.
 - Spare flops are not scan flops and hold no reset. Since 1.3 one stands on `dsp_clk` and at least one on each lane clock.
 - Capture does not test the field select of the SRAM word, the SRAM's read data into the forward mux or the read-data wires into the flush and tracker words (review finding E5). Faults there are untestable by scan.
