@@ -26,6 +26,16 @@ PLACED_DIR          ?= build/layout/3_place
 PLACED_DEF          ?= $(PLACED_DIR)/$(TOP).def
 PLACED_NETLIST      ?= $(PLACED_DIR)/$(TOP).v
 
+# rtl/ holds release 1.4's RTL. Release 1.4 is a metal-only ECO on release 1.3's routed layout,
+# whose synthesis reads release 1.3's RTL: a copy of rtl/ with the committed change applied in
+# reverse (doc/plan.rst, "Release 1.4: a metal-only ECO on 1.3"). That synthesis keeps its folder,
+# so the layout rebuilds 1.3 exactly; the synthesis of 1.4's RTL, which sign-off compares the ECO
+# netlist with, has a folder of its own.
+ECO_PATCH      := eco/min_count.patch
+BASE_RTL_DIR   := build/rtl_1.3
+BASE_RTL_LIST  := $(BASE_RTL_DIR)/files.f
+ECO_SYNTH_DIR  := build/synth_1.4
+
 SYNTH_DIR     := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 SYNTH_WORDS   := $(SYNTH_DIR)/$(TOP).words.v
@@ -47,14 +57,40 @@ endef
 
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 
+# RELEASE 1.3'S RTL
+# A copy of rtl/ with the change taken out again, and its file list. patch stops on a change
+# that no longer applies in reverse.
+$(BASE_RTL_DIR)/inputs.sha256: FORCE
+	@$(call stamp,$@,$(RTL_LIST) $(RTL_FILES) $(ECO_PATCH),base)
+
+$(BASE_RTL_LIST): $(BASE_RTL_DIR)/inputs.sha256
+	rm -rf $(BASE_RTL_DIR)/rtl $@
+	mkdir -p $(BASE_RTL_DIR)/rtl
+	cp $(RTL_LIST) $(RTL_FILES) $(BASE_RTL_DIR)/rtl/
+	patch --batch --silent -R -p1 -d $(BASE_RTL_DIR) < $(ECO_PATCH)
+	sed -e 's|^rtl/|$(BASE_RTL_DIR)/rtl/|' $(RTL_LIST) > $@
+
+.PHONY: base-rtl synth-eco
+base-rtl: $(BASE_RTL_LIST)
+
 # SYNTHESIS
+# The layout's synthesis reads release 1.3's RTL.
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
+	@$(call stamp,$@,$(SYNTH_INPUTS) $(ECO_PATCH),depth=$(LANE_FIFO_DEPTH) vt=$(SYNTH_VT))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 | $(BASE_RTL_LIST)
+	$(call synth_netlist,$(SYNTH_DIR),$(LANE_FIFO_DEPTH),$(BASE_RTL_LIST),$(FUNC_SDC))
+
+# Release 1.4's RTL, synthesized with the same settings: sign-off's reference for the ECO netlist.
+synth-eco: $(ECO_SYNTH_DIR)/$(TOP).synth.v
+
+$(ECO_SYNTH_DIR)/inputs.sha256: FORCE
 	@$(call stamp,$@,$(SYNTH_INPUTS),depth=$(LANE_FIFO_DEPTH) vt=$(SYNTH_VT))
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	$(call synth_netlist,$(SYNTH_DIR),$(LANE_FIFO_DEPTH),$(RTL_LIST),$(FUNC_SDC))
+$(ECO_SYNTH_DIR)/$(TOP).synth.v: $(ECO_SYNTH_DIR)/inputs.sha256
+	$(call synth_netlist,$(ECO_SYNTH_DIR),$(LANE_FIFO_DEPTH),$(RTL_LIST),$(FUNC_SDC))
 
 $(SYNTH_WORDS): $(SYNTH_NETLIST)
 

@@ -10,6 +10,7 @@ module config_regs (
   output logic [11:0] bin_offset,
   output logic [1:0]  filter_shift,
   output logic        tracker_enable,
+  output logic        min_count,       // TRACKER_ENABLE bit 1, MIN_COUNT
 
   output logic        window_write,
   output logic [5:0]  window_spot,
@@ -63,6 +64,16 @@ module config_regs (
       if (tracker_enable_hit) begin
         tracker_enable <= config_data[0];
       end
+    end
+  end
+
+  // MIN_COUNT has a register of its own, since release 1.4 adds it to the routed layout on a spare
+  // flop without a scan input: a plain flop with a synchronous reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      min_count <= 1'b0;
+    end else if (config_valid && tracker_enable_hit) begin
+      min_count <= config_data[1];
     end
   end
 

@@ -115,6 +115,7 @@ module saharsa_mpr #(
   logic [11:0]       bin_offset;
   logic [1:0]        filter_shift;
   logic              tracker_enable;
+  logic              min_count;
   logic              config_valid;
   logic [11:0]       config_address;
   logic [15:0]       config_data;
@@ -320,6 +321,7 @@ module saharsa_mpr #(
     .bin_offset      (bin_offset),
     .filter_shift    (filter_shift),
     .tracker_enable  (tracker_enable),
+    .min_count       (min_count),
     .window_write    (window_write),
     .window_spot     (window_spot),
     .window_data     (window_data),
@@ -358,6 +360,8 @@ module saharsa_mpr #(
     .start                  (tracker_start),
     .done                   (tracker_done),
     .tracker_enable         (tracker_enable),
+    .min_count              (min_count),
+    .test_mode              (test_mode),
     .filter_shift           (filter_shift),
     .windows                (windows),
     .window_write           (tracker_window_write),

@@ -6,6 +6,8 @@ module tracker (
   input  logic              start,
   output logic              done,
   input  logic              tracker_enable,
+  input  logic              min_count,
+  input  logic              test_mode,
   input  logic [1:0]        filter_shift,
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -39,6 +41,8 @@ module tracker (
   logic       last_slot;
   logic       run_enable;        // TRACKER_ENABLE at the start
   logic [1:0] run_filter_shift;  // FILTER_SHIFT at the start
+  logic       run_min_count;     // MIN_COUNT at the start
+  logic       run_min_count_used;
 
   logic       next_busy;
   logic [4:0] next_spot;
@@ -84,6 +88,16 @@ module tracker (
       run_filter_shift <= filter_shift;
     end
   end
+
+  // The run copy of MIN_COUNT is a plain flop without a reset on no scan chain, so it reads 0 in
+  // test mode and carries no unknown into the engines in capture.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      run_min_count <= min_count;
+    end
+  end
+
+  assign run_min_count_used = run_min_count & ~test_mode;
 
   // The last update is written at the edge that ends the run.
   always_ff @(posedge clk) begin
@@ -202,6 +216,7 @@ module tracker (
         .post_stage     (post_stage),
         .post_spot      (post_spot),
         .tracker_enable (run_enable),
+        .min_count      (run_min_count_used),
         .filter_shift   (run_filter_shift),
         .centres        (centres),
         .config_write   (config_window_write),

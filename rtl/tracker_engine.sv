@@ -16,6 +16,7 @@ module tracker_engine #(
   input  logic [4:0]       post_stage,      // one-hot update stages of the spot
   input  logic [3:0]       post_spot,
   input  logic             tracker_enable,
+  input  logic             min_count,       // C >= 4 needed for an update
   input  logic [1:0]       filter_shift,
   input  logic [16*16-1:0] centres,         // {cy, cx} by local spot
 
@@ -130,7 +131,7 @@ module tracker_engine #(
   // The next spot reloads the dividers at the end of stage 0.
   always_ff @(posedge engine_clock) begin
     if (post_stage[0]) begin
-      update          <= tracker_enable & (divisor != 21'd0);
+      update          <= tracker_enable & (min_count ? divisor[20:2] != 19'd0 : divisor != 21'd0);
       y_quotient_held <= y_quotient;
       write_spot      <= post_spot;
     end
