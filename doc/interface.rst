@@ -299,15 +299,15 @@ Configuration writes are executed in lane 0's stream order, whatever lane 0's st
      - 2
    * - 0x083
      - ``TRACKER_ENABLE``
-     - [0]
-     - 1
+     - [0] enable, [1] ``MIN_COUNT``
+     - enable 1, ``MIN_COUNT`` 0
 
 Other bits of these registers are ignored. A write to any other address is counted in the reserved-word counter. Writing ``WINDOW[s]`` also sets the spot's filtered position to the new centre. Clearing a lane's bit in ``BAND_ENABLE`` makes it off at once. Setting it makes an off lane discarding, so a lane enabled in mid-frame joins at the next frame barrier. Writing a bit that is already set changes nothing.
 
 Tracker
 -------
 
-At each barrier the tracker reads and clears the 25 counts of every spot and forms ``C = sum c``, ``Sx = sum c dx`` and ``Sy = sum c dy``. The histograms are untouched. When ``TRACKER_ENABLE`` is 1 and C is not zero, the spot is updated as below, each axis alike. Otherwise its window and position stay as they are.
+At each barrier the tracker reads and clears the 25 counts of every spot and forms ``C = sum c``, ``Sx = sum c dx`` and ``Sy = sum c dy``. The histograms are untouched. When bit 0 of ``TRACKER_ENABLE`` is 1 and C is not zero, the spot is updated as below, each axis alike. While ``MIN_COUNT`` is 1, C must also be at least 4. Otherwise its window and position stay as they are.
 
 1. The measured offset in 1/16 SPAD is ``q = sign(Sx) floor(16 |Sx| / C)`` (-32 to +32), and the measured position ``m = 16 cx + q``.
 2. The position p is held in 1/128 SPAD, so that shifts up to 3 keep every fraction bit. With ``d = 8 m - p`` and k = ``FILTER_SHIFT``, p becomes ``p + d`` for k = 0 and ``p + sign(d) floor((|d| + 2^(k-1)) / 2^k)`` otherwise.
@@ -315,6 +315,10 @@ At each barrier the tracker reads and clears the 25 counts of every spot and for
 4. A centre that moves is clamped so that the window's five columns stay inside bands b-1 to b+1: cx to ``[max(0, 32 (b - 1)) + 2, min(255, 32 (b + 2) - 1) - 2]`` and cy to ``[2, 253]``.
 
 Rounding in steps 2 and 3 is symmetric, so a steady offset of +n/16 and one of -n/16 move the window after the same number of subframes. The tracker takes at most 192 core cycles.
+
+``MIN_COUNT`` keeps a window still on fewer than four counts. At a ``FILTER_SHIFT`` of 2, one count at an edge column (``|dx| = 2``) gives ``q = 32`` and ``|e| = 64`` and moves the window one SPAD, so a spot with no return moves on a single dark count in any of the 16 SPADs on an edge row or column. The bit is new in release 1.4, and at its reset value the tracker behaves as in earlier releases.
+
+The tracker copies both bits of ``TRACKER_ENABLE`` when a run starts, so a write takes effect at the next run. A write can arrive during a run, because an off or discarding lane 0 does not wait at the barrier and still executes its configuration words. In test mode the tracker takes ``MIN_COUNT`` as 0.
 
 Frame stream
 ------------
