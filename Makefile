@@ -139,9 +139,14 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
 early:
 	signoff run $(SIGNOFF) --early $(PLACED_DEF)
 
-signoff: synth
+# Release 1.3's layout rebuilt from its RTL, the metal-only ECO of release 1.4 on it, and 1.4's
+# views, sign-offs and own checks.
+ECO_LAYOUT_DIR ?= build/layout_1.4
+
+signoff: synth synth-eco
 	$(MAKE) -f $(LAYOUT_MK) $(FINAL_TARGET)
-	$(MAKE) views
+	$(MAKE) -f $(LAYOUT_MK) metal-eco ECO_LAYOUT_DIR=$(ECO_LAYOUT_DIR)
+	$(MAKE) views LAYOUT_DIR=$(ECO_LAYOUT_DIR)
 	signoff run $(SIGNOFF); status=$$?; signoff run $(SIGNOFF_GRADE) || status=1; \
 	  $(MAKE) checks || status=1; $(MAKE) test-mode-checks || status=1; exit $$status
 
