@@ -1,4 +1,5 @@
 import argparse
+import csv
 import os
 import re
 import sys
@@ -25,6 +26,7 @@ FENCE = 0xffffff
 CLOCK = 0xb8bcc8
 MARK = 0x00ff80
 MARK_NEW = 0xff40c0
+MARK_USED = 0xffe000
 HIDDEN = re.compile(r"(FILLER|TAPCELL|DECAP)")
 
 
@@ -124,6 +126,8 @@ def main():
                         "cells whose names give the same first group, such as a spare island, share one ring")
     parser.add_argument("--mark-new", help="regular expression of cells drawn with a ring of another colour, "
                         "such as the spares that a release adds; grouped as --mark")
+    parser.add_argument("--mark-used", help="spare table whose used cells (a net under drives) are drawn with a "
+                        "ring of a third colour, one ring an island")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -153,6 +157,7 @@ def main():
     clock_layer = add_layer(view, layout, 32, CLOCK)
     mark_layer = add_layer(view, layout, 33, MARK, frame=MARK, width=2)
     mark_new_layer = add_layer(view, layout, 34, MARK_NEW, frame=MARK_NEW, width=2)
+    mark_used_layer = add_layer(view, layout, 35, MARK_USED, frame=MARK_USED, width=3)
 
     top.shapes(die_layer).insert(db.DBox(*die))
     patterns = [re.compile(pattern) for _, pattern, _ in UNITS]
@@ -205,6 +210,29 @@ def main():
         if marked_new == 0:
             print(f"layout_picture: no cell matches {args.mark_new}", file=sys.stderr)
             return 1
+    marked_used, groups_used = 0, {}
+    if args.mark_used:
+        with open(args.mark_used) as table:
+            rows = csv.DictReader(line for line in table if not line.startswith("#"))
+            used = [row["instance"] for row in rows if row.get("drives")]
+        if not used:
+            print(f"layout_picture: {args.mark_used} marks no spare as used", file=sys.stderr)
+            return 1
+        island = re.compile(r"^(\w+?_c\d+_r\d+|\w+?_(?:dsp|lane)_clk\d?)_")
+        pattern = "^(" + "|".join(re.escape(name) for name in used) + ")$"
+        missing = [name for name in used if name not in components]
+        if missing:
+            print(f"layout_picture: used spares not in the DEF: {' '.join(missing)}", file=sys.stderr)
+            return 1
+        for name in used:
+            key = island.match(name).group(1) if island.match(name) else name
+            box = footprint(components[name], sizes)
+            groups_used[key] = groups_used[key] + box if key in groups_used else box
+            marked_used += 1
+        for box in groups_used.values():
+            ring = db.Region(box.enlarged(4.6, 4.6).to_itype(layout.dbu))
+            ring -= db.Region(box.enlarged(3.6, 3.6).to_itype(layout.dbu))
+            top.shapes(mark_used_layer).insert(ring)
     for x0, y0, x1, y1 in fences:
         top.shapes(fence_layer).insert(db.DBox(x0, y0, x1, y1))
 
@@ -242,6 +270,8 @@ def main():
         print(f"layout_picture: {marked} cells marked with {len(groups)} rings")
     if args.mark_new:
         print(f"layout_picture: {marked_new} cells marked with {len(groups_new)} rings of #{MARK_NEW:06x}")
+    if args.mark_used:
+        print(f"layout_picture: {marked_used} used spares marked with {len(groups_used)} rings of #{MARK_USED:06x}")
     size = os.path.getsize(args.out)
     print(f"layout_picture: wrote {args.out}, {args.width} x {height} pixels, {size} bytes")
     if size > args.max_bytes:
