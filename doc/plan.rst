@@ -378,6 +378,34 @@ Release 1.3 is signed off twice on one layout: against the specification's limit
 - The own checks (clock insertion and skew, lanes, Gray pointers) read ``constraints/func.sdc``. None of their figures depends on the core period.
 - IR drop: each sign-off takes power from the workload at its own core period, so the grade's figure binds: 2.52% on release 1.3's layout against 2.30% for the specification's grade, and 3% allowed (run 032; 2.61% on release 1.2's layout, run 030; all *est.*).
 
+Release 1.4: a metal-only ECO for the tracker's minimum count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds ``MIN_COUNT``, bit 1 of ``TRACKER_ENABLE`` (0x083, reset 0). While it is 1, a spot is updated only when its subframe count C is at least 4. It is made on release 1.3's routed layout with spare cells and new wires alone, so every base layer of 1.3 stays and only metal and via masks change.
+
+We need it because a single count moves a window. At the reset filter shift of 2, one count at an edge column of a window (dx = 2) gives the quotient q = 2 * 16 = 32 in 1/16 SPAD, so the offset is d = 8 * 32 = 256 against a centred position, the step is (256 + 2) >> 2 = 64 in 1/128 SPAD, and the error |e| = 64 reaches the half-SPAD threshold. The window moves one SPAD on one event, and a spot with no return moves on one dark count, since 16 of a window's 25 SPADs lie on an edge row or column. With the bit set, C >= 4 is needed, so a lone dark count moves nothing.
+
+- Register: the bit has a register of its own beside bit 0, with a synchronous reset. A write can arrive during a tracker run, because an off or discarding lane 0 still executes its configuration words at a barrier. The tracker therefore takes a run copy of the bit at the run's start, as it does for bit 0, and the bit takes effect at the next run.
+- Engines: the update condition ``tracker_enable & (C != 0)`` becomes ``tracker_enable & (MIN_COUNT ? C[20:2] != 0 : C != 0)``. C is 21 bits wide, so ``C[20:2] != 0`` is exactly C >= 4.
+- Test mode: the two new flops are spare flops, with no scan input and no reset, so the run copy reads 0 while ``test_mode`` is 1. An unknown in capture then never reaches the engines' ``update`` flops. Scan does not test the new path.
+- RTL: ``rtl/`` holds 1.4's RTL, and ``eco/min_count.patch`` holds the change. make applies it in reverse to a copy of ``rtl/`` (``build/rtl_1.3``) to give release 1.3's RTL, whose synthesis is byte for byte that of release 1.3, so ``make signoff`` rebuilds 1.3's layout exactly (DEF sha256 ``c6570607``) before the ECO.
+
+Each engine's zero test is already a tree of AND gates over the divisor flops' complements, and bits 0 and 1 enter it at one cell: a four-input AND fed by a two-input AND of the two complements in engine 0, and two inputs of a five-input AND in engines 1 to 3. The low bits' term ``~d0 & ~d1`` becomes ``m | (~d0 & ~d1)``, with ``m`` the run copy as the engines read it, which costs two spare gates per engine. A 19-input OR of the high bits would have cost about 18 gates per engine. The whole change takes 16 spare cells in 7 islands, each island next to the cells that it connects to:
+
+========  =================================  ===========================================
+island    cells                              use
+========  =================================  ===========================================
+c06_r1    DFFHQNx1, AOI22x1, INVx2, NOR2x1   ``MIN_COUNT`` register with its write and reset
+c06_r2    DFFHQNx1, AOI22x1                  run copy, loaded at the tracker's start
+c06_r3    NOR2x1, INVx2                      test-mode gate and the driver to the engines
+c02_r4    INVx2, NAND2x1                     engine 0's zero test
+c04_r4    NAND2x1, NAND2x1                   engine 1's zero test
+c07_r4    NAND2x1, NAND2x1                   engine 2's zero test
+c09_r4    NAND2x1, NAND2x1                   engine 3's zero test
+========  =================================  ===========================================
+
+The connections stand in ``eco/min_count_connections.csv``, one row per pin. The ECO stage (``flow/metal_eco.tcl``, ``make -f flow/flow.mk metal-eco``) checks the start DEF's sha256, takes each used spare's inputs off its island's tie net and connects its output, moves the eight zero-test inputs onto the new nets, routes the touched nets incrementally, and stops if any instance, fill and taps included, changed master, place or orientation. Both spare flops are already sinks of the ``core_clk`` tree, so the tree does not change. A timing miss would be mended with nearby spare buffers and inverters and with routing, never with a new cell. The spare table of 1.4 gives, for each used spare, the net that it drives, so that a later ECO does not take it again, and the project's scan checks, simulations and equivalence copies leave out exactly the unused spares.
+
 Budgets
 -------
 
