@@ -1,10 +1,36 @@
 include = "signoff/saharsa_mpr.limits.toml"
 design = "design.json"
 
+# Release 1.4: the metal-only ECO on release 1.3's routed layout, compared with the synthesis of
+# 1.4's RTL.
 [files]
-synth = "build/synth/saharsa_mpr.synth.v"
-def = "build/layout/final/saharsa_mpr.def"
-gds = "build/layout/final/saharsa_mpr.gds"
+synth = "build/synth_1.4/saharsa_mpr.synth.v"
+def = "build/layout_1.4/final/saharsa_mpr.def"
+gds = "build/layout_1.4/final/saharsa_mpr.gds"
+
+# METAL-ONLY ECO
+# The start is release 1.3's routed database as rebuilt from its RTL (DEF sha256 c6570607). Every
+# base layer, place, tree, port and pin of it stays; only spare cells are rewired.
+[frozen]
+start = "build/layout/final/saharsa_mpr.odb"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 changes metal and via layers alone: spare cells placed in 1.3 are connected and the touched nets routed again"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # MODES
 [[mode]]
@@ -111,7 +137,7 @@ release = true
 # The crossings are searched in the synthesized netlist, which stands in for the layout.
 [[fault]]
 patch = "tests/faults/read_pointer_binary.patch"
-build = "make synth && make -f tests/faults/faults.mk netlist-def"
+build = "make synth-eco && make -f tests/faults/faults.mk netlist-def"
 fails = "crossings:synchroniser/*_fifo.write_gray"
 release = true
 
@@ -128,20 +154,20 @@ name = "test_mode_loads_on_scan_en"
 build = "make fault-test-mode-on-scan-en"
 command = "make capture-sim"
 says = "capture_sim: FAIL"
-needs = ["build/layout/final/saharsa_mpr.v"]
+needs = ["build/layout_1.4/final/saharsa_mpr.v"]
 
-# The same loads moved in the synthesized netlist: onto scan_en the capture run fails in gate
+# The same loads moved in the synthesized netlist of 1.4's RTL: onto scan_en the capture run fails in gate
 # simulation of that netlist, onto the complement of test_mode its functional comparison with
 # the routed netlist does.
 [[fault]]
 name = "test_mode_loads_on_scan_en_synth"
-build = "make fault-synth-test-mode-on-scan-en"
+build = "make fault-synth-test-mode-on-scan-en SYNTH_NETLIST=build/synth_1.4/saharsa_mpr.synth.v"
 fails = "gatesim:synth/test=capture"
 release = true
 
 [[fault]]
 name = "test_mode_loads_on_not_test_mode_synth"
-build = "make fault-synth-test-mode-on-not-test-mode"
+build = "make fault-synth-test-mode-on-not-test-mode SYNTH_NETLIST=build/synth_1.4/saharsa_mpr.synth.v"
 fails = "equiv:registers"
 release = true
 
