@@ -123,15 +123,20 @@ check-floorplan:
 	$(MAKE) -f $(LAYOUT_MK) $(FLOORPLAN_TARGET)
 
 # EQUIVALENCE of the placed, scan-stitched netlist with the RTL
+# The placed netlist is release 1.3's, whose spares are all unused. For the ECO netlist give
+# EQ_SPARE_TABLE, the views' spare table, and SYNTH_WORDS of 1.4's synthesis: the copy then keeps the
+# spares in use and gives the ECO's flops their registers' names.
+EQ_SPARE_TABLE ?=
+
 equivalence: $(EQ_DIR)/passed
 
 $(EQ_DIR)/inputs.sha256: FORCE
 	@test -f $(PLACED_NETLIST) || { echo "$(PLACED_NETLIST) is missing: run make place"; exit 1; }
-	@$(call stamp,$@,$(PLACED_NETLIST) $(SYNTH_WORDS) $(EQUIV_JOB) tools/tools.mk scripts/ci_remove_ports.py scripts/scan_shift_sim.py flow/settings.tcl,budget=$(EQUIV_BUDGET_S))
+	@$(call stamp,$@,$(PLACED_NETLIST) $(SYNTH_WORDS) $(EQUIV_JOB) tools/tools.mk scripts/ci_remove_ports.py scripts/scan_shift_sim.py flow/settings.tcl $(if $(EQ_SPARE_TABLE),$(EQ_SPARE_TABLE) $(SPARE_REGISTERS)),budget=$(EQUIV_BUDGET_S))
 
 $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
 	rm -f $@
-	$(call equiv_inputs,$(EQ_DIR),$(SYNTH_WORDS),$(PLACED_NETLIST),$(TOP))
+	$(call equiv_inputs,$(EQ_DIR),$(SYNTH_WORDS),$(PLACED_NETLIST),$(TOP),$(call spare_options,$(EQ_SPARE_TABLE)))
 	$(call equiv_run,$(EQ_DIR))
 	touch $@
 
@@ -174,8 +179,10 @@ spare-table:
 
 # The views timed in a parent against the routed block, the hand-off SDC read alone, their bad
 # inputs, and the committed copy.
+# They read release 1.4's ECO layout, whose final stage has no rule of its own there.
 check-views check-views-bad check-view-sdc check-view-sdc-bad handoff:
-	$(MAKE) --no-print-directory -f $(LAYOUT_MK) $@ VIEWS_DIR=$(abspath $(VIEWS_DIR)) LAYOUT_CPUS=$(CHECK_CPUS) LAYOUT_THREADS=$(CHECK_THREADS)
+	$(MAKE) --no-print-directory -f $(LAYOUT_MK) $@ VIEWS_DIR=$(abspath $(VIEWS_DIR)) LAYOUT_CPUS=$(CHECK_CPUS) LAYOUT_THREADS=$(CHECK_THREADS) \
+	  LAYOUT_DIR=$(ECO_LAYOUT_DIR) -o $(ECO_LAYOUT_DIR)/stamps/final.sha256
 
 ci:
 	bash scripts/ci_steps.sh

@@ -9,10 +9,11 @@ def = "build/layout_1.4/final/saharsa_mpr.def"
 gds = "build/layout_1.4/final/saharsa_mpr.gds"
 
 # METAL-ONLY ECO
-# The start is release 1.3's routed database as rebuilt from its RTL (DEF sha256 c6570607). Every
+# The start is release 1.3's routed layout as rebuilt from its RTL (DEF sha256 c6570607; sign-off
+# reads the DEF, since its tools read an older database format than the router writes). Every
 # base layer, place, tree, port and pin of it stays; only spare cells are rewired.
 [frozen]
-start = "build/layout/final/saharsa_mpr.odb"
+start = "build/layout/final/saharsa_mpr.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "release 1.4 changes metal and via layers alone: spare cells placed in 1.3 are connected and the touched nets routed again"
 
@@ -172,33 +173,34 @@ fails = "equiv:registers"
 release = true
 
 # HAND-OFF VIEWS
-# The views of release 1.3, committed in handoff/1.3: one layout, built against the 1.2 GHz grade's
-# core period, signed off in both grades. One Liberty set serves both; each grade has its own
-# standalone functional SDC. The SDCs name the final DEF by its sha256.
+# The views of release 1.4, committed in handoff/1.4: release 1.3's layout with the metal-only ECO,
+# signed off in both grades. One Liberty set serves both; each grade has its own standalone
+# functional SDC. The SDCs name the final DEF by its sha256, and the spare table marks the spares
+# that the ECO uses with the net that each drives.
 [[rebuilt]]
-committed = "handoff/1.3/lef/saharsa_mpr.lef"
+committed = "handoff/1.4/lef/saharsa_mpr.lef"
 built = "build/views/lef/saharsa_mpr.lef"
 
 [[rebuilt]]
-committed = "handoff/1.3/lib/saharsa_mpr_*.lib"
+committed = "handoff/1.4/lib/saharsa_mpr_*.lib"
 built = "build/views/lib/saharsa_mpr_*.lib"
 
 [[rebuilt]]
-committed = "handoff/1.3/sdc/saharsa_mpr.func.sdc"
+committed = "handoff/1.4/sdc/saharsa_mpr.func.sdc"
 built = "build/views/sdc/saharsa_mpr.func.sdc"
 
 [[rebuilt]]
-committed = "handoff/1.3/sdc/saharsa_mpr.func_1200mhz.sdc"
+committed = "handoff/1.4/sdc/saharsa_mpr.func_1200mhz.sdc"
 built = "build/views/sdc/saharsa_mpr.func_1200mhz.sdc"
 
 [[rebuilt]]
-committed = "handoff/1.3/sdc/saharsa_mpr.shift.sdc"
+committed = "handoff/1.4/sdc/saharsa_mpr.shift.sdc"
 built = "build/views/sdc/saharsa_mpr.shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/1.3/sdc/saharsa_mpr.capture.sdc"
+committed = "handoff/1.4/sdc/saharsa_mpr.capture.sdc"
 built = "build/views/sdc/saharsa_mpr.capture.sdc"
 
 [[rebuilt]]
-committed = "handoff/1.3/spare_cells.csv"
+committed = "handoff/1.4/spare_cells.csv"
 built = "build/views/spare_cells.csv"
