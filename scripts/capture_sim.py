@@ -8,7 +8,7 @@ import sys
 
 from netlist_bench import (BenchError, instances, port_connections, read_netlist, top_ports, write_cell_models,
                            write_file_list)
-from scan_shift_sim import OUTPUT_PINS, check_kept_cells, flop_masters, leave_out_spares, trace_chains
+from scan_shift_sim import OUTPUT_PINS, add_spare_arguments, check_kept_cells, flop_masters, spare_copy, trace_chains
 
 PERIOD_NS = 10.0
 GROUPS = ("written_count", "flush_data", "tracker_data")
@@ -233,7 +233,7 @@ def main():
     parser.add_argument("--load", action="append", default=[], metavar="PATTERN=BIT",
                         help="state loaded into the scan flops whose names match; the others get seeded bits")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--spare-prefix", required=True, help="instances named with it are left out")
+    add_spare_arguments(parser)
     arguments = parser.parse_args()
 
     try:
@@ -243,13 +243,9 @@ def main():
         for port in ("scan_clk", "scan_en", "scan_in", "scan_out"):
             if port not in ports:
                 raise BenchError(f"{arguments.top} has no port {port}")
-        netlist, spares, spare_outputs = leave_out_spares(netlist, arguments.spare_prefix)
-        left_out = f"left out {spares} spare instances (prefix {arguments.spare_prefix})"
-        print(left_out)
-        with open(os.path.join(arguments.out, "spares.txt"), "w") as handle:
-            handle.write(left_out + "\n")
+        netlist, spares, spare_outputs, used_flops = spare_copy(netlist, arguments)
         cells = instances(netlist)
-        check_kept_cells(netlist, cells, flop_masters(arguments.platform_dir), spare_outputs)
+        check_kept_cells(netlist, cells, flop_masters(arguments.platform_dir), spare_outputs, used_flops)
         chains = trace_chains(netlist, cells, ports["scan_in"][1])
 
         # Every scan flop of the netlist is on a chain, once.

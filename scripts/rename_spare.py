@@ -3,6 +3,9 @@ import argparse
 import re
 import sys
 
+from netlist_bench import BenchError
+from scan_shift_sim import read_spare_table
+
 NAME_CHARACTERS = r"[\w$\[\].\\]"
 
 
@@ -28,12 +31,20 @@ def main():
     parser.add_argument("--master", help="rename the first spare of this cell, by name")
     parser.add_argument("--instance", help="rename this spare")
     parser.add_argument("--new-name", help="x and the old name if not given")
+    parser.add_argument("--spare-table", help="spare table with a drives column: choose among its unused spares")
     arguments = parser.parse_args()
 
     with open(arguments.source) as handle:
         text = handle.read()
     is_def = re.search(r"^\s*DESIGN\s+\S+\s*;", text, re.M) is not None
     spares = [(name, master) for name, master in definitions(text, is_def) if name.startswith(arguments.prefix)]
+    if arguments.spare_table:
+        try:
+            table = read_spare_table(arguments.spare_table)
+        except BenchError as error:
+            print(f"rename_spare: {error}")
+            return 1
+        spares = [(name, master) for name, master in spares if name in table and not table[name]]
     if arguments.instance:
         chosen = [name for name, master in spares if name == arguments.instance]
     else:

@@ -36,42 +36,146 @@ def flop_masters(platform_dir):
     return {re.sub(r"_R$", f"_{flavour}", name) for name in flops for flavour in FLAVOURS}
 
 
-def leave_out_spares(netlist, prefix):
-    """The netlist without the instances whose names start with prefix, their count, and the nets
-    that their outputs drove."""
+def read_table(path, columns):
+    """Rows of a csv table whose comment lines start with #, which must have the columns given."""
+    if not os.path.isfile(path):
+        raise BenchError(f"{path} is missing")
+    with open(path) as handle:
+        reader = csv.DictReader(line for line in handle if not line.startswith("#"))
+        rows = list(reader)
+    missing = [column for column in columns if column not in (reader.fieldnames or [])]
+    if missing:
+        raise BenchError(f"{path} has no column {', '.join(missing)}")
+    return rows
+
+
+def read_spare_table(path):
+    """{instance: net that it drives} of a spare table, empty for a spare that no ECO uses."""
+    return {row["instance"]: (row["drives"] or "").strip() for row in read_table(path, ("instance", "drives"))}
+
+
+def read_used_flops(path):
+    """{instance: synthesized register name} of the spare flops that an ECO uses.
+
+    A metal-only change cannot add a scan flop, so a register that an ECO adds stands on a spare
+    flop without a scan input. The checks accept exactly the flops of this list as plain flops.
+    """
+    return {row["instance"]: row["synthesized_name"] for row in read_table(path, ("instance", "synthesized_name"))}
+
+
+def leave_out_spares(netlist, prefix, table=None):
+    """The netlist without its unused spare instances, their count, the nets that their outputs
+    drove and the summary line. Without a table every instance named with the prefix is unused."""
     if not prefix:
         raise BenchError("the spare prefix is empty")
-    spans = []
-    spare_outputs = {}
+    spares = {}
+    read_nets = {}
     for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);[^\n]*\n?", netlist, re.M | re.S):
         master, name, body = match.groups()
-        if master in ("module", "input", "output", "inout", "wire", "assign") or not plain(name).startswith(prefix):
+        if master in ("module", "input", "output", "inout", "wire", "assign"):
             continue
-        spans.append(match.span())
-        for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body):
-            if pin in OUTPUT_PINS + TIE_PINS and net.strip():
-                spare_outputs[net.strip()] = plain(name)
+        name = plain(name)
+        if table is None and not name.startswith(prefix):
+            continue
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body)}
+        if name.startswith(prefix):
+            spares[name] = (match.span(), pins)
+        if table is not None:
+            for pin, net in pins.items():
+                if pin not in OUTPUT_PINS + TIE_PINS and net:
+                    read_nets.setdefault(net, []).append(name)
+
+    left_out = set(spares)
+    absent = []
+    if table is not None:
+        unknown = sorted(set(spares) - set(table))
+        if unknown:
+            raise BenchError(f"{len(unknown)} instances with the spare prefix are not in the spare table, "
+                             f"first {unknown[0]}")
+        missing = sorted(name for name, net in table.items() if net and name not in spares)
+        if missing:
+            raise BenchError(f"{len(missing)} spares that the table marks used are not in the netlist, "
+                             f"first {missing[0]}")
+        absent = sorted(name for name, net in table.items() if not net and name not in spares)
+        used = {name for name in spares if table[name]}
+
+        # A tie cell stays while its net feeds a cell that stays, since that input is then held low
+        # on purpose.
+        for target, source in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+?)\s*;", netlist, re.M):
+            read_nets.setdefault(source, []).append(target)
+        ties = set()
+        for name in set(spares) - used:
+            nets = [net for pin, net in spares[name][1].items() if pin in TIE_PINS and net]
+            if any(reader not in spares or reader in used for net in nets for reader in read_nets.get(net, [])):
+                ties.add(name)
+        left_out -= used | ties
+
+    spare_outputs = {}
+    for name in left_out:
+        for pin, net in spares[name][1].items():
+            if pin in OUTPUT_PINS + TIE_PINS and net:
+                spare_outputs[net] = name
     kept = []
     start = 0
-    for first, last in spans:
+    for first, last in sorted(spares[name][0] for name in left_out):
         kept.append(netlist[start:first])
         start = last
     kept.append(netlist[start:])
-    return "".join(kept), len(spans), spare_outputs
+
+    if table is None:
+        summary = f"left out {len(left_out)} spare instances (prefix {prefix})"
+    else:
+        summary = (f"left out {len(left_out)} unused spare instances of the spare table and kept "
+                   f"{len(spares) - len(left_out)} in use (prefix {prefix})")
+        if absent:
+            summary += f", {len(absent)} of the table's unused spares not in the netlist"
+    return "".join(kept), len(left_out), spare_outputs, summary
 
 
-def check_kept_cells(netlist, cells, flops, spare_outputs):
-    """Every flop that is left is a scan flop, and no cell or port that is left reads a spare."""
-    plain_flops = sorted(name for name, (master, pins) in cells.items() if master in flops and "SI" not in pins)
+def check_kept_cells(netlist, cells, flops, spare_outputs, used_flops=()):
+    """Every flop that is left is a scan flop or an ECO register of used_flops, and no cell or port
+    that is left reads a spare that is left out."""
+    for name in sorted(used_flops):
+        if name not in cells or cells[name][0] not in flops or "SI" in cells[name][1]:
+            raise BenchError(f"{name}, listed as an ECO register, is no plain flop of the netlist")
+    plain_flops = sorted(name for name, (master, pins) in cells.items()
+                         if master in flops and "SI" not in pins and name not in used_flops)
     if plain_flops:
         raise BenchError(f"{len(plain_flops)} flops are not scan flops, first {plain_flops[0]}")
-    for name, (master, pins) in cells.items():
+    check_spare_readers(netlist, cells, spare_outputs)
+
+
+def add_spare_arguments(parser):
+    parser.add_argument("--spare-prefix", required=True, help="instances named with it are spares")
+    parser.add_argument("--spare-table", help="spare table with a drives column: only its unused spares are left out")
+    parser.add_argument("--used-flops", help="spare flops that an ECO uses (csv), accepted without a scan input")
+
+
+def spare_copy(netlist, arguments):
+    """The netlist without its unused spares, their count, the nets that they drove, the ECO's
+    registers and the summary line, which is also written to spares.txt in the output folder."""
+    table = read_spare_table(arguments.spare_table) if arguments.spare_table else None
+    used_flops = read_used_flops(arguments.used_flops) if arguments.used_flops else {}
+    if used_flops and table is None:
+        raise BenchError("--used-flops needs --spare-table")
+    for name in sorted(used_flops):
+        if not table.get(name):
+            raise BenchError(f"{name} of {arguments.used_flops} is not a used spare of {arguments.spare_table}")
+    netlist, count, spare_outputs, summary = leave_out_spares(netlist, arguments.spare_prefix, table)
+    print(summary)
+    with open(os.path.join(arguments.out, "spares.txt"), "w") as handle:
+        handle.write(summary + "\n")
+    return netlist, count, spare_outputs, used_flops
+
+
+def check_spare_readers(netlist, cells, spare_outputs):
+    for name, (master, pins) in sorted(cells.items()):
         used = [net for net in pins.values() if net in spare_outputs]
         if used:
-            raise BenchError(f"{name} reads {used[0]} of the spare {spare_outputs[used[0]]}")
+            raise BenchError(f"{name} reads {used[0]}, an output of the unused spare {spare_outputs[used[0]]}")
     for target, source in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+?)\s*;", netlist, re.M):
         if source in spare_outputs:
-            raise BenchError(f"{target} is driven by the spare {spare_outputs[source]}")
+            raise BenchError(f"{target} is driven by the unused spare {spare_outputs[source]}")
 
 
 def read_chains(path):
@@ -245,7 +349,7 @@ def main():
                         help="input held during shift; every other input is 0")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cut-chain", type=int, help="tie the scan input of this chain's middle flop low")
-    parser.add_argument("--spare-prefix", required=True, help="instances named with it are left out")
+    add_spare_arguments(parser)
     arguments = parser.parse_args()
 
     try:
@@ -255,13 +359,9 @@ def main():
         for port, width in (("scan_clk", 1), ("scan_in", None), ("scan_out", None)):
             if port not in ports or (width and ports[port][1] != width):
                 raise BenchError(f"{arguments.top} has no port {port}")
-        netlist, spares, spare_outputs = leave_out_spares(netlist, arguments.spare_prefix)
-        left_out = f"left out {spares} spare instances (prefix {arguments.spare_prefix})"
-        print(left_out)
-        with open(os.path.join(arguments.out, "spares.txt"), "w") as handle:
-            handle.write(left_out + "\n")
+        netlist, spares, spare_outputs, used_flops = spare_copy(netlist, arguments)
         cells = instances(netlist)
-        check_kept_cells(netlist, cells, flop_masters(arguments.platform_dir), spare_outputs)
+        check_kept_cells(netlist, cells, flop_masters(arguments.platform_dir), spare_outputs, used_flops)
         chains = trace_chains(netlist, cells, ports["scan_in"][1])
 
         # Every scan flop of the netlist is on a chain, once.

@@ -8,7 +8,7 @@ import sys
 
 from netlist_bench import (BenchError, instances, port_connections, read_netlist, replace_pin, top_ports,
                            write_cell_models, write_file_list)
-from scan_shift_sim import check_kept_cells, flop_masters, leave_out_spares
+from scan_shift_sim import add_spare_arguments, check_kept_cells, flop_masters, spare_copy
 
 RESET_CYCLES = 20
 OUTPUT_PINS = ("Y", "Q", "QN", "GCLK")
@@ -149,20 +149,16 @@ def main():
     parser.add_argument("--run-ns", type=float, default=2000.0, help="traffic after each reset")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--break-driver", metavar="PORT", help="leave an input of the cell that drives PORT open")
-    parser.add_argument("--spare-prefix", required=True, help="instances named with it are left out")
+    add_spare_arguments(parser)
     arguments = parser.parse_args()
 
     try:
         os.makedirs(arguments.out, exist_ok=True)
         netlist = read_netlist(arguments.netlist)
         ports = top_ports(netlist, arguments.top)
-        netlist, spares, spare_outputs = leave_out_spares(netlist, arguments.spare_prefix)
-        left_out = f"left out {spares} spare instances (prefix {arguments.spare_prefix})"
-        print(left_out)
-        with open(os.path.join(arguments.out, "spares.txt"), "w") as handle:
-            handle.write(left_out + "\n")
+        netlist, spares, spare_outputs, used_flops = spare_copy(netlist, arguments)
         cells = instances(netlist)
-        check_kept_cells(netlist, cells, flop_masters(arguments.platform_dir), spare_outputs)
+        check_kept_cells(netlist, cells, flop_masters(arguments.platform_dir), spare_outputs, used_flops)
         inputs = [name for name, (direction, width) in ports.items() if direction == "input"]
         clocks = {name: float(period) for name, period in pairs(arguments.clock, "--clock")}
         resets = pairs(arguments.reset, "--reset")
