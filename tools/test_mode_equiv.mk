@@ -4,14 +4,15 @@
 TEST_MODE_EQUIV_JOB      := tools/eqcheck/test_mode.yaml.in
 TEST_MODE_EQUIV_BUDGET_S ?= 600
 
-# $(call test_mode_equiv_inputs,DIR,REFERENCE,NETLIST): the RTL's word-level reference and a netlist,
-# both without scan_out, under test_mode 1 and scan_en 0.
+# $(call test_mode_equiv_inputs,DIR,REFERENCE,NETLIST,SPARE OPTIONS): the RTL's word-level reference and a
+# netlist, both without scan_out, under test_mode 1 and scan_en 0. The netlist's copy leaves out the
+# spares that the options name, by default every instance with the spare prefix.
 define test_mode_equiv_inputs
 @rm -rf $(1)/in
 @mkdir -p $(1)/in
 @sha256sum $(2) $(3) > $(1)/inputs.txt
 @$(PYTHON) scripts/ci_remove_ports.py $(2) $(1)/in/reference.v --top $(TOP) --port scan_out
-@$(PYTHON) scripts/ci_remove_ports.py $(3) $(1)/in/netlist.v --top $(TOP) --port scan_out --spare-prefix '$(SPARE_PREFIX)'
+@$(PYTHON) scripts/ci_remove_ports.py $(3) $(1)/in/netlist.v --top $(TOP) --port scan_out $(or $(4),--spare-prefix '$(SPARE_PREFIX)')
 @sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|" -e "s|@TOP@|$(TOP)|g" \
     -e "s|@BUDGET@|$(TEST_MODE_EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(TEST_MODE_THREADS)|" $(TEST_MODE_EQUIV_JOB) > $(1)/job.yaml
 endef

@@ -32,20 +32,23 @@ grep -E 'FLOW-04[0-2]' $(1)/synth.log || true
 cat $(1)/reports/cells.txt
 endef
 
-# $(call equiv_inputs,DIR,REFERENCE,NETLIST,TOP) lays out the job: the reference is the RTL as synthesis read
-# it, in word-level cells with the netlist's register names, so the registers pair one to one.
+# $(call equiv_inputs,DIR,REFERENCE,NETLIST,TOP,SPARE OPTIONS) lays out the job: the reference is the RTL as
+# synthesis read it, in word-level cells with the netlist's register names, so the registers pair one
+# to one. The netlist's copy leaves out the spares that the options name, by default every instance
+# with the spare prefix.
 EQUIV_JOB := tools/eqcheck/job.yaml.in
 
 define equiv_inputs
 rm -rf $(1)/in
 mkdir -p $(1)/in
 python3 scripts/ci_remove_ports.py $(2) $(1)/in/reference.v --top $(4) --port scan_out
-python3 scripts/ci_remove_ports.py $(3) $(1)/in/netlist.v --top $(4) --port scan_out --spare-prefix '$(SPARE_PREFIX)'
-sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|" \
-    -e "s|@TOP@|$(4)|g" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" $(EQUIV_JOB) > $(1)/job.yaml
+python3 scripts/ci_remove_ports.py $(3) $(1)/in/netlist.v --top $(4) --port scan_out $(or $(5),--spare-prefix '$(SPARE_PREFIX)')
+sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|" -e "s|@TOP@|$(4)|g" \
+    -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" $(EQUIV_JOB) > $(1)/job.yaml
 endef
 
 EQUIV_BUDGET_S ?= 1200
+EQUIV_THREADS  ?= 4
 
 # $(call equiv_run,DIR): the checker refuses linked paths, so it runs in the real folder. Its pass
 # is taken only with every register paired, because it lets registers that nothing reads go unpaired.
