@@ -1,6 +1,7 @@
 ifndef PNR
 include tools/tools.mk
 endif
+include tools/eco_equiv.mk
 
 TOP    ?= saharsa_mpr
 PYTHON ?= python3
@@ -15,7 +16,7 @@ CHECK_PLACED_DIR ?= build/layout/3_place
 CHECK_START_DEF  ?= build/layout/2_scan/$(TOP).def
 CHECK_STAGE      ?= $(firstword $(foreach dir,$(CHECK_FINAL_DIR) $(CHECK_CTS_DIR) $(CHECK_PLACED_DIR),$(if $(wildcard $(dir)/$(TOP).def),$(dir))) $(CHECK_FINAL_DIR))
 CHECK_DEF        ?= $(CHECK_STAGE)/$(TOP).def
-CHECK_NETLIST    ?= $(firstword $(wildcard $(CHECK_FINAL_DIR)/$(TOP).v $(CHECK_PLACED_DIR)/$(TOP).v) $(CHECK_FINAL_DIR)/$(TOP).v)
+CHECK_NETLIST    ?= $(ECO_NETLIST)
 CHECK_SDC        ?= constraints/func.sdc
 CHECK_SPEF       ?= $(if $(filter $(CHECK_FINAL_DIR),$(CHECK_STAGE)),$(CHECK_DIR)/$(TOP).spef)
 CHECK_TREE       ?= $(if $(filter $(CHECK_PLACED_DIR),$(CHECK_STAGE)),0,1)
@@ -28,10 +29,20 @@ CHECK_CPUS     ?= 11-14
 CHECK_TIMEOUT  ?= 3600
 CHECK_XPROP_NS ?= 1000
 
+# RELEASE 1.4
+# The netlist checks read the metal-only ECO of release 1.4 on release 1.3's routed layout, and
+# compare it with the synthesis of 1.4's RTL.
+ECO_LAYOUT_DIR ?= build/layout_1.4
+ECO_NETLIST    ?= $(ECO_LAYOUT_DIR)/final/$(TOP).v
+ECO_REFERENCE  ?= $(or $(ECO_SYNTH_DIR),build/synth_1.4)/$(TOP).words.v
+
 # SPARE CELLS
-# Every spare instance carries the prefix of the layout settings, and the own checks leave those
-# instances out. Each check must fail on a copy with one spare flop renamed out of the prefix, by
-# default the first by name.
+# Every spare instance carries the prefix of the layout settings. The spare table of the views marks
+# the spares that an ECO uses, and the own checks leave out the others and accept the ECO's registers
+# of SPARE_REGISTERS as plain flops. With SPARE_TABLE empty they leave out every instance with the
+# prefix, as for release 1.3. Each check must fail on a copy with one unused spare flop renamed out of
+# the prefix, by default the first by name, and on a copy in which a cell that stays reads an unused
+# spare.
 CHECK_SETTINGS ?= flow/settings.tcl
 setting = $(shell awk '$$1 == "set" && $$2 == "$(1)" { gsub(/[{}]/, "", $$3); print $$3 }' $(CHECK_SETTINGS))
 ifeq ($(origin SPARE_PREFIX),undefined)
@@ -40,16 +51,27 @@ endif
 ifeq ($(origin SPARE_FLOP),undefined)
 SPARE_FLOP := $(call setting,spare_flop)
 endif
-SPARE_RENAMED ?=
+SPARE_TABLE     ?= build/views/spare_cells.csv
+SPARE_REGISTERS ?= eco/min_count_registers.csv
+SPARE_RENAMED   ?=
+spare_options = --spare-prefix '$(SPARE_PREFIX)' $(if $(1),--spare-table $(1) --used-flops $(SPARE_REGISTERS))
+CHECK_SPARE_OPTIONS = $(call spare_options,$(SPARE_TABLE))
+
 CHECK_SPARE_DIR = $(CHECK_DIR)/spare_renamed
-CHECK_SPARE_TARGETS := check-floorplan-spare-renamed check-scan-spare-renamed check-xprop-spare-renamed equivalence-spare-renamed
+CHECK_SPARE_READ_DIR = $(CHECK_DIR)/spare_read
+CHECK_SPARE_TARGETS := check-floorplan-spare-renamed check-scan-spare-renamed check-xprop-spare-renamed equivalence-spare-renamed \
+  check-scan-spare-read check-xprop-spare-read equivalence-spare-read
+
+# $(call rename_spare,SOURCE,COPY,SPARE TABLE)
 rename_spare = $(PYTHON) scripts/rename_spare.py $(1) $(2) --prefix '$(SPARE_PREFIX)' \
-  $(if $(SPARE_RENAMED),--instance $(SPARE_RENAMED),--master '$(SPARE_FLOP)')
+  $(if $(SPARE_RENAMED),--instance $(SPARE_RENAMED),--master '$(SPARE_FLOP)') $(if $(3),--spare-table $(3))
+read_unused_spare = $(if $(SPARE_TABLE),$(PYTHON) scripts/read_unused_spare.py $(1) $(2) --prefix '$(SPARE_PREFIX)' \
+  --spare-table $(SPARE_TABLE),{ echo "no spare table: SPARE_TABLE is empty"; false; })
 
 CHECK_LANES := 0 1 2 3 4 5 6 7
-CHECK_TARGETS := check-clocks check-lanes check-gray check-cells check-outline-pins check-scan check-xprop check-views
+CHECK_TARGETS := check-clocks check-lanes check-gray check-cells check-outline-pins check-scan check-xprop check-views eco-equiv-1.3
 CHECK_BAD_TARGETS := check-clocks-bad check-lanes-bad check-gray-bad check-cells-bad check-outline-pins-bad check-scan-bad \
-  check-xprop-bad check-views-bad check-view-sdc-bad $(CHECK_SPARE_TARGETS)
+  check-xprop-bad check-views-bad check-view-sdc-bad $(CHECK_SPARE_TARGETS) eco-equiv-1.3-bad
 
 .PHONY: checks checks-bad lane-table path-classes $(CHECK_TARGETS) $(CHECK_BAD_TARGETS)
 
@@ -161,7 +183,7 @@ CHECK_SCAN_HOLD  = test_mode=1 scan_en=1 core_rst_n=1 dsp_rst_n=1 $(foreach lane
 CHECK_SCAN_TABLE = $(wildcard $(dir $(CHECK_NETLIST))scan_chains.tsv)
 check_scan_bench = $(PYTHON) scripts/scan_shift_sim.py $(or $(3),$(CHECK_NETLIST)) --top $(TOP) --out $(1) --platform-dir $(PLATFORM_DIR) \
   --model $(CHECK_SRAM_MODEL) $(if $(CHECK_SCAN_TABLE),--chains $(CHECK_SCAN_TABLE)) $(addprefix --hold ,$(CHECK_SCAN_HOLD)) \
-  --spare-prefix '$(SPARE_PREFIX)' $(2)
+  $(CHECK_SPARE_OPTIONS) $(2)
 check_scan_run = $(call check_scan_bench,$(1),$(2),$(3)) && $(call check_sim,$(1),scan_shift_tb) \
   && grep -q 'SCAN SHIFT PASSED' $(1)/sim.log && cat $(1)/scan_shift.txt && echo "scan_shift: PASS, $$(cat $(1)/spares.txt)" \
   || { grep -E 'chain [0-9]+:|SCAN SHIFT FAILED' $(1)/sim.log; echo "scan_shift: FAIL"; exit 1; }
@@ -175,7 +197,7 @@ CHECK_XPROP_ARGS = --clock core_clk=941 --clock dsp_clk=1250 $(foreach lane,$(CH
   $(foreach lane,$(CHECK_LANES),--random lane_data$(lane)=lane_clk$(lane) --random lane_valid$(lane)=lane_clk$(lane)) \
   --random hist_ready=dsp_clk --known hist_valid --qualified hist_data=hist_valid --watch-clock dsp_clk
 check_xprop_run = $(PYTHON) scripts/xprop_sim.py $(or $(3),$(CHECK_NETLIST)) --top $(TOP) --out $(1) --platform-dir $(PLATFORM_DIR) \
-  --model $(CHECK_SRAM_MODEL) $(CHECK_XPROP_ARGS) --spare-prefix '$(SPARE_PREFIX)' $(2) && $(call check_sim,$(1),xprop_tb) \
+  --model $(CHECK_SRAM_MODEL) $(CHECK_XPROP_ARGS) $(CHECK_SPARE_OPTIONS) $(2) && $(call check_sim,$(1),xprop_tb) \
   && grep -q 'XPROP PASSED' $(1)/sim.log && cat $(1)/xprop.txt && echo "xprop: PASS, $$(cat $(1)/spares.txt)" \
   || { grep -E 'unknown output|XPROP FAILED' $(1)/sim.log; cat $(1)/xprop.txt; echo "xprop: FAIL"; exit 1; }
 
@@ -230,11 +252,12 @@ check-outline-pins-bad:
 	$(call check_must_fail,check_outline_pins-bad,$(call check_outline_pins,tests/cases/layout/outline_pins_bad.lef),$(CHECK_BAD_DIR)/outline_pins.log,$(outline_pins_bad_finding))
 
 # SPARE RENAMED
-# Copies of the checked layout and netlists with one spare flop renamed out of the prefix, which
-# every check must report as a flop outside scan or, in equivalence, as a register without a partner.
+# Copies of the checked layout and netlists with one unused spare flop renamed out of the prefix,
+# which every check must report as a flop outside scan or, in equivalence, as a register without a
+# partner. The placed layout is release 1.3's, whose spares are all unused.
 CHECK_SPARE_PLACED_DEF = $(CHECK_PLACED_DIR)/$(TOP).def
-CHECK_EQUIV_NETLIST   ?= $(or $(PLACED_NETLIST),$(CHECK_PLACED_DIR)/$(TOP).v)
-CHECK_EQUIV_REFERENCE ?= $(or $(SYNTH_WORDS),build/synth/$(TOP).words.v)
+CHECK_EQUIV_NETLIST   ?= $(ECO_NETLIST)
+CHECK_EQUIV_REFERENCE ?= $(ECO_REFERENCE)
 spare_renamed_finding = flops are not scan flops, first [^a-z]*x$(SPARE_PREFIX)
 
 check-floorplan-spare-renamed:
@@ -244,20 +267,67 @@ check-floorplan-spare-renamed:
 
 check-scan-spare-renamed:
 	@mkdir -p $(CHECK_SPARE_DIR)
-	$(call check_must_fail,scan_shift-spare-renamed,$(call rename_spare,$(CHECK_NETLIST),$(CHECK_SPARE_DIR)/scan.v) \
+	$(call check_must_fail,scan_shift-spare-renamed,$(call rename_spare,$(CHECK_NETLIST),$(CHECK_SPARE_DIR)/scan.v,$(SPARE_TABLE)) \
 	  && $(call check_scan_run,$(CHECK_SPARE_DIR)/scan,,$(CHECK_SPARE_DIR)/scan.v),$(CHECK_SPARE_DIR)/scan.log,^scan_shift_sim: 1 $(spare_renamed_finding))
 
 check-xprop-spare-renamed:
 	@mkdir -p $(CHECK_SPARE_DIR)
-	$(call check_must_fail,xprop-spare-renamed,$(call rename_spare,$(CHECK_NETLIST),$(CHECK_SPARE_DIR)/xprop.v) \
+	$(call check_must_fail,xprop-spare-renamed,$(call rename_spare,$(CHECK_NETLIST),$(CHECK_SPARE_DIR)/xprop.v,$(SPARE_TABLE)) \
 	  && $(call check_xprop_run,$(CHECK_SPARE_DIR)/xprop,--run-ns 100,$(CHECK_SPARE_DIR)/xprop.v),$(CHECK_SPARE_DIR)/xprop.log,^xprop_sim: 1 $(spare_renamed_finding))
 
-# The equivalence job of make equivalence on the placed netlist with the renamed spare, which has
-# no partner in the reference.
+# The equivalence job of make equivalence on the netlist with the renamed spare, which has no
+# partner in the reference.
 equivalence_spare_finding = registers without a partner: 0 in the reference, 1 in the netlist
 
 equivalence-spare-renamed:
 	@mkdir -p $(CHECK_SPARE_DIR)/equivalence
-	$(call rename_spare,$(CHECK_EQUIV_NETLIST),$(CHECK_SPARE_DIR)/placed.v)
-	$(call equiv_inputs,$(CHECK_SPARE_DIR)/equivalence,$(CHECK_EQUIV_REFERENCE),$(CHECK_SPARE_DIR)/placed.v,$(TOP))
+	$(call rename_spare,$(CHECK_EQUIV_NETLIST),$(CHECK_SPARE_DIR)/netlist.v,$(SPARE_TABLE))
+	$(call equiv_inputs,$(CHECK_SPARE_DIR)/equivalence,$(CHECK_EQUIV_REFERENCE),$(CHECK_SPARE_DIR)/netlist.v,$(TOP),$(CHECK_SPARE_OPTIONS))
 	$(call check_must_fail,equivalence-spare-renamed,$(call equiv_run,$(CHECK_SPARE_DIR)/equivalence),$(CHECK_SPARE_DIR)/equivalence.log,$(equivalence_spare_finding))
+
+# SPARE READ
+# Copies of the checked netlist in which a cell outside the spares reads the output of a spare that
+# the table marks unused, a twin of the used spare that it read. Each check must stop before it
+# simulates or compares.
+spare_read_finding = reads unused_spare_output, an output of the unused spare $(SPARE_PREFIX)
+
+check-scan-spare-read:
+	@mkdir -p $(CHECK_SPARE_READ_DIR)
+	$(call check_must_fail,scan_shift-spare-read,$(call read_unused_spare,$(CHECK_NETLIST),$(CHECK_SPARE_READ_DIR)/scan.v) \
+	  && $(call check_scan_run,$(CHECK_SPARE_READ_DIR)/scan,,$(CHECK_SPARE_READ_DIR)/scan.v),$(CHECK_SPARE_READ_DIR)/scan.log,^scan_shift_sim: .*$(spare_read_finding))
+
+check-xprop-spare-read:
+	@mkdir -p $(CHECK_SPARE_READ_DIR)
+	$(call check_must_fail,xprop-spare-read,$(call read_unused_spare,$(CHECK_NETLIST),$(CHECK_SPARE_READ_DIR)/xprop.v) \
+	  && $(call check_xprop_run,$(CHECK_SPARE_READ_DIR)/xprop,--run-ns 100,$(CHECK_SPARE_READ_DIR)/xprop.v),$(CHECK_SPARE_READ_DIR)/xprop.log,^xprop_sim: .*$(spare_read_finding))
+
+# Through make equivalence itself, whose copy of the netlist must stop.
+equivalence-spare-read:
+	@mkdir -p $(CHECK_SPARE_READ_DIR)
+	$(call check_must_fail,equivalence-spare-read,$(call read_unused_spare,$(CHECK_EQUIV_NETLIST),$(CHECK_SPARE_READ_DIR)/netlist.v) \
+	  && $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence PLACED_NETLIST=$(CHECK_SPARE_READ_DIR)/netlist.v \
+	  SYNTH_WORDS=$(CHECK_EQUIV_REFERENCE) EQ_SPARE_TABLE=$(SPARE_TABLE) EQ_DIR=$(CHECK_SPARE_READ_DIR)/equivalence,$(CHECK_SPARE_READ_DIR)/equivalence.log,$(spare_read_finding))
+
+# RELEASE 1.4 AGAINST RELEASE 1.3
+# The ECO netlist with the run copy of MIN_COUNT taken out and its QN net held at 1 equals release
+# 1.3's routed netlist in every mode, because every engine then reads MIN_COUNT as 0. The run copy
+# is stored true, so QN at 1 is the value 0. The MIN_COUNT register then reaches nothing, and the
+# copy leaves it out with the gates of its own loop. Kept, it would be the one register without a
+# partner, which the checker allows but no proof here may have. The bad input holds the net at 0, so
+# MIN_COUNT reads 1 outside test mode.
+ECO_BASE_NETLIST ?= build/layout/final/$(TOP).v
+ECO_RUN_FLOP     ?= spare_c06_r2_dffhqn_11
+ECO_EQUIV_DIR     = $(CHECK_DIR)/eco_equiv
+
+# $(call eco_equiv_copies,DIR,VALUE)
+eco_equiv_copies = $(call eco_equiv_inputs,$(1),$(ECO_BASE_NETLIST),$(ECO_NETLIST),--spare-prefix '$(SPARE_PREFIX)',\
+  --spare-prefix '$(SPARE_PREFIX)' --spare-table $(SPARE_TABLE) --tie $(ECO_RUN_FLOP)=$(2) --drop-unread)
+
+eco-equiv-1.3:
+	$(call eco_equiv_copies,$(ECO_EQUIV_DIR)/tied_1,1)
+	@$(call eco_equiv_run,$(ECO_EQUIV_DIR)/tied_1)
+
+eco-equiv-1.3-bad:
+	$(call eco_equiv_copies,$(ECO_EQUIV_DIR)/tied_0,0)
+	@( $(call eco_equiv_run,$(ECO_EQUIV_DIR)/tied_0) ) || true
+	@$(call eco_equiv_differs,eco-equiv-1.3-bad,$(ECO_EQUIV_DIR)/tied_0)

@@ -1,7 +1,7 @@
 # INPUTS AND CPUS
 TEST_MODE_DIR        ?= build/test_mode
-TEST_MODE_NETLIST    ?= build/layout/final/$(TOP).v
-TEST_MODE_REFERENCE  ?= $(SYNTH_WORDS)
+TEST_MODE_NETLIST    ?= $(ECO_NETLIST)
+TEST_MODE_REFERENCE  ?= $(ECO_REFERENCE)
 TEST_MODE_MUTANT_DIR ?= tb/mutants/test_mode
 TEST_MODE_CPUS       ?= 8-10
 TEST_MODE_THREADS    ?= 3
@@ -10,15 +10,15 @@ TEST_MODE_TIMEOUT    ?= 1800
 include tools/test_mode_equiv.mk
 
 .PHONY: test-mode-checks test-mode-capture test-mode-mutants capture-sim capture-sim-bad capture-sim-spare-renamed \
-  test-mode-equiv test-mode-equiv-bad test-mode-equiv-spare-renamed equivalence-bad-test-mode fault-test-mode-on-scan-en \
-  test-mode-netlist-present test-mode-reference-present
+  capture-sim-spare-read test-mode-equiv test-mode-equiv-bad test-mode-equiv-spare-renamed test-mode-equiv-spare-read \
+  equivalence-bad-test-mode fault-test-mode-on-scan-en test-mode-netlist-present test-mode-reference-present
 
 test-mode-netlist-present:
-	@test -f $(TEST_MODE_NETLIST) || { echo "$(TEST_MODE_NETLIST) is missing: run the layout first"; exit 1; }
+	@test -f $(TEST_MODE_NETLIST) || { echo "$(TEST_MODE_NETLIST) is missing: run the layout and its ECO first"; exit 1; }
 
 # ALL CHECKS AND THEIR BAD INPUTS
-TEST_MODE_CHECKS = test-mode-mutants capture-sim capture-sim-bad capture-sim-spare-renamed test-mode-equiv test-mode-equiv-bad \
-  test-mode-equiv-spare-renamed equivalence-bad-test-mode
+TEST_MODE_CHECKS = test-mode-mutants capture-sim capture-sim-bad capture-sim-spare-renamed capture-sim-spare-read test-mode-equiv \
+  test-mode-equiv-bad test-mode-equiv-spare-renamed test-mode-equiv-spare-read equivalence-bad-test-mode
 
 test-mode-checks:
 	@passed=0; failed=0; \
@@ -110,7 +110,7 @@ TEST_MODE_LOAD = '*.forward$$_*=0' '*.flush_pending$$_*=1' '*.tracker_pending$$_
 # $(call capture_run,NETLIST,DIR)
 capture_run = rm -rf $(2) && sha256sum $(1) \
   && $(PYTHON) scripts/capture_sim.py $(1) --top $(TOP) --out $(2) --platform-dir $(PLATFORM_DIR) --model $(TEST_MODE_SRAM_MODEL) \
-     --spare-prefix '$(SPARE_PREFIX)' $(addprefix --hold ,$(TEST_MODE_HOLD)) $(addprefix --load ,$(TEST_MODE_LOAD)) \
+     $(CHECK_SPARE_OPTIONS) $(addprefix --hold ,$(TEST_MODE_HOLD)) $(addprefix --load ,$(TEST_MODE_LOAD)) \
   && SIM=$(SIM) SIM_THREADS=$(TEST_MODE_THREADS) timeout $(TEST_MODE_TIMEOUT) taskset -c $(TEST_MODE_CPUS) tools/netlist_sim.sh $(2) capture_tb \
   && grep -q 'CAPTURE PASSED' $(2)/sim.log && grep -E '^(after|scan_out)' $(2)/sim.log && echo "capture_sim: PASS, $$(cat $(2)/spares.txt)" \
   || { grep -E '^(after|scan_out|  )|CAPTURE FAILED' $(2)/sim.log; echo "capture_sim: FAIL"; exit 1; }
@@ -125,13 +125,20 @@ TEST_MODE_UNKNOWN_FINDING = ^after capture 1: [0-9]+ of [0-9]+ scan flops unknow
 capture-sim-bad: $(TEST_MODE_ON_SCAN_EN)
 	$(call check_must_fail,capture_sim-bad,$(call capture_run,$(TEST_MODE_ON_SCAN_EN),$(TEST_MODE_DIR)/capture_on_scan_en),$(TEST_MODE_DIR)/capture_on_scan_en.log,$(TEST_MODE_UNKNOWN_FINDING))
 
-# The netlist with one spare flop renamed out of the spare prefix.
+# The netlist with one unused spare flop renamed out of the spare prefix, and the netlist in which a
+# cell outside the spares reads an unused spare.
 TEST_MODE_SPARE_RENAMED = $(TEST_MODE_DIR)/spare_renamed/$(TOP).v
+TEST_MODE_SPARE_READ    = $(TEST_MODE_DIR)/spare_read/$(TOP).v
 
 capture-sim-spare-renamed: | test-mode-netlist-present
 	@mkdir -p $(dir $(TEST_MODE_SPARE_RENAMED))
-	$(call check_must_fail,capture_sim-spare-renamed,$(call rename_spare,$(TEST_MODE_NETLIST),$(TEST_MODE_SPARE_RENAMED)) \
+	$(call check_must_fail,capture_sim-spare-renamed,$(call rename_spare,$(TEST_MODE_NETLIST),$(TEST_MODE_SPARE_RENAMED),$(SPARE_TABLE)) \
 	  && $(call capture_run,$(TEST_MODE_SPARE_RENAMED),$(TEST_MODE_DIR)/capture_spare_renamed),$(TEST_MODE_DIR)/capture_spare_renamed.log,^capture_sim: 1 $(spare_renamed_finding))
+
+capture-sim-spare-read: | test-mode-netlist-present
+	@mkdir -p $(dir $(TEST_MODE_SPARE_READ))
+	$(call check_must_fail,capture_sim-spare-read,$(call read_unused_spare,$(TEST_MODE_NETLIST),$(TEST_MODE_SPARE_READ)) \
+	  && $(call capture_run,$(TEST_MODE_SPARE_READ),$(TEST_MODE_DIR)/capture_spare_read),$(TEST_MODE_DIR)/capture_spare_read.log,^capture_sim: .*$(spare_read_finding))
 
 # A fault for sign-off: the routed netlist that the capture simulation reads, overwritten by its
 # copy with the test_mode loads on scan_en.
@@ -154,27 +161,36 @@ fault-synth-test-mode-on-scan-en fault-synth-test-mode-on-not-test-mode: fault-s
 TEST_MODE_EQUIV_DIR = $(TEST_MODE_DIR)/equiv
 
 test-mode-reference-present:
-	@test -f $(TEST_MODE_REFERENCE) || { echo "$(TEST_MODE_REFERENCE) is missing: run make synth"; exit 1; }
+	@test -f $(TEST_MODE_REFERENCE) || { echo "$(TEST_MODE_REFERENCE) is missing: run make synth-eco"; exit 1; }
 
 test-mode-equiv: | test-mode-netlist-present test-mode-reference-present
-	$(call test_mode_equiv_inputs,$(TEST_MODE_EQUIV_DIR)/netlist,$(TEST_MODE_REFERENCE),$(TEST_MODE_NETLIST))
+	$(call test_mode_equiv_inputs,$(TEST_MODE_EQUIV_DIR)/netlist,$(TEST_MODE_REFERENCE),$(TEST_MODE_NETLIST),$(CHECK_SPARE_OPTIONS))
 	@$(call test_mode_equiv_run,$(TEST_MODE_EQUIV_DIR)/netlist)
 
 test-mode-equiv-bad: $(TEST_MODE_ON_SCAN_EN) | test-mode-reference-present
-	$(call test_mode_equiv_inputs,$(TEST_MODE_EQUIV_DIR)/on_scan_en,$(TEST_MODE_REFERENCE),$(TEST_MODE_ON_SCAN_EN))
+	$(call test_mode_equiv_inputs,$(TEST_MODE_EQUIV_DIR)/on_scan_en,$(TEST_MODE_REFERENCE),$(TEST_MODE_ON_SCAN_EN),$(CHECK_SPARE_OPTIONS))
 	@( $(call test_mode_equiv_run,$(TEST_MODE_EQUIV_DIR)/on_scan_en) ) || true
 	@$(call test_mode_equiv_differs,test-mode-equiv-bad,$(TEST_MODE_EQUIV_DIR)/on_scan_en)
 
-# The netlist with one spare flop renamed out of the prefix, which finds no partner in the reference.
+# The netlist with one unused spare flop renamed out of the prefix, which finds no partner in the
+# reference, and the netlist in which a cell outside the spares reads an unused spare, whose copy
+# must stop in make test-mode-equiv itself.
 test-mode-equiv-spare-renamed: | test-mode-netlist-present test-mode-reference-present
 	@mkdir -p $(TEST_MODE_EQUIV_DIR)/spare_renamed
-	@$(call rename_spare,$(TEST_MODE_NETLIST),$(TEST_MODE_EQUIV_DIR)/spare_renamed/$(TOP).v)
-	$(call test_mode_equiv_inputs,$(TEST_MODE_EQUIV_DIR)/spare_renamed,$(TEST_MODE_REFERENCE),$(TEST_MODE_EQUIV_DIR)/spare_renamed/$(TOP).v)
+	@$(call rename_spare,$(TEST_MODE_NETLIST),$(TEST_MODE_EQUIV_DIR)/spare_renamed/$(TOP).v,$(SPARE_TABLE))
+	$(call test_mode_equiv_inputs,$(TEST_MODE_EQUIV_DIR)/spare_renamed,$(TEST_MODE_REFERENCE),$(TEST_MODE_EQUIV_DIR)/spare_renamed/$(TOP).v,$(CHECK_SPARE_OPTIONS))
 	$(call check_must_fail,test-mode-equiv-spare-renamed,$(call test_mode_equiv_run,$(TEST_MODE_EQUIV_DIR)/spare_renamed),$(TEST_MODE_EQUIV_DIR)/spare_renamed.log,registers without a partner: 0 in the reference, 1 in the netlist)
+
+test-mode-equiv-spare-read: | test-mode-netlist-present test-mode-reference-present
+	@mkdir -p $(dir $(TEST_MODE_SPARE_READ))
+	$(call check_must_fail,test-mode-equiv-spare-read,$(call read_unused_spare,$(TEST_MODE_NETLIST),$(TEST_MODE_SPARE_READ)) \
+	  && $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-mode-equiv TEST_MODE_NETLIST=$(TEST_MODE_SPARE_READ) \
+	  TEST_MODE_DIR=$(TEST_MODE_DIR)/spare_read,$(TEST_MODE_EQUIV_DIR)/spare_read.log,$(spare_read_finding))
 
 # The project's functional equivalence, on the copy whose loads read the complement of test_mode
 # and so act in functional mode as in capture.
 equivalence-bad-test-mode: $(TEST_MODE_ON_INVERTED)
 	rm -rf $(TEST_MODE_EQUIV_DIR)/functional
-	-taskset -c $(TEST_MODE_CPUS) $(MAKE) --silent --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence PLACED_NETLIST=$(TEST_MODE_ON_INVERTED) EQ_DIR=$(TEST_MODE_EQUIV_DIR)/functional
+	-taskset -c $(TEST_MODE_CPUS) $(MAKE) --silent --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence PLACED_NETLIST=$(TEST_MODE_ON_INVERTED) \
+	  SYNTH_WORDS=$(TEST_MODE_REFERENCE) EQ_SPARE_TABLE=$(SPARE_TABLE) EQ_DIR=$(TEST_MODE_EQUIV_DIR)/functional
 	@$(call test_mode_equiv_differs,equivalence-bad-test-mode,$(TEST_MODE_EQUIV_DIR)/functional)
