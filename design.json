@@ -164,7 +164,9 @@
       "tests/cases/resets.stim",
       "tests/cases/resets.exp",
       "tests/cases/capture.stim",
-      "tests/cases/capture.exp"
+      "tests/cases/capture.exp",
+      "tests/cases/mincount.stim",
+      "tests/cases/mincount.exp"
     ],
     "plusargs": [
       "+test=workload",
@@ -177,7 +179,8 @@
       "+test=join +seed=4",
       "+test=tracker",
       "+test=resets +seed=5",
-      "+test=capture"
+      "+test=capture",
+      "+test=mincount"
     ]
   },
   "spec": "doc/plan.rst",

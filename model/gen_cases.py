@@ -765,6 +765,184 @@ def tracker():
     return case
 
 
+class TrackerLog(mpr.Model):
+    """The model, noting every spot with counts at each tracker run."""
+
+    def __init__(self, fifo_depth):
+        self.log = []
+        self.runs = 0
+        super().__init__(fifo_depth)
+
+    def core_reset(self, time):
+        super().core_reset(time)
+        self.tracker_data = 1
+
+    def configure(self, word, time):
+        if (word >> 16) & 0xFFF == mpr.ADDR_TRACKER_ENABLE:
+            self.tracker_data = word & 0xFFFF
+        super().configure(word, time)
+
+    def run_tracker(self):
+        seen = []
+        for spot in range(64):
+            counts = self.counts[spot]
+            total = sum(counts)
+            if not total:
+                continue
+            sum_x = sum(counts[i] * (i % 5 - 2) for i in range(25))
+            sum_y = sum(counts[i] * (i // 5 - 2) for i in range(25))
+            (cx, cy), (px, py) = self.centre[spot], self.position[spot]
+            low, high = mpr.x_limits(spot // 8)
+            would_move = (mpr.track_axis(sum_x, total, cx, px, self.filter_shift, low, high)[0] != cx
+                          or mpr.track_axis(sum_y, total, cy, py, self.filter_shift, 2, 253)[0] != cy)
+            seen.append((spot, total, would_move, [cx, cy], [px, py]))
+        super().run_tracker()
+        self.runs += 1
+        for spot, total, would_move, centre, position in seen:
+            self.log.append({"run": self.runs, "frame": len(self.frames), "data": self.tracker_data, "spot": spot, "count": total,
+                             "would_move": would_move, "updated": self.position[spot] != position, "moved": self.centre[spot] != centre})
+
+
+def mincount_check(case):
+    """Each point of the mincount run counted from the model, and its last frame against writes that act at once."""
+    log = case.model.log
+    early = mincount(early=True).model
+    off_runs = sorted({entry["run"] for entry in log if entry["frame"] == 4})
+    every = range(1, 1 << 21)
+    many = range(4, 1 << 21)
+
+    def spots(data, counts, run=None, frame=None, **state):
+        return len([entry for entry in log if entry["data"] in data and entry["count"] in counts and run in (None, entry["run"])
+                    and frame in (None, entry["frame"]) and all(entry[key] == value for key, value in state.items())])
+
+    lines = [
+        ("MIN_COUNT set, C = 1 at an edge, held", spots([3], [1], frame=1, would_move=True, updated=False)),
+        ("MIN_COUNT set, C = 2 at an edge, held", spots([3], [2], frame=1, would_move=True, updated=False)),
+        ("MIN_COUNT set, C = 3 at an edge, held", spots([3], [3], frame=1, would_move=True, updated=False)),
+        ("MIN_COUNT set, C >= 4 at an edge, moved", spots([3], many, frame=1, moved=True)),
+        ("MIN_COUNT cleared, C = 1 at an edge, moved", spots([1], [1], frame=2, moved=True)),
+        ("0x0002, C = 1 to 3 and C >= 4, none updated", spots([2], every, would_move=True, updated=False)),
+        ("0xFFFE, none updated", spots([0xFFFE], every, would_move=True, updated=False)),
+        ("0xFFFF, C = 3 held", spots([0xFFFF], [3], would_move=True, updated=False)),
+        ("0xFFFF, C = 4 moved", spots([0xFFFF], [4], moved=True)),
+        ("0xFFFD, C = 1 moved", spots([0xFFFD], [1], moved=True)),
+        ("lane 0 off, first run, cleared during it, C = 1 held", spots([3], [1], run=off_runs[0], would_move=True, updated=False)),
+        ("lane 0 off, second run, set during it, C = 1 moved", spots([1], [1], run=off_runs[1], moved=True)),
+        ("lane 0 off, third run, C = 1 held", spots([3], [1], run=off_runs[2], would_move=True, updated=False)),
+        ("after a core reset, C = 1 at an edge, moved", spots([1], [1], frame=6, moved=True)),
+    ]
+    words, early_words = case.model.frames[4].words, early.frames[4].words
+    differ = [spot for spot in range(64) if words[mpr.POSITION_FIRST + spot] != early_words[mpr.POSITION_FIRST + spot]]
+    lines.append(("positions in frame 4 that writes acting at once would change", len(differ)))
+    wrong = [entry for entry in log if entry["updated"] and (not entry["data"] & 1 or (entry["data"] & 2 and entry["count"] < 4))]
+    for text, number in lines:
+        print("  %-62s %3d spots" % (text, number))
+    if wrong or not all(number for _, number in lines):
+        sys.exit("mincount: a point of the run is not exercised, or a spot was updated against the rule")
+
+
+def edge_hits(case, spot, count, side, bin_number, centre=None):
+    """count photons at the edge column (side 0 right, 1 left) or edge row (2 below, 3 above) of a window."""
+    cx, cy = centre or case.model.centre[spot]
+    dx, dy = ((2, 0), (-2, 0), (0, 2), (0, -2))[side]
+    for index in range(count):
+        case.word((cx + dx) >> 5, photon_word(cx + dx, cy + dy, 64 * bin_number + 3 * index))
+
+
+def mincount(early=False):
+    case = Case("mincount", 60)
+    case.model = TrackerLog(DEPTH)
+    start(case)
+    tracker = mpr.ADDR_TRACKER_ENABLE
+
+    # MIN_COUNT set: C of 1 to 3 at an edge holds a window, C of 4 and more moves it as before. Each setting
+    # is followed by a write to another register with the opposite bit 1, which must leave MIN_COUNT alone.
+    case.step()
+    case.configure([(tracker, 0x0003), (mpr.ADDR_BIN_OFFSET, 0x0000)])
+    case.align(70)
+    case.wait_lanes()
+    for band in range(8):
+        for row, count in enumerate((1, 2, 3, 4, (5, 6, 7, 8, 11, 16, 24, 40)[band])):
+            edge_hits(case, 8 * band + row, count, (band + row) % 4, 8 * row + band)
+    frame_end(case)
+
+    # MIN_COUNT cleared: one count at an edge moves the windows that held
+    case.step()
+    case.configure([(tracker, 0x0001), (mpr.ADDR_BAND_ENABLE, 0xFF)])
+    case.align(70)
+    case.wait_lanes()
+    for band in range(8):
+        for row in range(3):
+            edge_hits(case, 8 * band + row, 1, (band + row + 1) % 4, 40 + row)
+    frame_end(case)
+
+    # bit 0 clear with MIN_COUNT set, then bits 2 to 15 set around both bits
+    case.step()
+    plan = (
+        (0x0002, ((5, 1), (6, 5), (7, 8))),
+        (0xFFFE, ((5, 2), (6, 6), (7, 3))),
+        (0xFFFF, ((5, 3), (6, 4))),
+        (0xFFFD, ((5, 1), (7, 1))),
+    )
+    for order, (data, hits) in enumerate(plan):
+        case.configure([(tracker, data)])
+        case.align(70)
+        case.wait_lanes()
+        for band in range(8):
+            for row, count in hits:
+                edge_hits(case, 8 * band + row, count, (band + row + order) % 4, 48 + 4 * order + row - 5)
+        if order < len(plan) - 1:
+            subframe_end(case)
+            case.wait_lanes()
+    frame_end(case)
+
+    # Lane 0 switched off writes TRACKER_ENABLE early in each tracker run, which takes effect at the next
+    # run. The spots are those of odd banks, whose engines update them in the second half of a run.
+    case.step()
+    defaults = [(spot, (default_centre(spot)[1] << 8) | default_centre(spot)[0]) for spot in range(64)]
+    case.configure([(tracker, 0x0003)] + defaults, gap=1)
+    case.idle(0, 4)
+    case.configure([(mpr.ADDR_BAND_ENABLE, 0xFE)])
+    case.align(70)
+    case.wait_lanes()
+    late = [[spot for spot in range(8 * band, 8 * band + 8) if mpr.bank_of(spot) % 2] for band in range(8)]
+    first = [spot for band in range(1, 8) for spot in late[band][:2]]
+    second = [spot for band in range(1, 8) for spot in late[band][2:]]
+    held = [spot for band in range(1, 8) for spot in range(8 * band, 8 * band + 8) if mpr.bank_of(spot) % 2 == 0][::2]
+    into_run = round(30 * CORE_PS / LANE_PS) + 2
+    for order, (spots, data) in enumerate(((first, 0x0001), (first + second, 0x0003))):
+        for index, spot in enumerate(spots):
+            edge_hits(case, spot, 1, (index + order) % 4, 60 + order, default_centre(spot))
+        case.align()
+        if early:
+            case.word(0, config_word(tracker, data))
+            case.align(20)
+        case.markers(SUBFRAME_END, range(1, 8))
+        if not early:
+            case.idle(0, into_run)
+            case.word(0, config_word(tracker, data))
+        case.align(96)
+        case.wait_lanes()
+    for index, spot in enumerate(held):
+        edge_hits(case, spot, 1, index % 4, 62, default_centre(spot))
+    case.align(10)
+    case.configure([(mpr.ADDR_BAND_ENABLE, 0xFF)])
+    case.align(70)
+    frame_end(case)
+
+    # a core reset clears MIN_COUNT
+    case.step()
+    case.core_reset_now()
+    case.wait_ns(400)
+    case.align(20)
+    case.markers(FRAME_END)
+    frame_end_guard(case)
+    for index, spot in enumerate(held):
+        edge_hits(case, spot, 1, index % 4, 63)
+    frame_end(case)
+    return case
+
+
 def resets():
     case = Case("resets", 60)
     start(case)
@@ -953,6 +1131,7 @@ RUNS = {
     "resets": resets,
     "saturate": saturate,
     "guard": guard,
+    "mincount": mincount,
 }
 
 
@@ -960,8 +1139,9 @@ RUNS = {
 DEPTH_RUNS = ("stall", "fullfifo", "holding", "saturate")
 
 # Runs whose stimulus or expectations follow the core period. guard sends with the period's own guards,
-# so it is written only for a faster grade, whose folder is named after its frequency.
-PERIOD_RUNS = ("workload", "join", "resets", "guard")
+# so it is written only for a faster grade, whose folder is named after its frequency. mincount places
+# writes a set number of core cycles into a tracker run.
+PERIOD_RUNS = ("workload", "join", "resets", "guard", "mincount")
 
 
 def main():
@@ -995,6 +1175,8 @@ def main():
         case = RUNS[name](arguments.depth) if name in DEPTH_RUNS else RUNS[name]()
         stimulus, expected = case.write(out)
         print("%-10s %3d frames %7d stimulus records %7d expectation records" % (name, len(case.model.frames), stimulus, expected))
+        if name == "mincount":
+            mincount_check(case)
 
 
 if __name__ == "__main__":

@@ -28,6 +28,14 @@ JOIN_SURE = 16
 CONFIG_MARGIN = 60
 COUNTER_MARGIN = 10
 
+# A TRACKER_ENABLE write that an off or discarding lane 0 sends near a barrier may be read on either
+# side of the tracker's start, and a frame barrier may wait up to 64 core cycles for lanes to join.
+TRACKER_MARGIN = 10
+JOIN_WAIT = 30
+
+# MIN_COUNT: the least C that updates a spot while the bit is set
+MIN_COUNT = 4
+
 # Row weights of the floor pattern: rows 6 and 7 get 1.38 times the photons.
 FLOOR_BOUNDS = [100, 200, 300, 400, 500, 600, 738, 876]
 
@@ -182,6 +190,9 @@ class Model:
         self.bin_offset = 0
         self.filter_shift = 2
         self.tracker_enable = 1
+        self.min_count = 0
+        self.tracker_writes = []
+        self.last_barrier = None
         self.clear_histograms()
         self.clear_counts()
         self.frame_number = 0
@@ -298,9 +309,22 @@ class Model:
         elif address == ADDR_FILTER_SHIFT:
             self.filter_shift = data & 3
         elif address == ADDR_TRACKER_ENABLE:
+            if (data & 1, (data >> 1) & 1) != (self.tracker_enable, self.min_count):
+                self.tracker_writes = [write for write in self.tracker_writes if time - write < 2 * JOIN_WAIT] + [time]
+                self.check_tracker_race()
             self.tracker_enable = data & 1
+            self.min_count = (data >> 1) & 1
         else:
             self.count_reserved(time)
+
+    def check_tracker_race(self):
+        if self.last_barrier is None:
+            return
+        barrier_time, kind = self.last_barrier
+        after = JOIN_WAIT if kind == FRAME_END else TRACKER_MARGIN
+        for write in self.tracker_writes:
+            if barrier_time - TRACKER_MARGIN < write < barrier_time + after:
+                raise ModelError("tracker enable write at %d races the tracker's start at %d" % (write, barrier_time))
 
     def count_reserved(self, time):
         self.note_counter(time)
@@ -369,6 +393,8 @@ class Model:
         admitted = [lane for lane in self.lanes if lane.state == "admitted"]
         if len({lane.waiting for lane in admitted}) > 1:
             self.flags |= FLAG_MISMATCH
+        self.last_barrier = (time, kind)
+        self.check_tracker_race()
         self.run_tracker()
         if kind == FRAME_END:
             for event in self.counter_events:
@@ -395,6 +421,10 @@ class Model:
             if unsure and any(counts[i] for i in range(25) if i != 12):
                 raise ModelError("spot %d mixes unsure and off-centre photons" % spot)
             if not self.tracker_enable or total + unsure == 0:
+                continue
+            if self.min_count and total < MIN_COUNT:
+                if total + unsure >= MIN_COUNT:
+                    raise ModelError("spot %d may or may not reach the minimum count" % spot)
                 continue
             if total == 0 and not self.count_surely[spot] and self.position[spot] != [128 * c for c in self.centre[spot]]:
                 raise ModelError("spot %d may or may not be updated" % spot)
@@ -604,6 +634,18 @@ def self_test():
         position = model.frames[1].words[POSITION_FIRST + 9]
         expect(position & 0x7FFF == 128 * cx + 2 * 8, "x position of spot 9: %d" % (position & 0x7FFF))
         expect(model.frames[1].words[0] == (0xF0 << 56) | 1, "header of frame 1")
+
+    # MIN_COUNT: C of 3 at an edge column holds the window, C of 4 moves it
+    for data, count, moved in ((0x0001, 1, 1), (0x0003, 3, 0), (0x0003, 4, 1), (0xFFFD, 1, 1)):
+        model = Model()
+        items = [(lane, 0, marker_word(FRAME_END), None) for lane in range(8)]
+        items.append((0, 800, config_word(ADDR_TRACKER_ENABLE, data), None))
+        cx, cy = default_centre(9)
+        items += [(1, 810 + index, photon_word(cx + 2, cy, 0), None) for index in range(count)]
+        items += [(lane, 900, marker_word(FRAME_END), None) for lane in range(8)]
+        model.run(items, [], 0)
+        position = model.frames[1].words[POSITION_FIRST + 9]
+        expect((position >> 32) & 0xFF == cx + moved, "TRACKER_ENABLE %04x, C %d: cx %d" % (data, count, (position >> 32) & 0xFF))
 
     for text in failures:
         print("FAIL", text)
