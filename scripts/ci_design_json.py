@@ -10,9 +10,10 @@ from pathlib import Path
 TOP = "saharsa_mpr"
 
 # The grade's cases that follow the core period stand in their own folder of tests/cases, and it adds
-# one run of its own.
+# one run of its own. Release 1.4 adds the mincount run. The grade's bench is then at sign-off's bound
+# of twelve runs, so its mincount run stands as an extra bench in signoff/saharsa_mpr_1200mhz.toml.
 GRADES = {
-    "design.json": {"core_ns": 0.941, "sdc": "constraints/func.sdc", "folder": None, "runs": []},
+    "design.json": {"core_ns": 0.941, "sdc": "constraints/func.sdc", "folder": None, "runs": ["+test=mincount"]},
     "design_1200mhz.json": {"core_ns": 0.833, "sdc": "constraints/func_1200mhz.sdc", "folder": "1200mhz", "runs": ["+test=guard"]},
 }
 

@@ -205,3 +205,11 @@ built = "build/views/sdc/saharsa_mpr.capture.sdc"
 [[rebuilt]]
 committed = "handoff/1.4/spare_cells.csv"
 built = "build/views/spare_cells.csv"
+
+# Release 1.4's mincount run at the grade's core period. The grade's design JSON holds sign-off's
+# bound of twelve runs (the eleven of the specification's grade and guard), so this run stands as an
+# extra bench, which coverage and mutants run; make bench-1200mhz runs it with the others.
+[[extra_bench]]
+top = "saharsa_mpr_tb"
+files = ["tb/saharsa_mpr_tb.sv"]
+plusargs = ["+test=1200mhz/mincount"]
