@@ -439,7 +439,7 @@ Where requests meet
    * - configuration write against photons
      - as in Configuration registers
    * - configuration write against the tracker
-     - configuration words behind a marker are read after the barrier is released, so the tracker never sees a window change in its run
+     - configuration words behind a marker on an admitted lane 0 are read after the barrier is released, so the tracker never sees a window change in its run. An off or discarding lane 0 can write ``TRACKER_ENABLE`` during a run, and the write takes effect at the next run
    * - markers against photons
      - photons before a marker in a lane's stream are counted before the tracker runs, those after it in the next subframe
    * - a control word meeting a full FIFO
