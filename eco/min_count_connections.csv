@@ -4,13 +4,13 @@
 # new is created by the ECO. Sized from release 1.3's routed netlist (doc/plan.rst, "Release 1.4:
 # the ECO's cells"); the ECO stage and the netlist copies of the own checks read this table.
 instance,pin,net,new,kind,function
+spare_c06_r1_inv_1,A,eco_min_count_n,0,spare,
+spare_c06_r1_inv_1,Y,eco_min_count,1,spare,held MIN_COUNT
 spare_c06_r1_aoi22_7,A1,_042895_,0,spare,MIN_COUNT write enable (address 0x083 and config_valid)
-spare_c06_r1_aoi22_7,A2,_012380_,0,spare,complement of config_data[1] from lane 0
+spare_c06_r1_aoi22_7,A2,net1810,0,spare,config_data[1] from lane 0 as buffered for the configuration registers
 spare_c06_r1_aoi22_7,B1,_042896_,0,spare,complement of the write enable
-spare_c06_r1_aoi22_7,B2,eco_min_count_n,0,spare,held MIN_COUNT (complement)
-spare_c06_r1_aoi22_7,Y,eco_min_count_next,1,spare,MIN_COUNT before the reset
-spare_c06_r1_inv_1,A,eco_min_count_next,0,spare,
-spare_c06_r1_inv_1,Y,eco_min_count_next_n,1,spare,
+spare_c06_r1_aoi22_7,B2,eco_min_count,0,spare,
+spare_c06_r1_aoi22_7,Y,eco_min_count_next_n,1,spare,complement of MIN_COUNT before the reset
 spare_c06_r1_nor2_5,A,net4123,0,spare,core reset (synchronized)
 spare_c06_r1_nor2_5,B,eco_min_count_next_n,0,spare,
 spare_c06_r1_nor2_5,Y,eco_min_count_d,1,spare,MIN_COUNT register input with the synchronous reset

@@ -29,9 +29,10 @@ engines 1 to 3 trade an AND5 input for a NAND2 input.
 The register and its run copy take the two spare flops (``DFFHQNx1``, QN alone), each storing
 the true value:
 
-- ``u_config.min_count``: ``D = ~rst & (we ? data[1] : q)``, one AOI22 (the write enable, its
-  complement and the complement of lane 0's ``config_data[1]`` are nets of 1.3), one inverter
-  and one NOR2 with the synchronized core reset.
+- ``u_config.min_count``: ``D = ~rst & (we ? data[1] : q)``, one inverter on the flop's QN, one
+  AOI22 (the write enable, its complement and the copy of lane 0's ``config_data[1]`` that a
+  buffer takes to the configuration registers are nets of 1.3) and one NOR2 with the synchronized
+  core reset.
 - ``u_tracker.run_min_count``: ``D = start ? min_count : q``, one AOI22 on the tracker start and
   its complement, which ``run_enable`` already reads.
 - ``m = run_min_count & ~test_mode``: one NOR2 on a leaf of the ``test_mode`` tree and one
@@ -58,3 +59,11 @@ zero-test inputs). This is under the plan's 20 to 40 gates because the trees alr
 low bits' term, and every island holds what it is given, so no threshold was needed and no cell
 is added. Both flops are sinks of the ``core_clk`` tree already (leaves ``clknet_leaf_167`` and
 ``clknet_leaf_155``), so the tree does not change.
+
+A first cut read the complement of ``config_data[1]`` at its flop's QN instead (``_012380_``).
+That flop stands in lane 0's reader, 116 um west of island ``c06_r1``, so the ECO's first layout
+(DEF ``769c4205``) broke the slew limit on that net at SS in all three modes, the one failure of
+its sign-off (``electrical``, 0.353 ns at ``spare_c06_r1_aoi22_7/A2`` against 0.32 ns, and
+0.348 ns at the net's own loads). The table now takes the true bit from ``net1810``, the buffered
+copy that ends 5 um from the island, and moves the inverter from the AOI22's output to the
+flop's QN, so the cells are the same 16.
