@@ -7,10 +7,10 @@ TOP    ?= saharsa_mpr
 PYTHON ?= python3
 
 # DATABASE
-# The routed database once it exists, with parasitics extracted here. Before that the placed or
+# Release 1.4's routed ECO database once it exists, with parasitics extracted here. Before that the placed or
 # clocked one, with parasitics estimated from the placement.
 CHECK_DIR        ?= build/checks
-CHECK_FINAL_DIR  ?= build/layout/final
+CHECK_FINAL_DIR  ?= $(ECO_LAYOUT_DIR)/final
 CHECK_CTS_DIR    ?= build/layout/4_cts
 CHECK_PLACED_DIR ?= build/layout/3_place
 CHECK_START_DEF  ?= build/layout/2_scan/$(TOP).def

@@ -156,7 +156,7 @@ name = "test_mode_loads_on_scan_en"
 build = "make fault-test-mode-on-scan-en"
 command = "make capture-sim"
 says = "capture_sim: FAIL"
-needs = ["build/layout_1.4/final/saharsa_mpr.v"]
+needs = ["build/layout_1.4/final/saharsa_mpr.v", "build/views/spare_cells.csv"]
 
 # The same loads moved in the synthesized netlist of 1.4's RTL: onto scan_en the capture run fails in gate
 # simulation of that netlist, onto the complement of test_mode its functional comparison with
