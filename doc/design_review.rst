@@ -182,3 +182,43 @@ Release 1.3 closes the same block at a 1.2 GHz core clock (0.833 ns) on one drop
      - low
      - The grade's figure binds; the plan quotes 2.67% as the upper estimate.
      - the grade's sign-off of 1.2's layout (2.61%, run 030) and of 1.3 (run 032), *est.*
+
+Release 1.4 plan review
+-----------------------
+
+Release 1.4 adds ``MIN_COUNT`` (bit 1 of ``TRACKER_ENABLE``) as a metal-only ECO on release 1.3's routed layout. The review read the requirements, the plan with its release 1.4 part, the register map and tracker rules, the configuration, tracker and engine RTL, the spare-cell settings and table, the project's scan and capture scripts, the locked cases and both sign-off configurations. The reason's arithmetic (q = 32, d = 256, a step of 64 and ``|e| = 64`` at a filter shift of 2), the width of C (21 bits, so ``C[20:2] != 0`` is exactly C >= 4), the locked cases (0x083 written with 0x0000 and 0x0001 only), the spare flops' clock (``core_clk`` in the middle rows), the single test-mode gate, the frozen keep list without ``logic``, and a ``mincount`` run beside the locked bench held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - The shift, capture and four-state simulations keep every cell that they do not leave out, and stop on a kept flop without a scan input. A used spare flop is such a flop, and a used gate with an input left on its island's tie net reads a cell that the checks drop.
+     - high
+     - The checks read the spare table of 1.4, leave out exactly its unused spares (a tie cell stays while its net feeds a kept cell), accept the two used spare flops as plain flops by name (``eco/min_count_registers.csv``), since a metal-only change cannot add a scan flop, and stop on any other plain flop and on a kept cell that reads an unused spare.
+     - ``check-scan``, ``check-xprop``, ``capture-sim`` and ``test-mode-equiv`` on the ECO netlist, each with a renamed spare flop and a kept cell on an unused spare's output as bad inputs (run 034)
+   * - M2
+     - With lane 0 off or discarding, lanes 1 to 7 reach a subframe barrier and the tracker runs, while lane 0 still executes its configuration words. A write of 0x083 during the run would split it: spots past stage 0 use C not zero and later ones C >= 4.
+     - high
+     - The tracker takes a run copy of the bit at the start of a run, beside its copy of bit 0 (the second spare flop and an AOI22 as the hold mux).
+     - the ``mincount`` run, in which an off lane 0 clears and sets the bit during runs and each write acts from the next run (run 034)
+   * - M3
+     - The equivalence tool pairs registers by name, and the project's recipes fail unless every register is paired. The reference names the RTL register and the netlist a spare flop, and renaming the instance in the database would break the frozen placement, tree and zero goals.
+     - medium
+     - The equivalence copies rename each used spare flop to its register's synthesized name. The proof against 1.3 takes the run copy's flop out of a copy and holds its QN net at 1, so ``MIN_COUNT`` reads 0.
+     - the test-mode equivalence on the ECO netlist; ``make eco-equiv-1.3`` (21,220 registers paired) and its bad input with the net at 0 (run 034)
+   * - M4
+     - The RTL tests only ``divisor != 0``. A 19-input OR of two-input spares would cost about 18 gates an engine, while an island holds six two-input gates and about five islands lie within 30 um of the tracker. Each low divisor bit also gains a load on tracker paths, the largest class of misses at 0.833 ns on 1.2's layout.
+     - high
+     - The ECO was sized from 1.3's routed netlist before the stage was written. Bits 0 and 1 enter each engine's zero tree at one cell, so the low bits' term is gated with the run copy at two gates an engine. 16 spare cells in 7 named islands, and the touched nets were timed at 0.833 ns on global routes before the detailed route.
+     - the sizing in run 034's record; the ECO stage's timing of the touched nets; both grades' sign-offs (run 034)
+   * - M5
+     - Three planted faults patch ``rtl/`` and build nothing. With 1.4's RTL kept only as a patch applied to a copy, the bench would read the copy, pass with each fault in place, and the ``faults`` check would fail at release.
+     - high
+     - ``rtl/`` holds 1.4's RTL. make applies ``eco/min_count.patch`` in reverse to a copy for 1.3's synthesis, which is byte for byte 1.3's netlist, so the layout rebuilds to DEF ``c6570607``.
+     - the planted faults of both configurations; the rebuild's sha256 check in the ECO stage (run 034)
