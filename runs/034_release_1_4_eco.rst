@@ -67,3 +67,86 @@ its sign-off (``electrical``, 0.353 ns at ``spare_c06_r1_aoi22_7/A2`` against 0.
 0.348 ns at the net's own loads). The table now takes the true bit from ``net1810``, the buffered
 copy that ends 5 um from the island, and moves the inverter from the AOI22's output to the
 flop's QN, so the cells are the same 16.
+
+The ECO stage
+-------------
+``make -f flow/flow.mk metal-eco LAYOUT_CPUS=0-7 LAYOUT_THREADS=8`` on the rebuilt 1.3 database
+(commit 08e02ad for the stage, the corrected table of commit 435cfec), 10 minutes with the
+reports and the GDS::
+
+    ECO: 54 pins connected, 37 nets touched
+    ECO: 455784 instances, none added, removed, resized, moved or turned
+    eco_netlist: PASS, the ECO netlist is the start netlist with the table applied
+
+The incremental route left no violation (empty ``drc.rpt``). Final DEF sha256
+``23224024b330e3d99acb56eecdb805fd00ac02cdf4098cf7ae058d8b276c7e09``. The stage times the touched
+nets in every scene at the layout's core period (0.833 ns), first on global routes and then on
+the routed wires, in ps:
+
+=====================================  ==============  ==============
+worst path through a touched net       global route    routed
+=====================================  ==============  ==============
+setup, func SS (``_019876_``, engine   +21.6           +25.2
+3's divisor bit 0)
+hold, func FF and shift/capture FF     +23.9           +23.7
+(``_020048_``, engine 2's bit 0)
+hold, func SS and shift/capture SS     +59.9           +59.5
+=====================================  ==============  ==============
+
+The design's worst figures did not move in the flow's timer: slow setup +22.5, fast hold +10.65,
+shift and capture hold +9.13 (SS) and +9.78 (FF), as at 1.3's final stage.
+
+Sign-off
+--------
+Whole sign-offs in this work tree, each with ``--record`` (recorded in commit c87fbdd):
+
+- ``SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: antenna, levels, record`` (44 minutes)
+- ``SIGNOFF PASS saharsa_mpr_1200mhz: 31 passed; not applicable: antenna, levels, record``
+
+``frozen`` passes 7 of 7 against 1.3's routed DEF (base layers, placement, clock tree, ports, pins,
+pin order, outline) with 37 nets rerouted, and the goals of zero cells added, removed, moved and
+resized hold. ``equiv`` proves the ECO netlist equal to the synthesis of 1.4's RTL, and ``rtl``
+compares it with 1.4's RTL (155 of 64,397 points rest on random cycles, the tracker engines'
+sums, as in 1.3).
+
+======================================  =================  =================  =================
+figure                                  1.3 (run 032)      1.4 at 1.0625 GHz  1.4 at 1.2 GHz
+======================================  =================  =================  =================
+setup, worst (func SS)                  +33.4 ps both      +33.4 ps           +29.0 ps
+hold, func FF / shift FF / capture FF   +10.5 ps           +10.5 ps           +10.5 ps
+hold, worst (shift and capture SS)      +9.4 ps            +9.5 ps            +9.5 ps
+IR drop VDD / VSS *est.*                2.30/2.20% (spec)  2.30% / 2.20%      2.52% / 2.44%
+                                        2.52/2.44% (grade)
+power on the workload, TT *est.*        115.0 / 125.5 mW   115.0 mW           125.5 mW
+throughput per 1,000 core cycles        3,200 / 2,833      3,200              2,833
+cells after routing, SLVT share         73,404, 8.29%      73,404, 8.29%      the same layout
+registers                               20,858             20,860             the same
+clock-pin slew at TT                    37.5 ps            37.5 ps            37.5 ps
+coverage, lines / branches              99.1% / 99.1%      99.1% / 99.1%      99.1% / 99.1%
+mutants, all / control                  28/30, 17/20       28/30, 17/20       28/30, 17/20
+======================================  =================  =================  =================
+
+In the 1.2 GHz grade the worst setup path is now engine 3's divisor bit 0 (``_019876_``) into its
+y divider's remainder, at +29.0 ps: the bit's net trades an AND5 input for a NAND2 input 8 um
+away and was routed again. At 1.0625 GHz the worst path stays lane 0's FIFO word into
+``drop_backlog`` (+33.4 ps).
+
+Own checks on the ECO layout (``build/layout_1.4``):
+
+=====================================  ===========================================================
+check                                  result
+=====================================  ===========================================================
+``make checks``                        9 passed, 0 failed: core_clk 316.2 / 34.2 ps (SS), dsp_clk
+                                       127.9 / 1.8 ps, lane 3's capture insertion 114.6 ps, Gray
+                                       427.0 / 94.0 ps, SLVT 8.29%, outline and pins as 1.1's LEF,
+                                       scan shift and four-state run with 662 unused spares left out
+                                       and 16 kept, views in a parent (3,896 figures, worst 0.798
+                                       ps), and ``eco-equiv-1.3`` (21,220 registers paired)
+``make checks-bad``                    17 passed, 0 failed, each on its bad input
+``make test-mode-checks``              10 passed, 0 failed
+test-net limit check                   220.9 ps at SS against 320 ps
+lane capture table                     every figure as in 1.3; ``doc/lane_capture.rst`` unchanged
+=====================================  ===========================================================
+
+Not run in this work tree: the ``--release`` runs of both configurations. They follow on a clean
+clone of the release commit.
