@@ -1,6 +1,169 @@
 Saharsa-MPR release notes
 =========================
 
+Release 1.4
+-----------
+
+Release 1.4 adds ``MIN_COUNT``, bit 1 of ``TRACKER_ENABLE`` (0x083, reset 0): while it is 1, a spot is updated only when its subframe count is at least 4, so a single dark count no longer moves a window. It is a metal-only ECO on release 1.3's routed layout. Spare cells placed in 1.2 and 1.3 are connected and the touched nets routed again, and no cell is added, removed, moved or resized, fill and taps included. Only metal and via masks change from 1.3. With the bit at its reset value the block behaves as 1.3. The plan ("Release 1.4") gives the reason and the sizing, and review rows M1 to M5 the findings.
+
+Release record
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Commit of the release
+     - c87fbdd
+   * - RTL
+     - ``rtl/`` of 1.4 (commit 33f957a); ``eco/min_count.patch`` taken out again gives 1.3's RTL, whose synthesis is byte for byte 1.3's (63,029 cells)
+   * - Layout
+     - release 1.3's layout rebuilt exactly (DEF ``c6570607``) and the ECO of run 034, final DEF sha256 ``23224024b330e3d99acb56eecdb805fd00ac02cdf4098cf7ae058d8b276c7e09``
+   * - Whole sign-offs on that layout, last lines
+     - ``SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: antenna, levels, record`` and ``SIGNOFF PASS saharsa_mpr_1200mhz: 31 passed; not applicable: antenna, levels, record`` (run 034, each with ``--record``)
+   * - Project's checks (``make checks``, ``make checks-bad``)
+     - 9 passed and 17 passed, 0 failed (run 034)
+   * - Test-mode checks (``make test-mode-checks``)
+     - 10 passed, 0 failed (run 034)
+   * - ``make signoff`` on a clean clone of c87fbdd, and ``signoff run ... --release`` of both configurations
+     - not yet made
+   * - Items in ``tb/pending``
+     - none
+
+The change
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - What it is
+     - Where it is checked
+   * - ``MIN_COUNT``
+     - the register bit with its write and synchronous reset; its run copy, taken at the tracker's start beside bit 0's; each engine's update condition ``tracker_enable & (MIN_COUNT ? C[20:2] != 0 : C != 0)``; the run copy reads 0 while ``test_mode`` is 1
+     - the ``mincount`` run in both grades (C = 1 to 3 held and 4 or more moved, the bit cleared again, bit 0 clear, bits 2 to 15 ignored, writes by an off lane 0 during a run acting from the next run); sign-off's ``equiv`` and ``rtl``
+   * - the ECO's cells
+     - 16 spare cells in 7 islands (2 ``DFFHQNx1``, 2 ``AOI22x1``, 3 ``INVx2``, 2 ``NOR2x1``, 7 ``NAND2x1``), 54 pin connections, 8 of them moving the four engines' zero-test inputs; 37 nets routed again (``eco/min_count_connections.csv``)
+     - the ECO stage's own stop on any changed instance; sign-off's ``frozen`` (7 of 7) and the goals of zero cells added, removed, moved and resized
+   * - the own checks
+     - leave out exactly the unused spares of the 1.4 spare table, accept the two used spare flops as plain flops by name, and stop on a kept cell that reads an unused spare
+     - ``make checks-bad`` and ``make test-mode-checks``, with a renamed spare flop and a cell on an unused spare's output as bad inputs
+   * - nothing changes at the bit's reset value
+     - the ECO netlist with the run copy's flop taken out and its QN net at 1 is equivalent to 1.3's routed netlist in every mode
+     - ``make eco-equiv-1.3`` (21,220 registers paired) and ``make eco-equiv-1.3-bad``
+
+Figures
+~~~~~~~
+
+From the sign-offs and own checks of run 034. SRAM paths and power are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 1.4 at 1.0625 GHz
+     - 1.4 at 1.2 GHz
+   * - setup, worst: func SS / shift SS / capture SS
+     - +33.4 / +337.4 / +337.4 ps
+     - +33.4 / +337.4 / +337.4 ps
+     - +29.0 (engine 3's divisor bit 0 into its y divider) / +337.4 / +337.4 ps
+   * - hold, worst: func FF / shift FF / capture FF
+     - +10.5 / +10.5 / +10.5 ps
+     - +10.5 / +10.5 / +10.5 ps
+     - the same
+   * - hold, worst of all: shift and capture SS
+     - +9.4 ps
+     - +9.5 ps
+     - the same
+   * - throughput on the workload
+     - 3,200 / 2,833
+     - 3,200
+     - 2,833 (goal 2,830)
+   * - power on the workload, TT
+     - 115.0 / 125.5 mW
+     - 115.0 mW
+     - 125.5 mW
+   * - IR drop, VDD / VSS
+     - 2.30% / 2.20%, 2.52% / 2.44%
+     - 2.30% / 2.20%
+     - 2.52% / 2.44%
+   * - cells after routing / SLVT share / registers
+     - 73,404 / 8.29% / 20,858
+     - 73,404 / 8.29% / 20,860
+     - the same layout
+   * - core_clk insertion / skew, SS
+     - 316.2 / 34.2 ps
+     - 316.2 / 34.2 ps
+     - the same layout
+   * - lane 3 capture insertion / Gray pointer delay, SS
+     - 114.6 / 427.0 ps
+     - 114.6 / 427.0 ps
+     - the same layout
+
+Views
+~~~~~
+
+``make views LAYOUT_DIR=build/layout_1.4`` writes the views of the ECO layout, and ``make handoff`` copies them into ``handoff/1.4``, where both configurations' ``rebuilt`` entries compare them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``handoff/1.4``
+     - sha256
+   * - abstract (equal to 1.1's, 1.2's and 1.3's)
+     - ``lef/saharsa_mpr.lef``
+     - ``14b66bc1793c8a4232b13b8d2f90434c55d079c13913150cf6873e255af0f2ae``
+   * - timing, functional, SS (both grades)
+     - ``lib/saharsa_mpr_slow.lib``
+     - ``5d8b41e98ef26a8d54eae32d7a08c52a57f5946239c460b2651f8d3c61f3d0b6``
+   * - timing, functional, TT (both grades)
+     - ``lib/saharsa_mpr_typical.lib``
+     - ``dc21a1405edd451625f2c36572bc42e01579dd54729145051a03d68204e1f8d3``
+   * - timing, functional, FF (both grades)
+     - ``lib/saharsa_mpr_fast.lib``
+     - ``51ed9a7024d4b024b9fb024a61417cdfca83f36b0c37f9286f3e69c407fab3d3``
+   * - timing, shift, SS
+     - ``lib/saharsa_mpr_shift_slow.lib``
+     - ``4793d47831c8ed355dc4c9ed73bc3fa7fbea878f14815f955981d8e2d3a1088a``
+   * - timing, shift, FF
+     - ``lib/saharsa_mpr_shift_fast.lib``
+     - ``53f849c64c5de33e5f84718df36ce74ad789eaca308ca51eb17c645e106591c8``
+   * - timing, capture, SS
+     - ``lib/saharsa_mpr_capture_slow.lib``
+     - ``da4c09208c4f366074132554834dbeb8e8c89e1c9de793a9ee63254adf612074``
+   * - timing, capture, FF
+     - ``lib/saharsa_mpr_capture_fast.lib``
+     - ``07023af0ff35c2b6cf48ec97b77f8aa4717a4802567f3ac5b0622e6235391693``
+   * - constraints, functional mode at 1.0625 GHz, standalone
+     - ``sdc/saharsa_mpr.func.sdc``
+     - ``6b8313e5dd34f6c6fa37f04941055a4287aa3f55a8c74fe7b4aea216ba4f7b96``
+   * - constraints, functional mode at 1.2 GHz, standalone
+     - ``sdc/saharsa_mpr.func_1200mhz.sdc``
+     - ``0ec7344624a5886182e21b81cc0ae33954c61b5a8be1788094cbcc78e5cff0f7``
+   * - constraints, shift mode, standalone
+     - ``sdc/saharsa_mpr.shift.sdc``
+     - ``904349ef6065620e93e31be4766514522d7385d698bfe9cda53ec0186fd1438e``
+   * - constraints, capture mode, standalone
+     - ``sdc/saharsa_mpr.capture.sdc``
+     - ``98e3c2db18e42af761debff696b8f2f94860ccd1719e6bc38bcce730f4c446bc``
+   * - spare-cell table, with the net that each used spare drives
+     - ``spare_cells.csv``
+     - ``fa9d3b2e1d7257c47cdab3fe5e320bbf859a850a435cddbf3f1b63c095b03d2a``
+
+The GDS, netlists and SPEF of the layout are written by ``make views`` and not committed. The GDS differs from 1.3's in metal and via layers alone, which sign-off's ``frozen`` (``base_layers``) judges on the database.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The two spare flops that hold ``MIN_COUNT`` and its run copy are not scanned, and the bit reads 0 in test mode, so scan does not test its path into the engines.
+- In the 1.2 GHz grade the ``mincount`` run is an extra bench of the configuration, because the grade's bench has sign-off's bound of twelve runs; sign-off's ``bench`` check does not run it, and a release leaves it out.
+- A write of ``TRACKER_ENABLE`` within a few lane clocks of a barrier can fall on either side of a tracker run's start; the cases keep such writes 10 lane clocks from a barrier (30 from a frame barrier).
+- Hold is the thinnest margin: +9.5 ps (shift and capture, SS) and +10.5 ps at FF in every mode.
+- The limitations of 1.3 on capture (review finding E5), mutant survivors 29 and 104, and the SRAM's typical-only view stand.
+
 Release 1.3
 -----------
 
