@@ -347,7 +347,7 @@ Spare cells
 
 Releases 1.2 and 1.3 hold 55 islands of spare cells for a later metal-only ECO, on a grid over the standard-cell area and outside the lane capture fences. Each island has 12 regular-Vt cells: inverters, NAND2, NOR2, AOI22, OAI22, XOR2, a buffer, a plain flop (``DFFHQNx1``) and the tie cell that holds every spare input low. Their outputs are open. Every spare instance is named with the prefix ``spare_``. The plan (Spare cells) gives the grid and the choice of cells.
 
-``handoff/1.3/spare_cells.csv`` lists every spare instance with its cell, island, placement (x and y in um, orientation) and, for a flop, the clock port whose tree reaches it. The views note (Spare-cell table) describes the columns and how the clock is found.
+``handoff/1.4/spare_cells.csv`` lists every spare instance with its cell, island, placement (x and y in um, orientation), for a flop the clock port whose tree reaches it, and, for a spare that release 1.4's ECO uses, the net that it drives (16 cells). A later ECO takes only spares whose ``drives`` column is empty. The views note (Spare-cell table) describes the columns and how the clock is found.
 
 Each spare flop's clock pin is a leaf of the clock tree of its region, on ``core_clk`` or a lane clock, so a register that an ECO builds from it sits on a balanced tree. No island falls in the small ``dsp_clk`` region, so release 1.3 adds a spare flop of its own, with its tie cell, on ``dsp_clk`` in the histogram port region and one on each lane clock in that lane's FIFO region, outside the capture fences (``spare_dsp_clk_*``, ``spare_lane_clk0_*`` to ``spare_lane_clk7_*``). In 1.2 a fix that needs a new ``dsp_clk`` register cannot be made in metal alone; in 1.3 it can.
 
@@ -410,7 +410,7 @@ The 12 SRAMs are the kit's ``fakeregfile_128x64`` (1R1W, 128 x 64, bit write mas
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout into ``build/views``, and ``make check-views`` times the block in a small parent from its LEF and Liberty against the block's own timing, in all three modes and, in functional mode, under each grade's core clock. ``make handoff`` keeps the LEF, Liberty and block constraint files of release 1.3, with each grade's functional SDC, and its spare-cell table in ``handoff/1.3``. Release 1.0's LEF and Liberty files stay in ``handoff/lef`` and ``handoff/lib``, release 1.1's in ``handoff/1.1`` and release 1.2's in ``handoff/1.2``. The hand-off views note (Hand-off views) describes each view, the conventions of the timing model and the check in detail.
+``make views`` writes the hand-off views of the final layout into ``build/views``, and ``make check-views`` times the block in a small parent from its LEF and Liberty against the block's own timing, in all three modes and, in functional mode, under each grade's core clock. ``make handoff`` keeps the LEF, Liberty and block constraint files of release 1.4, with each grade's functional SDC, and its spare-cell table in ``handoff/1.3``. Release 1.0's LEF and Liberty files stay in ``handoff/lef`` and ``handoff/lib``, release 1.1's in ``handoff/1.1`` and release 1.2's in ``handoff/1.2``. The hand-off views note (Hand-off views) describes each view, the conventions of the timing model and the check in detail.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-The block is handed to chip integration as a hard macro. ``make views`` writes every view from the final database of the layout flow into ``build/views``, and ``make check-views`` times the block in a small parent from its LEF and Liberty and compares the result with the block's own timing. The LEF, the Liberty files, the block constraints and the spare-cell table of release 1.3 are also kept in ``handoff/1.3``, where both sign-off configurations compare them with the ones just built. Release 1.0's LEF and Liberty files stay in ``handoff/lef`` and ``handoff/lib``, release 1.1's in ``handoff/1.1`` and release 1.2's in ``handoff/1.2``. Release 1.3 serves two grades, the specification's core clock of 1.0625 GHz and 1.2 GHz: one Liberty set serves both, since the block's timing at its pins does not depend on the core period, and each grade has its own standalone functional SDC, ``saharsa_mpr.func.sdc`` and ``saharsa_mpr.func_1200mhz.sdc``.
+The block is handed to chip integration as a hard macro. ``make views`` writes every view from the final database of the layout flow into ``build/views`` (for release 1.4, ``make views LAYOUT_DIR=build/layout_1.4``, the ECO layout), and ``make check-views`` times the block in a small parent from its LEF and Liberty and compares the result with the block's own timing. The LEF, the Liberty files, the block constraints and the spare-cell table of release 1.4 are also kept in ``handoff/1.4``, where both sign-off configurations compare them with the ones just built. Release 1.0's LEF and Liberty files stay in ``handoff/lef`` and ``handoff/lib``, release 1.1's in ``handoff/1.1`` and release 1.2's in ``handoff/1.2``. Release 1.3 serves two grades, the specification's core clock of 1.0625 GHz and 1.2 GHz: one Liberty set serves both, since the block's timing at its pins does not depend on the core period, and each grade has its own standalone functional SDC, ``saharsa_mpr.func.sdc`` and ``saharsa_mpr.func_1200mhz.sdc``.
 
 ``LAYOUT_DIR`` and ``VIEWS_DIR`` select another final database and folder, as in ``make views LAYOUT_DIR=build/other/layout VIEWS_DIR=build/other/views``, with the same rules (``FINAL_DEF`` may be given instead of ``LAYOUT_DIR``). The target never starts a layout stage. It takes the final DEF as it stands and stops if that file is missing.
 
@@ -324,7 +324,7 @@ What the check leaves out:
 Spare-cell table
 ----------------
 
-``scripts/spare_table.tcl`` writes ``spare_cells.csv`` from the final DEF (``make spare-table``, and ``make views``). Its first line names the generator, and the second gives the number of islands, cells and flops and their area in um2. It lists every instance whose name begins with ``spare_``, tie cells included, one row each:
+``scripts/spare_table.tcl`` writes ``spare_cells.csv`` from the final DEF (``make spare-table``, and ``make views``). Its first line names the generator, and the second gives the number of islands, cells and flops, their area in um2 and the number of used spares. It lists every instance whose name begins with ``spare_``, tie cells included, one row each:
 
 .. list-table::
    :header-rows: 1
@@ -343,10 +343,12 @@ Spare-cell table
      - DEF orientation
    * - ``clock``
      - for the flop, the clock port whose tree reaches its ``CLK`` pin in functional mode. Empty for the other cells.
+   * - ``drives``
+     - for a spare that an ECO uses, the net on its output. A tie cell counts as used, and names its net, while that net still feeds a used spare or a cell of the design. Empty for an unused spare.
 
 The clock is found by tracing the flop's ``CLK`` net back to an input port, through every driver input on which the timer sees a clock under the functional constraints. The trace thus passes buffers, inverters, clock gates and each clock mux on its functional side. The script stops unless exactly one port reaches each spare flop. The plan (Spare cells) gives the islands and their contents.
 
 Hand-off copy
 -------------
 
-``make handoff`` copies the LEF, the seven Liberty views, the four block constraint files and the spare table from ``build/views`` into ``handoff/1.3``, and stops if one of them is missing. Sign-off compares each committed file with the one just built. The block constraint files name the final DEF by its sha256, so a committed copy matches only the layout that it came from. The copies of releases 1.0, 1.1 and 1.2 are left as they are.
+``make handoff`` copies the LEF, the seven Liberty views, the four block constraint files and the spare table from ``build/views`` into ``handoff/1.4``, and stops if one of them is missing. Sign-off compares each committed file with the one just built. The block constraint files name the final DEF by its sha256, so a committed copy matches only the layout that it came from. The copies of releases 1.0 to 1.3 are left as they are.
