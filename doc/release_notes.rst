@@ -26,7 +26,9 @@ Release record
      - 9 passed and 17 passed, 0 failed (run 034)
    * - Test-mode checks (``make test-mode-checks``)
      - 10 passed, 0 failed (run 034)
-   * - ``make signoff`` on a clean clone of c87fbdd, and ``signoff run ... --release`` of both configurations
+   * - ``make signoff`` on a clean clone of c87fbdd with an empty build folder
+     - exact rebuild of 1.3 (DEF ``c6570607``) and of the ECO (DEF ``23224024``), ``SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: lock, antenna, levels`` and ``SIGNOFF PASS saharsa_mpr_1200mhz: 31 passed; not applicable: lock, antenna, levels`` (``lock`` applies only in the project's own folder, where it passed 3 of 3), own checks 9 of 9, test-mode checks 10 of 10, 112 minutes (run 034)
+   * - ``signoff run ... --release`` of both configurations
      - not yet made
    * - Items in ``tb/pending``
      - none

@@ -148,5 +148,22 @@ test-net limit check                   220.9 ps at SS against 320 ps
 lane capture table                     every figure as in 1.3; ``doc/lane_capture.rst`` unchanged
 =====================================  ===========================================================
 
-Not run in this work tree: the ``--release`` runs of both configurations. They follow on a clean
-clone of the release commit.
+Clean clone of the release commit
+---------------------------------
+A clean clone of c87fbdd with an empty build folder (under ``/var/cache``), ``make signoff``,
+112 minutes, exit 0:
+
+- release 1.3's RTL from ``rtl/`` and the reversed patch, its synthesis and layout, final DEF
+  ``c6570607`` (exact), then the ECO, final DEF ``23224024`` (exact);
+- ``SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: lock, antenna, levels``
+- ``SIGNOFF PASS saharsa_mpr_1200mhz: 31 passed; not applicable: lock, antenna, levels``
+- own checks 9 passed, 0 failed; test-mode checks 10 passed, 0 failed.
+
+``lock`` is not applicable there because that clone stands outside the folder where sign-off finds
+the locked files; it passed 3 of 3 in both whole sign-offs of this work tree. ``rebuilt`` passed 13
+of 13 in each configuration, so the views of the clean build equal ``handoff/1.4``, and ``frozen``
+7 of 7. CI (``.ci/run`` with an empty HOME, another clean clone of c87fbdd) passed 12 of 12 steps
+in about 13 minutes.
+
+Not run yet: the ``--release`` runs of both configurations (198 and 214 minutes for 1.3), which
+need a clean clone where ``lock`` applies and the start of a session.

@@ -325,7 +325,7 @@ reached. From run 010 on they come from the flow's report of each corner alone i
      - 16,751
      - `033_release_1_3.rst <033_release_1_3.rst>`_
    * - 034
-     - release 1.4: the metal-only ECO for ``MIN_COUNT`` on 1.3's rebuilt routed layout, 16 spare cells (DEF 23224024); SIGNOFF PASS in both grades with ``frozen`` and zero cells added, removed, moved or resized, figures recorded; sign-off's figures (setup of the 1.0625 GHz grade; +29.0 at 1.2 GHz)
+     - release 1.4: the metal-only ECO for ``MIN_COUNT`` on 1.3's rebuilt routed layout, 16 spare cells (DEF 23224024); SIGNOFF PASS in both grades with ``frozen`` and zero cells added, removed, moved or resized, figures recorded, and again from a clean clone of c87fbdd (``make signoff``, exact rebuild of both DEFs); sign-off's figures (setup of the 1.0625 GHz grade; +29.0 at 1.2 GHz)
      - +33.4
      - 0
      - +9.5

@@ -4,7 +4,7 @@ Saharsa-MPR is the spot-tracking macropixel router of a stacked SPAD depth senso
 
 ![Layout of saharsa_mpr, release 1.4](doc/layout.png)
 
-**Status: release 1.4 signed off in both grades on its ECO layout; its `--release` runs are not yet made.** The metal-only ECO on release 1.3's rebuilt routed layout (run 034, final DEF `23224024`) uses 16 spare cells and adds, removes, moves or resizes none. In this work tree at commit c87fbdd, `signoff run signoff/saharsa_mpr.toml --record` ended in `SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: antenna, levels, record` and `signoff run signoff/saharsa_mpr_1200mhz.toml --record` in `SIGNOFF PASS saharsa_mpr_1200mhz: 31 passed; not applicable: antenna, levels, record`, in `func`, `shift` and `capture` at SS, TT and FF, with `frozen` passing against 1.3's database (run 034). Setup +33.4 ps (1.0625 GHz) and +29.0 ps (1.2 GHz), hold +9.5 ps; own checks 9 of 9, their bad inputs 17 of 17, test-mode checks 10 of 10; `tb/pending` is empty. Still to come: `make signoff` on a clean clone of c87fbdd and both `--release` runs, which took 198 and 214 minutes for 1.3. Until they pass, 1.3 stays the tape-out base.
+**Status: release 1.4 signed off in both grades on its ECO layout and rebuilt from a clean clone; its `--release` runs are not yet made.** The metal-only ECO on release 1.3's rebuilt routed layout (run 034, final DEF `23224024`) uses 16 spare cells and adds, removes, moves or resizes none. From a clean clone of the release commit c87fbdd with an empty build folder, `make signoff` rebuilt 1.3 exactly (DEF `c6570607`), made the ECO (DEF `23224024` again) and ended in `SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: lock, antenna, levels` and `SIGNOFF PASS saharsa_mpr_1200mhz: 31 passed; not applicable: lock, antenna, levels`, own checks 9 of 9 and test-mode checks 10 of 10 (run 034, 112 minutes). In this work tree both whole sign-offs with `--record` passed too (31 passed each, `lock` 3 of 3), in `func`, `shift` and `capture` at SS, TT and FF, with `frozen` passing against 1.3's database. Setup +33.4 ps (1.0625 GHz) and +29.0 ps (1.2 GHz), hold +9.5 ps; own checks' bad inputs 17 of 17; `tb/pending` is empty. CI passed 12 of 12 steps from a clean clone of c87fbdd with an empty HOME. Still to come: both `--release` runs (198 and 214 minutes for 1.3). Until they pass, 1.3 stays the tape-out base.
 
 **Status: release 1.3 released in both grades, the tape-out base of both, replacing 1.2. On a clean clone of commit 20c2b96, `signoff run signoff/saharsa_mpr.toml --release` ended in `SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels` and `signoff run signoff/saharsa_mpr_1200mhz.toml --release` in `SIGNOFF PASS saharsa_mpr_1200mhz: 31 passed; not applicable: frozen, antenna, levels`, each with all eight planted faults caught (run 033).** Both grades were signed off on the layout of run 032 (commit 20c2b96, final DEF `c6570607`): `SIGNOFF PASS saharsa_mpr: 30 passed` (1.0625 GHz, the specification's limits) and `SIGNOFF PASS saharsa_mpr_1200mhz: 30 passed` (1.2 GHz, the grade's locked limits), in `func`, `shift` and `capture` at SS, TT and FF, each with its figures recorded. Setup +33.4 ps and hold +9.4 ps in both; IR drop 2.30% (1.0625 GHz) and 2.52% (1.2 GHz) *est.*; own checks 8 of 8, test-mode checks 8 of 8; `tb/pending` is empty. From a clean clone of 20c2b96 with an empty build folder, `make signoff` rebuilt the layout exactly and ended in SIGNOFF PASS for both configurations (31 passed each), own checks 8 of 8 and test-mode checks 8 of 8 (run 033); both `--release` runs then passed (run 033). CI passed 12 of 12 steps from a clean clone of 20c2b96 with an empty HOME, in about 15 minutes beside the release build (run 033).
 
@@ -58,7 +58,7 @@ Closed: the RTL of every unit at full size, the testbench with its capture run (
 
 Open:
 
-- Release 1.4's clean-clone rebuild (`make signoff` on c87fbdd) and both `--release` runs are not yet made, so 1.4 is not released and 1.3 stays the tape-out base.
+- Release 1.4's `--release` runs are not yet made, so 1.4 is not released and 1.3 stays the tape-out base. The clean-clone `make signoff` of c87fbdd passed (run 034).
 - The 1.2 GHz grade's `mincount` run is an extra bench of its configuration, not a run of `design_1200mhz.json`: the grade's bench already has sign-off's bound of twelve runs. Coverage and mutants run it, and `make bench-1200mhz` runs it with the others (13 of 13), but sign-off's `bench` check does not, and a release leaves extra benches out.
 - The two spare flops that 1.4 uses are not scan flops, and `MIN_COUNT` reads 0 in test mode, so scan tests neither the bit nor its path into the engines. The test-mode gate on the run copy cannot be seen at the ports either, since in capture the counts are 0 or at least 7.
 - Hold is thin: +9.5 ps worst (shift and capture, SS, a lane input into its capture flop) and +10.5 ps at FF in all three modes. The flow's own figure was +9.1 ps.
