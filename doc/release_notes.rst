@@ -28,8 +28,8 @@ Release record
      - 10 passed, 0 failed (run 034)
    * - ``make signoff`` on a clean clone of c87fbdd with an empty build folder
      - exact rebuild of 1.3 (DEF ``c6570607``) and of the ECO (DEF ``23224024``), ``SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: lock, antenna, levels`` and ``SIGNOFF PASS saharsa_mpr_1200mhz: 31 passed; not applicable: lock, antenna, levels`` (``lock`` applies only in the project's own folder, where it passed 3 of 3), own checks 9 of 9, test-mode checks 10 of 10, 112 minutes (run 034)
-   * - ``signoff run ... --release`` of both configurations
-     - not yet made
+   * - ``signoff run ... --release`` of both configurations on that clone, last lines
+     - ``SIGNOFF PASS saharsa_mpr: 32 passed; not applicable: antenna, levels`` (192 minutes) and ``SIGNOFF PASS saharsa_mpr_1200mhz: 32 passed; not applicable: antenna, levels`` (186 minutes), each with ``lock`` 3 of 3, ``frozen`` 7 of 7, ``rebuilt`` 13 of 13 and all eight planted faults caught; the 1.2 GHz grade's ``mincount``, an extra bench, is not part of its release run (run 035)
    * - Items in ``tb/pending``
      - none
 
@@ -169,7 +169,7 @@ Known limitations
 Release 1.3
 -----------
 
-Release 1.3 is the tape-out base of both grades, replacing 1.2. It makes one drop-in macro serve two grades: the specification's core clock of 1.0625 GHz and a faster grade of 1.2 GHz (0.833 ns) at SS. The lane, ``dsp_clk`` and scan clocks do not change. It is release 1.2's RTL and synthesized netlist laid out again, with the flow placing, building the trees, repairing and routing against the grade's functional SDC, and a spare flop of its own on ``dsp_clk`` and on each lane clock. The outline, the pins and their order are those of 1.1 and 1.2, and the block LEF is byte for byte 1.1's. The plan (One layout for two grades; Spare cells) gives the reasons, and review rows G1 to G4 the findings.
+Release 1.3 was the tape-out base of both grades, replacing 1.2, until release 1.4. It makes one drop-in macro serve two grades: the specification's core clock of 1.0625 GHz and a faster grade of 1.2 GHz (0.833 ns) at SS. The lane, ``dsp_clk`` and scan clocks do not change. It is release 1.2's RTL and synthesized netlist laid out again, with the flow placing, building the trees, repairing and routing against the grade's functional SDC, and a spare flop of its own on ``dsp_clk`` and on each lane clock. The outline, the pins and their order are those of 1.1 and 1.2, and the block LEF is byte for byte 1.1's. The plan (One layout for two grades; Spare cells) gives the reasons, and review rows G1 to G4 the findings.
 
 Release record
 ~~~~~~~~~~~~~~

@@ -165,5 +165,5 @@ of 13 in each configuration, so the views of the clean build equal ``handoff/1.4
 7 of 7. CI (``.ci/run`` with an empty HOME, another clean clone of c87fbdd) passed 12 of 12 steps
 in about 13 minutes.
 
-Not run yet: the ``--release`` runs of both configurations (198 and 214 minutes for 1.3), which
-need a clean clone where ``lock`` applies and the start of a session.
+The ``--release`` runs of both configurations, on this clone moved beside the locked files, are
+run 035: SIGNOFF PASS in both grades.

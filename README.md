@@ -4,9 +4,9 @@ Saharsa-MPR is the spot-tracking macropixel router of a stacked SPAD depth senso
 
 ![Layout of saharsa_mpr, release 1.4](doc/layout.png)
 
-**Status: release 1.4 signed off in both grades on its ECO layout and rebuilt from a clean clone; its `--release` runs are not yet made.** The metal-only ECO on release 1.3's rebuilt routed layout (run 034, final DEF `23224024`) uses 16 spare cells and adds, removes, moves or resizes none. From a clean clone of the release commit c87fbdd with an empty build folder, `make signoff` rebuilt 1.3 exactly (DEF `c6570607`), made the ECO (DEF `23224024` again) and ended in `SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: lock, antenna, levels` and `SIGNOFF PASS saharsa_mpr_1200mhz: 31 passed; not applicable: lock, antenna, levels`, own checks 9 of 9 and test-mode checks 10 of 10 (run 034, 112 minutes). In this work tree both whole sign-offs with `--record` passed too (31 passed each, `lock` 3 of 3), in `func`, `shift` and `capture` at SS, TT and FF, with `frozen` passing against 1.3's database. Setup +33.4 ps (1.0625 GHz) and +29.0 ps (1.2 GHz), hold +9.5 ps; own checks' bad inputs 17 of 17; `tb/pending` is empty. CI passed 12 of 12 steps from a clean clone of c87fbdd with an empty HOME. Still to come: both `--release` runs (198 and 214 minutes for 1.3). Until they pass, 1.3 stays the tape-out base.
+**Status: release 1.4 released in both grades, the tape-out base of both, replacing 1.3. On the clean clone of the release commit c87fbdd, `signoff run signoff/saharsa_mpr.toml --release` ended in `SIGNOFF PASS saharsa_mpr: 32 passed; not applicable: antenna, levels` and `signoff run signoff/saharsa_mpr_1200mhz.toml --release` in `SIGNOFF PASS saharsa_mpr_1200mhz: 32 passed; not applicable: antenna, levels`, each with `lock` 3 of 3, `frozen` 7 of 7 and all eight planted faults caught (run 035).** The metal-only ECO on release 1.3's rebuilt routed layout (run 034, final DEF `23224024`) uses 16 spare cells and adds, removes, moves or resizes none. From that clone, with an empty build folder, `make signoff` rebuilt 1.3 exactly (DEF `c6570607`), made the ECO (DEF `23224024` again) and ended in SIGNOFF PASS for both configurations (31 passed each), own checks 9 of 9 and test-mode checks 10 of 10 (run 034, 112 minutes). In this work tree both whole sign-offs with `--record` passed too (run 034), in `func`, `shift` and `capture` at SS, TT and FF, with `frozen` passing against 1.3's database. Setup +33.4 ps (1.0625 GHz) and +29.0 ps (1.2 GHz), hold +9.5 ps, the release runs printing the same figures; own checks' bad inputs 17 of 17; `tb/pending` is empty. CI passed 12 of 12 steps from a clean clone of c87fbdd with an empty HOME. The release runs of the 1.2 GHz grade leave its `mincount` run out (see Open).
 
-**Status: release 1.3 released in both grades, the tape-out base of both, replacing 1.2. On a clean clone of commit 20c2b96, `signoff run signoff/saharsa_mpr.toml --release` ended in `SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels` and `signoff run signoff/saharsa_mpr_1200mhz.toml --release` in `SIGNOFF PASS saharsa_mpr_1200mhz: 31 passed; not applicable: frozen, antenna, levels`, each with all eight planted faults caught (run 033).** Both grades were signed off on the layout of run 032 (commit 20c2b96, final DEF `c6570607`): `SIGNOFF PASS saharsa_mpr: 30 passed` (1.0625 GHz, the specification's limits) and `SIGNOFF PASS saharsa_mpr_1200mhz: 30 passed` (1.2 GHz, the grade's locked limits), in `func`, `shift` and `capture` at SS, TT and FF, each with its figures recorded. Setup +33.4 ps and hold +9.4 ps in both; IR drop 2.30% (1.0625 GHz) and 2.52% (1.2 GHz) *est.*; own checks 8 of 8, test-mode checks 8 of 8; `tb/pending` is empty. From a clean clone of 20c2b96 with an empty build folder, `make signoff` rebuilt the layout exactly and ended in SIGNOFF PASS for both configurations (31 passed each), own checks 8 of 8 and test-mode checks 8 of 8 (run 033); both `--release` runs then passed (run 033). CI passed 12 of 12 steps from a clean clone of 20c2b96 with an empty HOME, in about 15 minutes beside the release build (run 033).
+Release 1.3 (superseded by 1.4 as the tape-out base) was released in both grades on the layout of run 032 (commit 20c2b96, final DEF `c6570607`): both `--release` runs ended in SIGNOFF PASS (31 passed each, eight planted faults caught, run 033). Setup +33.4 ps and hold +9.4 ps in both grades; IR drop 2.30% (1.0625 GHz) and 2.52% (1.2 GHz) *est.*
 
 Release 1.2 (superseded by 1.3) rebuilt the block with release 1.1's test-mode change in the RTL, capture as a third sign-off mode (`func`, `shift`, `capture`) and 55 islands of spare cells for a later metal-only ECO, on the outline, pins and pin order of 1.0 and 1.1 (the block LEF is byte for byte 1.1's). Its sign-off has no open item. Release 1.3 lays out 1.2's unchanged netlist again against the 1.2 GHz grade's core period (0.833 ns) and adds a spare flop of its own on `dsp_clk` and on each lane clock; its outline, pins and LEF are 1.2's. Release 1.4 changes only metal and via layers of 1.3: a spot is updated only at a subframe count of 4 or more while `MIN_COUNT` is 1 (doc/plan.rst, "Release 1.4"). Releases are named by commit, none is tagged:
 
@@ -24,7 +24,7 @@ The picture (release 1.4, run 034) shows the four bank-pair tiles of SRAMs (slat
 
 ## Targets
 
-Release 1.4 is the ECO layout of run 034 (commit c87fbdd), signed off against the specification's limits (1.0625 GHz) and the 1.2 GHz grade's locked limits. Where a figure depends on the grade, both are given; release 1.3's figure follows in brackets (run 032, commit 20c2b96). Figures marked *est.* rest on the SRAM's typical-only views.
+Release 1.4 is the ECO layout of run 034 (commit c87fbdd), signed off against the specification's limits (1.0625 GHz) and the 1.2 GHz grade's locked limits. Where a figure depends on the grade, both are given; release 1.3's figure follows in brackets (run 032, commit 20c2b96). Figures marked *est.* rest on the SRAM's typical-only views. The release runs of both grades (run 035) printed the same setup, hold, power, throughput and cell figures.
 
 | Target | Limit | Measured, release 1.4 (1.3) | Source |
 |---|---|---|---|
@@ -54,12 +54,11 @@ Release 1.4 is the ECO layout of run 034 (commit c87fbdd), signed off against th
 
 ## What is closed and what is open
 
-Closed: the RTL of every unit at full size, the testbench with its capture run (11 runs at depth 4, all runs at depths 8 and 16, coverage and mutants over their bars), the FIFO unit benches, synthesis, floorplan on 1.0's fixed outline with the lane and histogram port regions, scan by clock leaf, the `test_mode` and clock-gate-enable trees with their post-route limit check, spare islands, clock trees, routing, the ECO stage and GDS, the hand-off views of three modes with their parent check in both grades, and every target above. Capture is a sign-off mode (review findings T1 to T5 are closed with their tests, doc/design_review.rst). The 1.2 GHz grade is closed on release 1.3's layout (run 032): both configurations pass in every mode and corner with their figures recorded, the layout's functional SDC is a named flow setting, each grade has its hand-off SDC, and review findings G1 to G4 are answered. The test-mode equivalence, the four-state capture simulation and the capture run's mutants run on the routed netlist, each with a bad input built from it. Release 1.4's `MIN_COUNT` is closed in its RTL, model, `mincount` run, ECO layout and both grades' sign-offs (run 034); review findings M1 to M5 are answered with their tests.
+Closed: the RTL of every unit at full size, the testbench with its capture run (11 runs at depth 4, all runs at depths 8 and 16, coverage and mutants over their bars), the FIFO unit benches, synthesis, floorplan on 1.0's fixed outline with the lane and histogram port regions, scan by clock leaf, the `test_mode` and clock-gate-enable trees with their post-route limit check, spare islands, clock trees, routing, the ECO stage and GDS, the hand-off views of three modes with their parent check in both grades, and every target above. Capture is a sign-off mode (review findings T1 to T5 are closed with their tests, doc/design_review.rst). The 1.2 GHz grade is closed on release 1.3's layout (run 032): both configurations pass in every mode and corner with their figures recorded, the layout's functional SDC is a named flow setting, each grade has its hand-off SDC, and review findings G1 to G4 are answered. The test-mode equivalence, the four-state capture simulation and the capture run's mutants run on the routed netlist, each with a bad input built from it. Release 1.4's `MIN_COUNT` is closed in its RTL, model, `mincount` run, ECO layout and both grades' sign-offs (run 034); review findings M1 to M5 are answered with their tests, and both `--release` runs passed on the clean clone of c87fbdd (run 035).
 
 Open:
 
-- Release 1.4's `--release` runs are not yet made, so 1.4 is not released and 1.3 stays the tape-out base. The clean-clone `make signoff` of c87fbdd passed (run 034).
-- The 1.2 GHz grade's `mincount` run is an extra bench of its configuration, not a run of `design_1200mhz.json`: the grade's bench already has sign-off's bound of twelve runs. Coverage and mutants run it, and `make bench-1200mhz` runs it with the others (13 of 13), but sign-off's `bench` check does not, and a release leaves extra benches out.
+- The 1.2 GHz grade's `mincount` run is an extra bench of its configuration, not a run of `design_1200mhz.json`: the grade's bench already has sign-off's bound of twelve runs. Coverage and mutants run it, and `make bench-1200mhz` runs it with the others (13 of 13), but sign-off's `bench` check does not, and a release leaves extra benches out: the grade's release run of 1.4 ran its twelve runs without it (run 035).
 - The two spare flops that 1.4 uses are not scan flops, and `MIN_COUNT` reads 0 in test mode, so scan tests neither the bit nor its path into the engines. The test-mode gate on the run copy cannot be seen at the ports either, since in capture the counts are 0 or at least 7.
 - Hold is thin: +9.5 ps worst (shift and capture, SS, a lane input into its capture flop) and +10.5 ps at FF in all three modes. The flow's own figure was +9.1 ps.
 - Spare flops are not scan flops and hold no reset. Since 1.3 one stands on `dsp_clk` and at least one on each lane clock; 44 of the 46 on `core_clk` are still free after 1.4.
