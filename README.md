@@ -4,7 +4,7 @@ Saharsa-MPR is the spot-tracking macropixel router of a stacked SPAD depth senso
 
 ![Layout of saharsa_mpr, release 1.4](doc/layout.png)
 
-**Status: release 1.4 released in both grades, the tape-out base of both, replacing 1.3. On the clean clone of the release commit c87fbdd, `signoff run signoff/saharsa_mpr.toml --release` ended in `SIGNOFF PASS saharsa_mpr: 32 passed; not applicable: antenna, levels` and `signoff run signoff/saharsa_mpr_1200mhz.toml --release` in `SIGNOFF PASS saharsa_mpr_1200mhz: 32 passed; not applicable: antenna, levels`, each with `lock` 3 of 3, `frozen` 7 of 7 and all eight planted faults caught (run 035).** The metal-only ECO on release 1.3's rebuilt routed layout (run 034, final DEF `23224024`) uses 16 spare cells and adds, removes, moves or resizes none. From that clone, with an empty build folder, `make signoff` rebuilt 1.3 exactly (DEF `c6570607`), made the ECO (DEF `23224024` again) and ended in SIGNOFF PASS for both configurations (31 passed each), own checks 9 of 9 and test-mode checks 10 of 10 (run 034, 112 minutes). In this work tree both whole sign-offs with `--record` passed too (run 034), in `func`, `shift` and `capture` at SS, TT and FF, with `frozen` passing against 1.3's database. Setup +33.4 ps (1.0625 GHz) and +29.0 ps (1.2 GHz), hold +9.5 ps, the release runs printing the same figures; own checks' bad inputs 17 of 17; `tb/pending` is empty. CI passed 12 of 12 steps from a clean clone of c87fbdd with an empty HOME. The release runs of the 1.2 GHz grade leave its `mincount` run out (see Open).
+**Status: release 1.4 released in both grades, the tape-out base of both, replacing 1.3. On the clean clone of the release commit c87fbdd, `signoff run signoff/saharsa_mpr.toml --release` ended in `SIGNOFF PASS saharsa_mpr: 32 passed; not applicable: antenna, levels` and `signoff run signoff/saharsa_mpr_1200mhz.toml --release` in `SIGNOFF PASS saharsa_mpr_1200mhz: 32 passed; not applicable: antenna, levels`, each with `lock` 3 of 3, `frozen` 7 of 7 and all eight planted faults caught (run 035).** The metal-only ECO on release 1.3's rebuilt routed layout (run 034, final DEF `23224024`) uses 16 spare cells and adds, removes, moves or resizes none. From that clone, with an empty build folder, `make signoff` rebuilt 1.3 exactly (DEF `c6570607`), made the ECO (DEF `23224024` again) and ended in SIGNOFF PASS for both configurations (31 passed each), own checks 9 of 9 and test-mode checks 10 of 10 (run 034, 112 minutes). In this work tree both whole sign-offs with `--record` passed too (run 034), in `func`, `shift` and `capture` at SS, TT and FF, with `frozen` passing against 1.3's database. Setup +33.4 ps (1.0625 GHz) and +29.0 ps (1.2 GHz), hold +9.5 ps, the release runs printing the same figures; own checks' bad inputs 17 of 17; `tb/pending` is empty. CI passed 12 of 12 steps from a clean clone of c87fbdd with an empty HOME. The 1.2 GHz grade's release run leaves its `mincount` run out (see Open).
 
 Release 1.3 (superseded by 1.4 as the tape-out base) was released in both grades on the layout of run 032 (commit 20c2b96, final DEF `c6570607`): both `--release` runs ended in SIGNOFF PASS (31 passed each, eight planted faults caught, run 033). Setup +33.4 ps and hold +9.4 ps in both grades; IR drop 2.30% (1.0625 GHz) and 2.52% (1.2 GHz) *est.*
 
