@@ -13,6 +13,7 @@ module frame_flush (
   input  logic [64*17-1:0]  windows,
   input  logic [64*15-1:0]  position_x,
   input  logic [64*15-1:0]  position_y,
+  input  logic [63:0]       position_reset,  // the spot's position is 128 times its centre
 
   output logic              snapshot,
   input  logic [8*14-1:0]   drop_total,
@@ -180,16 +181,22 @@ module frame_flush (
 
   // PUSH
   // The spot's window and position are selected a stage early and registered,
-  // to keep the 64-way select off the path to the output FIFO.
+  // to keep the 64-way select off the path to the output FIFO. A WINDOW write
+  // not yet taken into the tracker's position ring is read as the new centre.
   logic [63:0] bank_word;
   logic [16:0] window;
   logic [14:0] spot_x;
   logic [14:0] spot_y;
+  logic [16:0] fetch_window;
+  logic        fetch_reset;
+
+  assign fetch_window = windows[17*fetch_select +: 17];
+  assign fetch_reset  = position_reset[fetch_select];
 
   always_ff @(posedge flush_clock) begin
-    window <= windows[17*fetch_select +: 17];
-    spot_x <= position_x[15*fetch_select +: 15];
-    spot_y <= position_y[15*fetch_select +: 15];
+    window <= fetch_window;
+    spot_x <= fetch_reset ? {fetch_window[7:0], 7'd0} : position_x[15*fetch_select +: 15];
+    spot_y <= fetch_reset ? {fetch_window[15:8], 7'd0} : position_y[15*fetch_select +: 15];
   end
 
   assign bank_word = bank_data[64*send_select[2:0] +: 64];

@@ -71,6 +71,7 @@ module lane_reader #(
   logic        is_reserved;
   logic        reading;
   logic        paused;
+  logic        held;
   logic        stage_free;
   logic        photon_take;
   logic        discard_word;
@@ -87,7 +88,8 @@ module lane_reader #(
 
   // Every word waits while a photon is stalled in the register, so a later configuration write never overtakes it.
   assign stage_free = !photon_valid || photon_ready;
-  assign fifo_pop   = fifo_valid && reading && stage_free && !paused && !lane_in_reset;
+  assign held       = paused && (is_photon || is_subframe || is_frame);
+  assign fifo_pop   = fifo_valid && reading && stage_free && !held && !lane_in_reset;
 
   assign photon_take  = fifo_pop && is_photon && (state == STATE_RUNNING);
   assign discard_word = fifo_pop && (is_photon || is_subframe || is_frame) && ((state == STATE_OFF) || ((state == STATE_DISCARDING) && !is_frame));
@@ -198,7 +200,8 @@ module lane_reader #(
       logic [1:0] pause_count;
       logic       config_clock;
 
-      // Popping stops for three cycles after a configuration word, so that the next photon meets the new register and window values.
+      // A photon or marker waits three cycles after a configuration word, so that it meets the new register and window values;
+      // configuration and reserved words go on at one a cycle.
       always_ff @(posedge clk) begin
         if (rst) begin
           pause_count <= 2'd0;

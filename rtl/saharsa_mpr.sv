@@ -130,6 +130,7 @@ module saharsa_mpr #(
   logic [64*17-1:0]  windows;
   logic [64*15-1:0]  position_x;
   logic [64*15-1:0]  position_y;
+  logic [63:0]       position_reset;
 
   // LANE SIGNALS
   logic [7:0]        lane_at_subframe;
@@ -374,7 +375,8 @@ module saharsa_mpr #(
     .count_address          (tracker_count_address),
     .count_data             (tracker_count_data),
     .position_x             (position_x),
-    .position_y             (position_y)
+    .position_y             (position_y),
+    .position_reset         (position_reset)
   );
 
   // BARRIER AND FRAME CONTROL
@@ -446,6 +448,7 @@ module saharsa_mpr #(
     .windows          (windows),
     .position_x       (position_x),
     .position_y       (position_y),
+    .position_reset   (position_reset),
     .snapshot         (status_snapshot),
     .drop_total       (drop_total),
     .reserved_total   (reserved_total),

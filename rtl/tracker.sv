@@ -28,7 +28,8 @@ module tracker (
   input  logic [4*64-1:0]   count_data,
 
   output logic [64*15-1:0]  position_x,
-  output logic [64*15-1:0]  position_y
+  output logic [64*15-1:0]  position_y,
+  output logic [63:0]       position_reset   // WINDOW[s] written since spot s's last update
 );
 
   // RUN SEQUENCE
@@ -190,6 +191,7 @@ module tracker (
     for (pair = 0; pair < 4; pair++) begin : g_engine
       logic [16*16-1:0] centres;
       logic [16*30-1:0] positions;
+      logic [15:0]      resets;
 
       for (local_spot = 0; local_spot < 16; local_spot++) begin : g_spot
         localparam int BAND = local_spot % 8;
@@ -199,6 +201,7 @@ module tracker (
         assign centres[16*local_spot +: 16] = windows[17*SPOT +: 16];
         assign position_x[15*SPOT +: 15]    = positions[30*local_spot +: 15];
         assign position_y[15*SPOT +: 15]    = positions[30*local_spot + 15 +: 15];
+        assign position_reset[SPOT]         = resets[local_spot];
       end
 
       tracker_engine #(
@@ -224,7 +227,8 @@ module tracker (
         .window_write   (window_write[pair]),
         .window_spot    (window_spot[6*pair +: 6]),
         .window_centre  (window_centre[16*pair +: 16]),
-        .positions      (positions)
+        .positions      (positions),
+        .position_reset (resets)
       );
     end
   endgenerate

@@ -26,7 +26,8 @@ module tracker_engine #(
   output logic             window_write,
   output logic [5:0]       window_spot,
   output logic [15:0]      window_centre,
-  output logic [16*30-1:0] positions        // {y, x} by local spot between runs
+  output logic [16*30-1:0] positions,       // {y, x} by local spot between runs
+  output logic [15:0]      position_reset   // by local spot: the position is 128 times the centre
 );
 
   // Local spot n is the band n[2:0] spot of bank 2*PAIR + n[3].
@@ -294,6 +295,9 @@ module tracker_engine #(
         else if (keep_update && write_spot == 4'(spot))
           reset_pending[spot] <= 1'b0;
   end
+
+  // A reader of the ring between runs takes 128 times the centre where a reset is pending.
+  assign position_reset = reset_pending;
 
   // POSITION RING
   // Spots are updated in local order and the ring turns once per spot, so it
