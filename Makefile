@@ -26,16 +26,6 @@ PLACED_DIR          ?= build/layout/3_place
 PLACED_DEF          ?= $(PLACED_DIR)/$(TOP).def
 PLACED_NETLIST      ?= $(PLACED_DIR)/$(TOP).v
 
-# rtl/ holds release 1.4's RTL. Release 1.4 is a metal-only ECO on release 1.3's routed layout,
-# whose synthesis reads release 1.3's RTL: a copy of rtl/ with the committed change applied in
-# reverse (doc/plan.rst, "Release 1.4: a metal-only ECO on 1.3"). That synthesis keeps its folder,
-# so the layout rebuilds 1.3 exactly; the synthesis of 1.4's RTL, which sign-off compares the ECO
-# netlist with, has a folder of its own.
-ECO_PATCH      := eco/min_count.patch
-BASE_RTL_DIR   := build/rtl_1.3
-BASE_RTL_LIST  := $(BASE_RTL_DIR)/files.f
-ECO_SYNTH_DIR  := build/synth_1.4
-
 SYNTH_DIR     := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 SYNTH_WORDS   := $(SYNTH_DIR)/$(TOP).words.v
@@ -57,40 +47,14 @@ endef
 
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 
-# RELEASE 1.3'S RTL
-# A copy of rtl/ with the change taken out again, and its file list. patch stops on a change
-# that no longer applies in reverse.
-$(BASE_RTL_DIR)/inputs.sha256: FORCE
-	@$(call stamp,$@,$(RTL_LIST) $(RTL_FILES) $(ECO_PATCH),base)
-
-$(BASE_RTL_LIST): $(BASE_RTL_DIR)/inputs.sha256
-	rm -rf $(BASE_RTL_DIR)/rtl $@
-	mkdir -p $(BASE_RTL_DIR)/rtl
-	cp $(RTL_LIST) $(RTL_FILES) $(BASE_RTL_DIR)/rtl/
-	patch --batch --silent -R -p1 -d $(BASE_RTL_DIR) < $(ECO_PATCH)
-	sed -e 's|^rtl/|$(BASE_RTL_DIR)/rtl/|' $(RTL_LIST) > $@
-
-.PHONY: base-rtl synth-eco
-base-rtl: $(BASE_RTL_LIST)
-
 # SYNTHESIS
-# The layout's synthesis reads release 1.3's RTL.
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	@$(call stamp,$@,$(SYNTH_INPUTS) $(ECO_PATCH),depth=$(LANE_FIFO_DEPTH) vt=$(SYNTH_VT))
-
-$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 | $(BASE_RTL_LIST)
-	$(call synth_netlist,$(SYNTH_DIR),$(LANE_FIFO_DEPTH),$(BASE_RTL_LIST),$(FUNC_SDC))
-
-# Release 1.4's RTL, synthesized with the same settings: sign-off's reference for the ECO netlist.
-synth-eco: $(ECO_SYNTH_DIR)/$(TOP).synth.v
-
-$(ECO_SYNTH_DIR)/inputs.sha256: FORCE
 	@$(call stamp,$@,$(SYNTH_INPUTS),depth=$(LANE_FIFO_DEPTH) vt=$(SYNTH_VT))
 
-$(ECO_SYNTH_DIR)/$(TOP).synth.v: $(ECO_SYNTH_DIR)/inputs.sha256
-	$(call synth_netlist,$(ECO_SYNTH_DIR),$(LANE_FIFO_DEPTH),$(RTL_LIST),$(FUNC_SDC))
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(call synth_netlist,$(SYNTH_DIR),$(LANE_FIFO_DEPTH),$(RTL_LIST),$(FUNC_SDC))
 
 $(SYNTH_WORDS): $(SYNTH_NETLIST)
 
@@ -123,9 +87,8 @@ check-floorplan:
 	$(MAKE) -f $(LAYOUT_MK) $(FLOORPLAN_TARGET)
 
 # EQUIVALENCE of the placed, scan-stitched netlist with the RTL
-# The placed netlist is release 1.3's, whose spares are all unused. For the ECO netlist give
-# EQ_SPARE_TABLE, the views' spare table, and SYNTH_WORDS of 1.4's synthesis: the copy then keeps the
-# spares in use and gives the ECO's flops their registers' names.
+# Every spare of the placed netlist is unused, so the copy leaves out every instance with the spare
+# prefix. With EQ_SPARE_TABLE, the views' spare table, it leaves out only the unused ones.
 EQ_SPARE_TABLE ?=
 
 equivalence: $(EQ_DIR)/passed
@@ -144,14 +107,10 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
 early:
 	signoff run $(SIGNOFF) --early $(PLACED_DEF)
 
-# Release 1.3's layout rebuilt from its RTL, the metal-only ECO of release 1.4 on it, and 1.4's
-# views, sign-offs and own checks.
-ECO_LAYOUT_DIR ?= build/layout_1.4
-
-signoff: synth synth-eco
+# Synthesis to GDS, the views, the sign-off of both grades and the own checks.
+signoff: synth
 	$(MAKE) -f $(LAYOUT_MK) $(FINAL_TARGET)
-	$(MAKE) -f $(LAYOUT_MK) metal-eco ECO_LAYOUT_DIR=$(ECO_LAYOUT_DIR)
-	$(MAKE) views LAYOUT_DIR=$(ECO_LAYOUT_DIR)
+	$(MAKE) views
 	signoff run $(SIGNOFF); status=$$?; signoff run $(SIGNOFF_GRADE) || status=1; \
 	  $(MAKE) checks || status=1; $(MAKE) test-mode-checks || status=1; exit $$status
 
@@ -178,11 +137,11 @@ spare-table:
 	$(MAKE) views VIEWS_TARGET=spare-table
 
 # The views timed in a parent against the routed block, the hand-off SDC read alone, their bad
-# inputs, and the committed copy.
-# They read release 1.4's ECO layout, whose final stage has no rule of its own there.
+# inputs, and the committed copy. The final stage's input stamp is taken as old, so they never start
+# a layout stage.
 check-views check-views-bad check-view-sdc check-view-sdc-bad handoff:
 	$(MAKE) --no-print-directory -f $(LAYOUT_MK) $@ VIEWS_DIR=$(abspath $(VIEWS_DIR)) LAYOUT_CPUS=$(CHECK_CPUS) LAYOUT_THREADS=$(CHECK_THREADS) \
-	  LAYOUT_DIR=$(ECO_LAYOUT_DIR) -o $(ECO_LAYOUT_DIR)/stamps/final.sha256
+	  -o build/layout/stamps/final.sha256
 
 ci:
 	bash scripts/ci_steps.sh

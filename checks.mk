@@ -1,22 +1,21 @@
 ifndef PNR
 include tools/tools.mk
 endif
-include tools/eco_equiv.mk
 
 TOP    ?= saharsa_mpr
 PYTHON ?= python3
 
 # DATABASE
-# Release 1.4's routed ECO database once it exists, with parasitics extracted here. Before that the placed or
+# The routed database once it exists, with parasitics extracted here. Before that the placed or
 # clocked one, with parasitics estimated from the placement.
 CHECK_DIR        ?= build/checks
-CHECK_FINAL_DIR  ?= $(ECO_LAYOUT_DIR)/final
+CHECK_FINAL_DIR  ?= build/layout/final
 CHECK_CTS_DIR    ?= build/layout/4_cts
 CHECK_PLACED_DIR ?= build/layout/3_place
 CHECK_START_DEF  ?= build/layout/2_scan/$(TOP).def
 CHECK_STAGE      ?= $(firstword $(foreach dir,$(CHECK_FINAL_DIR) $(CHECK_CTS_DIR) $(CHECK_PLACED_DIR),$(if $(wildcard $(dir)/$(TOP).def),$(dir))) $(CHECK_FINAL_DIR))
 CHECK_DEF        ?= $(CHECK_STAGE)/$(TOP).def
-CHECK_NETLIST    ?= $(ECO_NETLIST)
+CHECK_NETLIST    ?= $(FINAL_NETLIST)
 CHECK_SDC        ?= constraints/func.sdc
 CHECK_SPEF       ?= $(if $(filter $(CHECK_FINAL_DIR),$(CHECK_STAGE)),$(CHECK_DIR)/$(TOP).spef)
 CHECK_TREE       ?= $(if $(filter $(CHECK_PLACED_DIR),$(CHECK_STAGE)),0,1)
@@ -29,19 +28,17 @@ CHECK_CPUS     ?= 11-14
 CHECK_TIMEOUT  ?= 3600
 CHECK_XPROP_NS ?= 1000
 
-# RELEASE 1.4
-# The netlist checks read the metal-only ECO of release 1.4 on release 1.3's routed layout, and
-# compare it with the synthesis of 1.4's RTL.
-ECO_LAYOUT_DIR ?= build/layout_1.4
-ECO_NETLIST    ?= $(ECO_LAYOUT_DIR)/final/$(TOP).v
-ECO_REFERENCE  ?= $(or $(ECO_SYNTH_DIR),build/synth_1.4)/$(TOP).words.v
+# NETLISTS
+# The netlist checks read the routed netlist and compare it with the synthesis of the RTL.
+FINAL_NETLIST   ?= build/layout/final/$(TOP).v
+SYNTH_REFERENCE ?= build/synth/$(TOP).words.v
 
 # SPARE CELLS
 # Every spare instance carries the prefix of the layout settings. The spare table of the views marks
 # the spares that an ECO uses, and the own checks leave out the others and accept the ECO's registers
-# of SPARE_REGISTERS as plain flops. With SPARE_TABLE empty they leave out every instance with the
-# prefix, as for release 1.3. Each check must fail on a copy with one unused spare flop renamed out of
-# the prefix, by default the first by name, and on a copy in which a cell that stays reads an unused
+# of SPARE_REGISTERS, if any, as plain flops. With SPARE_TABLE empty they leave out every instance
+# with the prefix. Each check must fail on a copy with one unused spare flop renamed out of the
+# prefix, by default the first by name, and on a copy in which a cell that stays reads an unused
 # spare.
 CHECK_SETTINGS ?= flow/settings.tcl
 setting = $(shell awk '$$1 == "set" && $$2 == "$(1)" { gsub(/[{}]/, "", $$3); print $$3 }' $(CHECK_SETTINGS))
@@ -52,9 +49,9 @@ ifeq ($(origin SPARE_FLOP),undefined)
 SPARE_FLOP := $(call setting,spare_flop)
 endif
 SPARE_TABLE     ?= build/views/spare_cells.csv
-SPARE_REGISTERS ?= eco/min_count_registers.csv
+SPARE_REGISTERS ?=
 SPARE_RENAMED   ?=
-spare_options = --spare-prefix '$(SPARE_PREFIX)' $(if $(1),--spare-table $(1) --used-flops $(SPARE_REGISTERS))
+spare_options = --spare-prefix '$(SPARE_PREFIX)' $(if $(1),--spare-table $(1) $(if $(SPARE_REGISTERS),--used-flops $(SPARE_REGISTERS)))
 CHECK_SPARE_OPTIONS = $(call spare_options,$(SPARE_TABLE))
 
 CHECK_SPARE_DIR = $(CHECK_DIR)/spare_renamed
@@ -69,9 +66,9 @@ read_unused_spare = $(if $(SPARE_TABLE),$(PYTHON) scripts/read_unused_spare.py $
   --spare-table $(SPARE_TABLE),{ echo "no spare table: SPARE_TABLE is empty"; false; })
 
 CHECK_LANES := 0 1 2 3 4 5 6 7
-CHECK_TARGETS := check-clocks check-lanes check-gray check-cells check-outline-pins check-scan check-xprop check-views eco-equiv-1.3
+CHECK_TARGETS := check-clocks check-lanes check-gray check-cells check-outline-pins check-scan check-xprop check-views
 CHECK_BAD_TARGETS := check-clocks-bad check-lanes-bad check-gray-bad check-cells-bad check-outline-pins-bad check-scan-bad \
-  check-xprop-bad check-views-bad check-view-sdc-bad $(CHECK_SPARE_TARGETS) eco-equiv-1.3-bad
+  check-xprop-bad check-views-bad check-view-sdc-bad $(CHECK_SPARE_TARGETS)
 
 .PHONY: checks checks-bad lane-table path-classes $(CHECK_TARGETS) $(CHECK_BAD_TARGETS)
 
@@ -254,10 +251,10 @@ check-outline-pins-bad:
 # SPARE RENAMED
 # Copies of the checked layout and netlists with one unused spare flop renamed out of the prefix,
 # which every check must report as a flop outside scan or, in equivalence, as a register without a
-# partner. The placed layout is release 1.3's, whose spares are all unused.
+# partner. Every spare of the placed layout is unused.
 CHECK_SPARE_PLACED_DEF = $(CHECK_PLACED_DIR)/$(TOP).def
-CHECK_EQUIV_NETLIST   ?= $(ECO_NETLIST)
-CHECK_EQUIV_REFERENCE ?= $(ECO_REFERENCE)
+CHECK_EQUIV_NETLIST   ?= $(FINAL_NETLIST)
+CHECK_EQUIV_REFERENCE ?= $(SYNTH_REFERENCE)
 spare_renamed_finding = flops are not scan flops, first [^a-z]*x$(SPARE_PREFIX)
 
 check-floorplan-spare-renamed:
@@ -307,27 +304,3 @@ equivalence-spare-read:
 	$(call check_must_fail,equivalence-spare-read,$(call read_unused_spare,$(CHECK_EQUIV_NETLIST),$(CHECK_SPARE_READ_DIR)/netlist.v) \
 	  && $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence PLACED_NETLIST=$(CHECK_SPARE_READ_DIR)/netlist.v \
 	  SYNTH_WORDS=$(CHECK_EQUIV_REFERENCE) EQ_SPARE_TABLE=$(SPARE_TABLE) EQ_DIR=$(CHECK_SPARE_READ_DIR)/equivalence,$(CHECK_SPARE_READ_DIR)/equivalence.log,$(spare_read_finding))
-
-# RELEASE 1.4 AGAINST RELEASE 1.3
-# The ECO netlist with the run copy of MIN_COUNT taken out and its QN net held at 1 equals release
-# 1.3's routed netlist in every mode, because every engine then reads MIN_COUNT as 0. The run copy
-# is stored true, so QN at 1 is the value 0. The MIN_COUNT register then reaches nothing, and the
-# copy leaves it out with the gates of its own loop. Kept, it would be the one register without a
-# partner, which the checker allows but no proof here may have. The bad input holds the net at 0, so
-# MIN_COUNT reads 1 outside test mode.
-ECO_BASE_NETLIST ?= build/layout/final/$(TOP).v
-ECO_RUN_FLOP     ?= spare_c06_r2_dffhqn_11
-ECO_EQUIV_DIR     = $(CHECK_DIR)/eco_equiv
-
-# $(call eco_equiv_copies,DIR,VALUE)
-eco_equiv_copies = $(call eco_equiv_inputs,$(1),$(ECO_BASE_NETLIST),$(ECO_NETLIST),--spare-prefix '$(SPARE_PREFIX)',\
-  --spare-prefix '$(SPARE_PREFIX)' --spare-table $(SPARE_TABLE) --tie $(ECO_RUN_FLOP)=$(2) --drop-unread)
-
-eco-equiv-1.3:
-	$(call eco_equiv_copies,$(ECO_EQUIV_DIR)/tied_1,1)
-	@$(call eco_equiv_run,$(ECO_EQUIV_DIR)/tied_1)
-
-eco-equiv-1.3-bad:
-	$(call eco_equiv_copies,$(ECO_EQUIV_DIR)/tied_0,0)
-	@( $(call eco_equiv_run,$(ECO_EQUIV_DIR)/tied_0) ) || true
-	@$(call eco_equiv_differs,eco-equiv-1.3-bad,$(ECO_EQUIV_DIR)/tied_0)

@@ -139,59 +139,10 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
 
 # The picture shows where each unit's registers were placed, the macros and the clock
 # trunks, drawn from the final DEF without the power grid, with a ring round each spare island
-# and a ring of another colour round each spare flop of its own clock, which release 1.3 adds.
+# and a ring of another colour round each spare flop on dsp_clk or a lane clock.
 $(LAYOUT_PNG): $(FINAL_DEF) scripts/layout_picture.py
 	taskset -c $(LAYOUT_CPUS) $(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(FINAL_DEF) \
 	  $(addprefix --lef ,$(GDS_LEFS)) --mark '^spare_(c\d+_r\d+)_' --mark-new '^spare_(dsp_clk|lane_clk\d)_' --out $@
-
-# RELEASE 1.4: METAL-ONLY ECO
-# Release 1.3's routed database, recognised by its DEF's sha256, with spare cells rewired by the
-# connection table and the touched nets routed again. The stage stops if any instance changed.
-ECO_LAYOUT_DIR   ?= build/layout_1.4
-ECO_TABLE        ?= eco/min_count_connections.csv
-ECO_START_SHA256 ?= c6570607e483ae0237d17d9d3e3aedd02bf192834ee7ccb774da4d2d56e6d5df
-ECO_FINAL_DEF     = $(ECO_LAYOUT_DIR)/final/$(DESIGN).def
-ECO_FINAL_GDS     = $(ECO_LAYOUT_DIR)/final/$(DESIGN).gds
-METAL_ECO_INPUTS  = $(FINAL_DEF) $(ECO_TABLE) $(LAYOUT_COMMON) flow/metal_eco.tcl flow/corner_report.tcl flow/test_nets.tcl scripts/eco_netlist.py
-ECO_REPORT_ENV    = LAYOUT_DIR=$(ECO_LAYOUT_DIR) REPORT_STAGE=final
-
-# The views of the ECO layout run this file with LAYOUT_DIR set to it, where the stage has no rule.
-ifneq ($(abspath $(ECO_LAYOUT_DIR)),$(abspath $(LAYOUT_DIR)))
-$(STAMP_DIR)/metal_eco.sha256: $(FINAL_DEF) FORCE
-	$(call stage_inputs,$(METAL_ECO_INPUTS))
-
-$(ECO_FINAL_DEF): $(STAMP_DIR)/metal_eco.sha256
-	@echo "$(ECO_START_SHA256)  $(FINAL_DEF)" | sha256sum --check --status \
-	  || { echo "metal ECO: $(FINAL_DEF) is not release 1.3's routed layout (sha256 $$(sha256sum $(FINAL_DEF) | cut -c1-16))"; exit 1; }
-	$(call run_layout,metal_eco,,ECO_LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_TABLE=$(ECO_TABLE))
-	@grep -E '^ECO: ' $(LAYOUT_DIR)/logs/metal_eco.log
-	$(PYTHON) scripts/eco_netlist.py --table $(ECO_TABLE) --netlist $(LAYOUT_DIR)/final/$(DESIGN).v --compare $(ECO_LAYOUT_DIR)/final/$(DESIGN).v
-	$(call run_layout,corner_report,eco_final_slow,$(ECO_REPORT_ENV) REPORT_CORNER=slow)
-	$(call run_layout,corner_report,eco_final_typical,$(ECO_REPORT_ENV) REPORT_CORNER=typical)
-	$(call run_layout,corner_report,eco_final_fast,$(ECO_REPORT_ENV) REPORT_CORNER=fast)
-	$(call run_layout,test_nets,eco_test_nets_slow,$(ECO_REPORT_ENV) REPORT_CORNER=slow)
-	$(call run_layout,test_nets,eco_test_nets_typical,$(ECO_REPORT_ENV) REPORT_CORNER=typical)
-	$(call run_layout,test_nets,eco_test_nets_fast,$(ECO_REPORT_ENV) REPORT_CORNER=fast)
-	@grep -h '^TEST NETS' $(foreach corner,slow typical fast,$(LAYOUT_DIR)/logs/eco_test_nets_$(corner).log)
-
-$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) scripts/gds_merge.py
-	taskset -c $(LAYOUT_CPUS) $(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(ECO_FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fakeregfile_.*' --out $@
-
-.PHONY: metal-eco eco-picture
-metal-eco: $(ECO_FINAL_GDS)
-
-endif
-
-# The picture of release 1.4 rings the spares that the ECO uses in a third colour, as the spare
-# table of the views marks them.
-ECO_SPARE_TABLE ?= build/views/spare_cells.csv
-
-eco-picture: $(ECO_FINAL_DEF) scripts/layout_picture.py
-	@test -f $(ECO_SPARE_TABLE) || { echo "$(ECO_SPARE_TABLE) is missing: make the views of the ECO layout first"; exit 1; }
-	taskset -c $(LAYOUT_CPUS) $(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(ECO_FINAL_DEF) \
-	  $(addprefix --lef ,$(GDS_LEFS)) --mark '^spare_(c\d+_r\d+)_' --mark-new '^spare_(dsp_clk|lane_clk\d)_' \
-	  --mark-used $(ECO_SPARE_TABLE) --out $(LAYOUT_PNG)
 
 # HAND-OFF VIEWS
 include flow/views.mk

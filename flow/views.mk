@@ -241,10 +241,10 @@ $(SPARE_TABLE): $(FINAL_DEF) $(FUNC_SDC) $(LAYOUT_COMMON) scripts/spare_table.tc
 spare-table: $(SPARE_TABLE)
 
 # HAND-OFF COPY
-# The LEF, Liberty and SDC views of release 1.4 and its spare table are committed in
-# handoff/1.4, where sign-off compares them with the ones just built. Those of earlier releases
+# The LEF, Liberty and SDC views of release 1.5 and its spare table are committed in
+# handoff/1.5, where sign-off compares them with the ones just built. Those of earlier releases
 # stay where they are.
-HANDOFF_DIR   ?= handoff/1.4
+HANDOFF_DIR   ?= handoff/1.5
 HANDOFF_FILES  = $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_BLOCK_SDC) $(SPARE_TABLE)
 
 .PHONY: handoff

@@ -1,37 +1,10 @@
 include = "signoff/saharsa_mpr_1200mhz.limits.toml"
 design = "design_1200mhz.json"
 
-# Release 1.4: the metal-only ECO on release 1.3's routed layout, compared with the synthesis of
-# 1.4's RTL.
 [files]
-synth = "build/synth_1.4/saharsa_mpr.synth.v"
-def = "build/layout_1.4/final/saharsa_mpr.def"
-gds = "build/layout_1.4/final/saharsa_mpr.gds"
-
-# METAL-ONLY ECO
-# The start is release 1.3's routed layout as rebuilt from its RTL (DEF sha256 c6570607; sign-off
-# reads the DEF, since its tools read an older database format than the router writes). Every
-# base layer, place, tree, port and pin of it stays; only spare cells are rewired.
-[frozen]
-start = "build/layout/final/saharsa_mpr.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 changes metal and via layers alone: spare cells placed in 1.3 are connected and the touched nets routed again"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
+synth = "build/synth/saharsa_mpr.synth.v"
+def = "build/layout/final/saharsa_mpr.def"
+gds = "build/layout/final/saharsa_mpr.gds"
 
 # MODES
 # The grade's functional SDC differs from constraints/func.sdc in the core period alone.
@@ -139,7 +112,7 @@ release = true
 # The crossings are searched in the synthesized netlist, which stands in for the layout.
 [[fault]]
 patch = "tests/faults/read_pointer_binary.patch"
-build = "make synth-eco && make -f tests/faults/faults.mk netlist-def"
+build = "make synth && make -f tests/faults/faults.mk netlist-def"
 fails = "crossings:synchroniser/*_fifo.write_gray"
 release = true
 
@@ -156,57 +129,56 @@ name = "test_mode_loads_on_scan_en"
 build = "make fault-test-mode-on-scan-en"
 command = "make capture-sim"
 says = "capture_sim: FAIL"
-needs = ["build/layout_1.4/final/saharsa_mpr.v", "build/views/spare_cells.csv"]
+needs = ["build/layout/final/saharsa_mpr.v", "build/views/spare_cells.csv"]
 
-# The same loads moved in the synthesized netlist of 1.4's RTL: onto scan_en the capture run fails in gate
+# The same loads moved in the synthesized netlist: onto scan_en the capture run fails in gate
 # simulation of that netlist, onto the complement of test_mode its functional comparison with
 # the routed netlist does.
 [[fault]]
 name = "test_mode_loads_on_scan_en_synth"
-build = "make fault-synth-test-mode-on-scan-en SYNTH_NETLIST=build/synth_1.4/saharsa_mpr.synth.v"
+build = "make fault-synth-test-mode-on-scan-en"
 fails = "gatesim:synth/test=capture"
 release = true
 
 [[fault]]
 name = "test_mode_loads_on_not_test_mode_synth"
-build = "make fault-synth-test-mode-on-not-test-mode SYNTH_NETLIST=build/synth_1.4/saharsa_mpr.synth.v"
+build = "make fault-synth-test-mode-on-not-test-mode"
 fails = "equiv:registers"
 release = true
 
 # HAND-OFF VIEWS
-# The views of release 1.4, committed in handoff/1.4: release 1.3's layout with the metal-only ECO,
-# signed off in both grades. One Liberty set serves both; each grade has its own standalone
-# functional SDC. The SDCs name the final DEF by its sha256, and the spare table marks the spares
-# that the ECO uses with the net that each drives.
+# The views of release 1.5, committed in handoff/1.5 and signed off in both grades. One Liberty set
+# serves both; each grade has its own standalone functional SDC. The SDCs name the final DEF by its
+# sha256.
 [[rebuilt]]
-committed = "handoff/1.4/lef/saharsa_mpr.lef"
+committed = "handoff/1.5/lef/saharsa_mpr.lef"
 built = "build/views/lef/saharsa_mpr.lef"
 
 [[rebuilt]]
-committed = "handoff/1.4/lib/saharsa_mpr_*.lib"
+committed = "handoff/1.5/lib/saharsa_mpr_*.lib"
 built = "build/views/lib/saharsa_mpr_*.lib"
 
 [[rebuilt]]
-committed = "handoff/1.4/sdc/saharsa_mpr.func.sdc"
+committed = "handoff/1.5/sdc/saharsa_mpr.func.sdc"
 built = "build/views/sdc/saharsa_mpr.func.sdc"
 
 [[rebuilt]]
-committed = "handoff/1.4/sdc/saharsa_mpr.func_1200mhz.sdc"
+committed = "handoff/1.5/sdc/saharsa_mpr.func_1200mhz.sdc"
 built = "build/views/sdc/saharsa_mpr.func_1200mhz.sdc"
 
 [[rebuilt]]
-committed = "handoff/1.4/sdc/saharsa_mpr.shift.sdc"
+committed = "handoff/1.5/sdc/saharsa_mpr.shift.sdc"
 built = "build/views/sdc/saharsa_mpr.shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/1.4/sdc/saharsa_mpr.capture.sdc"
+committed = "handoff/1.5/sdc/saharsa_mpr.capture.sdc"
 built = "build/views/sdc/saharsa_mpr.capture.sdc"
 
 [[rebuilt]]
-committed = "handoff/1.4/spare_cells.csv"
+committed = "handoff/1.5/spare_cells.csv"
 built = "build/views/spare_cells.csv"
 
-# Release 1.4's mincount run at the grade's core period. The grade's design JSON holds sign-off's
+# The mincount run at the grade's core period. The grade's design JSON holds sign-off's
 # bound of twelve runs (the eleven of the specification's grade and guard), so this run stands as an
 # extra bench, which coverage and mutants run; make bench-1200mhz runs it with the others.
 [[extra_bench]]

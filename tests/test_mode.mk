@@ -1,7 +1,7 @@
 # INPUTS AND CPUS
 TEST_MODE_DIR        ?= build/test_mode
-TEST_MODE_NETLIST    ?= $(ECO_NETLIST)
-TEST_MODE_REFERENCE  ?= $(ECO_REFERENCE)
+TEST_MODE_NETLIST    ?= $(FINAL_NETLIST)
+TEST_MODE_REFERENCE  ?= $(SYNTH_REFERENCE)
 TEST_MODE_MUTANT_DIR ?= tb/mutants/test_mode
 TEST_MODE_CPUS       ?= 8-10
 TEST_MODE_THREADS    ?= 3
@@ -14,7 +14,7 @@ include tools/test_mode_equiv.mk
   equivalence-bad-test-mode fault-test-mode-on-scan-en test-mode-netlist-present test-mode-reference-present
 
 test-mode-netlist-present:
-	@test -f $(TEST_MODE_NETLIST) || { echo "$(TEST_MODE_NETLIST) is missing: run the layout and its ECO first"; exit 1; }
+	@test -f $(TEST_MODE_NETLIST) || { echo "$(TEST_MODE_NETLIST) is missing: run the layout first"; exit 1; }
 
 # ALL CHECKS AND THEIR BAD INPUTS
 TEST_MODE_CHECKS = test-mode-mutants capture-sim capture-sim-bad capture-sim-spare-renamed capture-sim-spare-read test-mode-equiv \
@@ -161,7 +161,7 @@ fault-synth-test-mode-on-scan-en fault-synth-test-mode-on-not-test-mode: fault-s
 TEST_MODE_EQUIV_DIR = $(TEST_MODE_DIR)/equiv
 
 test-mode-reference-present:
-	@test -f $(TEST_MODE_REFERENCE) || { echo "$(TEST_MODE_REFERENCE) is missing: run make synth-eco"; exit 1; }
+	@test -f $(TEST_MODE_REFERENCE) || { echo "$(TEST_MODE_REFERENCE) is missing: run make synth"; exit 1; }
 
 test-mode-equiv: | test-mode-netlist-present test-mode-reference-present
 	$(call test_mode_equiv_inputs,$(TEST_MODE_EQUIV_DIR)/netlist,$(TEST_MODE_REFERENCE),$(TEST_MODE_NETLIST),$(CHECK_SPARE_OPTIONS))

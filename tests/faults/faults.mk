@@ -2,8 +2,8 @@ include tools/tools.mk
 
 TOP           ?= saharsa_mpr
 FAULT_DIR     ?= build/faults
-FAULT_NETLIST ?= build/synth_1.4/$(TOP).synth.v
-FAULT_DEF     ?= build/layout_1.4/final/$(TOP).def
+FAULT_NETLIST ?= build/synth/$(TOP).synth.v
+FAULT_DEF     ?= build/layout/final/$(TOP).def
 FAULT_THREADS ?= 2
 
 .PHONY: netlist-def capture-moved
