@@ -3,9 +3,9 @@ Saharsa-MPR plan
 
 Saharsa-MPR is the macropixel router of one ninth of the projector's 576 dots. It takes photon events from the TDC array block on eight source-synchronous lanes, finds the spot window that each SPAD falls in, and counts the hit into that spot's time histogram and into a per-SPAD count. After each subframe a tracker moves the windows that have drifted, and at each frame end the histograms stream out to the depth processor. The block is one flat level, ``saharsa_mpr``, built in ASAP7 for 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C). What is seen at the ports is specified in the interface note. This note gives the structure, the clocking and the floorplan, and derives the main sizes and margins.
 
-This note describes release 1.2, the base for tape-out. Release 1.1 added cells in placed rows, so its tape-out needs new base masks anyway, and we use that spin for a base that a parent can tape out and later mend in metal only. Release 1.2 is a full rebuild of 1.0's design with three changes: release 1.1's test-mode change is in the RTL, capture is a third sign-off mode, and islands of spare cells are placed for a metal-only ECO. The outline, the pins and their order stay those of 1.0 and 1.1, so a parent's abstract does not change. Releases 1.0 and 1.1 rebuild from their own commits (2d9eb64 and 2f44d2a).
+Release 1.4 is the base for tape-out in both grades. It is release 1.3's routed layout with a metal-only ECO that adds the tracker's minimum count (section "Release 1.4: a metal-only ECO for the tracker's minimum count"), and it rebuilds from its own commit (c87fbdd).
 
-Release 1.3 is release 1.2's RTL and netlist laid out once more, against a 1.2 GHz core clock (0.833 ns), so that one macro serves the specification's grade (1.0625 GHz) and a faster one (section "One layout for two grades"). It also adds a spare flop of its own on ``dsp_clk`` and on each lane clock (section "Spare cells"). Release 1.2 rebuilds from its own commit (b4eed37).
+The releases before it set up that base. Release 1.1 added cells in placed rows, so its tape-out needed new base masks anyway, and we used that spin for a base that a parent can tape out and later mend in metal only. Release 1.2 is a full rebuild of 1.0's design with three changes: release 1.1's test-mode change is in the RTL, capture is a third sign-off mode, and islands of spare cells are placed for a metal-only ECO. Release 1.3 lays out 1.2's netlist once more, against a 1.2 GHz core clock (0.833 ns), so that one macro serves the specification's grade (1.0625 GHz) and a faster one (section "One layout for two grades"). It also adds a spare flop of its own on ``dsp_clk`` and on each lane clock (section "Spare cells"). The outline, the pins and their order stay those of 1.0 and 1.1 throughout, so a parent's abstract does not change. Releases 1.0 to 1.3 rebuild from their own commits (2d9eb64, 2f44d2a, b4eed37 and 20c2b96).
 
 Data flow
 ---------
@@ -169,6 +169,42 @@ The 1.2 GHz grade (core clock 0.833 ns) keeps these cycle counts; only the lane 
      - 712
 
 The case generator derives the same figures from the core period (``model/gen_cases.py --core-ps 833``, its ``guards()``), and the grade's run ``guard`` sends every subframe and frame end with them (runs, record 029).
+
+After a core reset the first frame end must also wait for the dsp side to pad a frame that the reset cut. The padding holds the port, so frame 0's flush waits behind it in the output FIFO, and the frame-end guard does not cover that wait. The padding is longest when the reset cuts a frame just after its header: one ``dsp_clk`` cycle to leave the frame and 1,091 words of zeros and trailer, 1,092 cycles with ``hist_ready`` at 1. The reset reaches the port through synchronizers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Worst case
+   * - ``core_rst_n`` to the second stage of its synchronizer
+     - 2 core cycles
+   * - write phase of the output FIFO steps to stop
+     - 1 core cycle
+   * - write phase to the second ``dsp_clk`` synchronizer stage, which holds the port
+     - 2 ``dsp_clk`` cycles
+   * - padding to the last trailer word
+     - 1,092 ``dsp_clk`` cycles
+
+The padding starts at the assertion, at least 16 core cycles before the release, so counting it from the release leaves that much to spare. N, the lane clocks from the release of ``core_rst_n`` to the first frame end, is this time rounded up to whole lane clocks, plus the frame-end guard's margin of 34, since the padding is a frame paced by the port like the flush:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core clock
+     - Release to the last trailer word
+     - Lane clocks
+     - N
+   * - 0.941 ns
+     - 3 x 0.941 + 1,094 x 1.25 = 1,370.3 ns
+     - 1,370.3 / 2.352 = 582.6, so 583
+     - 617
+   * - 0.833 ns
+     - 3 x 0.833 + 1,094 x 1.25 = 1,370.0 ns
+     - 1,370.0 / 2.352 = 582.5, so 583
+     - 617
+
+The core clock adds under 3 ns, so N is 617 lane clocks in both grades. The port is then free when frame 0's flush starts, and the guard after that frame end covers the flush as for any other frame.
 
 A lane whose marker is late behind contention delays the barrier, and the other lanes' words then wait in their FIFOs, which hold ``LANE_FIFO_DEPTH`` words without loss.
 
@@ -365,7 +401,7 @@ In release 1.2 no island falls in the small ``dsp_clk`` region at the east end, 
 
 Release 1.3 therefore adds a spare flop of its own on each clock that a metal-only fix may need outside ``core_clk``: one on ``dsp_clk`` in the histogram port region, and one on each lane clock in that lane's FIFO region, on the FIFO write side (``spare_clock_flops`` in the flow settings). None goes into a capture fence, whose branch from the lane's clock pin to the capture flops (114.6 ps in release 1.2, against 120 ps) is kept short; a flop there would also move the lane's mean arrival, which the capture registers are held to. Each is a small island of its own, a tie cell and the flop, named after its clock, as in ``spare_dsp_clk_dffhqn_1`` and ``spare_lane_clk3_tielo_0``, and its clock pin is on its domain's root net, as for the islands. The tree builder then gives it a leaf of the FIFO write side's or the port side's tree. The 55 islands stay where they are. This adds 9 flops and 9 tie cells, 3.0 um2, after global placement, so the starting utilization does not change.
 
-Every spare instance and the island's tie net are named with the prefix ``spare_`` and the island, as in ``spare_c03_r1_nand2_3``, ``spare_c03_r1_dffhqn_11`` and the tie net ``spare_c03_r1_low``. The gates, the tie cells and the tie nets are dont_touch, so repair and resizing leave them alone. The flop is not, because the tree builder must be free to connect its clock pin. With D tied and its output open it has no data path that repair could change. Scan flops are swapped in before the spares exist, so no spare is in a chain. The project's own scan checks, simulations and equivalence copies leave out exactly the instances with the prefix and print how many. The spare table (``handoff/1.3/spare_cells.csv``) lists every spare instance with its cell, island (a grid point, or the clock of a flop of its own), place and, for the flop, its clock.
+Every spare instance and the island's tie net are named with the prefix ``spare_`` and the island, as in ``spare_c03_r1_nand2_3``, ``spare_c03_r1_dffhqn_11`` and the tie net ``spare_c03_r1_low``. The gates, the tie cells and the tie nets are dont_touch, so repair and resizing leave them alone. The flop is not, because the tree builder must be free to connect its clock pin. With D tied and its output open it has no data path that repair could change. Scan flops are swapped in before the spares exist, so no spare is in a chain. The project's own scan checks, simulations and equivalence copies leave out exactly the instances with the prefix and print how many. The spare table (``spare_cells.csv`` among the hand-off views) lists every spare instance with its cell, island (a grid point, or the clock of a flop of its own), place and, for the flop, its clock.
 
 One layout for two grades
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -383,12 +419,12 @@ Release 1.4: a metal-only ECO for the tracker's minimum count
 
 Release 1.4 adds ``MIN_COUNT``, bit 1 of ``TRACKER_ENABLE`` (0x083, reset 0). While it is 1, a spot is updated only when its subframe count C is at least 4. It is made on release 1.3's routed layout with spare cells and new wires alone, so every base layer of 1.3 stays and only metal and via masks change.
 
-We need it because a single count moves a window. At the reset filter shift of 2, one count at an edge column of a window (dx = 2) gives the quotient q = 2 * 16 = 32 in 1/16 SPAD, so the offset is d = 8 * 32 = 256 against a centred position, the step is (256 + 2) >> 2 = 64 in 1/128 SPAD, and the error |e| = 64 reaches the half-SPAD threshold. The window moves one SPAD on one event, and a spot with no return moves on one dark count, since 16 of a window's 25 SPADs lie on an edge row or column. With the bit set, C >= 4 is needed, so a lone dark count moves nothing.
+We need it because a single count moves a window. At the reset filter shift of 2, one count at an edge column of a window (dx = 2) gives the quotient q = 2 * 16 = 32 in 1/16 SPAD, so the offset is d = 8 * 32 = 256 against a centred position, the step is (256 + 2) >> 2 = 64 in 1/128 SPAD, and the error ``|e| = 64`` reaches the half-SPAD threshold. The window moves one SPAD on one event, and a spot with no return moves on one dark count, since 16 of a window's 25 SPADs lie on an edge row or column. With the bit set, C >= 4 is needed, so a lone dark count moves nothing.
 
 - Register: the bit has a register of its own beside bit 0, with a synchronous reset. A write can arrive during a tracker run, because an off or discarding lane 0 still executes its configuration words at a barrier. The tracker therefore takes a run copy of the bit at the run's start, as it does for bit 0, and the bit takes effect at the next run.
 - Engines: the update condition ``tracker_enable & (C != 0)`` becomes ``tracker_enable & (MIN_COUNT ? C[20:2] != 0 : C != 0)``. C is 21 bits wide, so ``C[20:2] != 0`` is exactly C >= 4.
 - Test mode: the two new flops are spare flops, with no scan input and no reset, so the run copy reads 0 while ``test_mode`` is 1. An unknown in capture then never reaches the engines' ``update`` flops. Scan does not test the new path.
-- RTL: ``rtl/`` holds 1.4's RTL, and ``eco/min_count.patch`` holds the change. make applies it in reverse to a copy of ``rtl/`` (``build/rtl_1.3``) to give release 1.3's RTL, whose synthesis is byte for byte that of release 1.3, so ``make signoff`` rebuilds 1.3's layout exactly (DEF sha256 ``c6570607``) before the ECO.
+- RTL: ``eco/min_count.patch`` holds the change. At the release commit make applies it in reverse to a copy of ``rtl/`` (``build/rtl_1.3``) to give release 1.3's RTL, whose synthesis is byte for byte that of release 1.3, so ``make signoff`` there rebuilds 1.3's layout exactly (DEF sha256 ``c6570607``) before the ECO.
 
 Each engine's zero test is already a tree of AND gates over the divisor flops' complements, and bits 0 and 1 enter it at one cell: a four-input AND fed by a two-input AND of the two complements in engine 0, and two inputs of a five-input AND in engines 1 to 3. The low bits' term ``~d0 & ~d1`` becomes ``m | (~d0 & ~d1)``, with ``m`` the run copy as the engines read it, which costs two spare gates per engine. A 19-input OR of the high bits would have cost about 18 gates per engine. The whole change takes 16 spare cells in 7 islands, each island next to the cells that it connects to:
 
