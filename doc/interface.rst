@@ -100,32 +100,27 @@ In functional mode ``test_mode`` and ``scan_en`` are 0. All functional clocks ar
 Test mode
 ---------
 
-With ``test_mode`` at 1 every domain runs on ``scan_clk`` through its clock mux. ``scan_en`` at 1 shifts the chains, and each flop takes the previous flop's output. ``scan_en`` at 0 for one or more ``scan_clk`` pulses is a capture, in which every flop takes its functional input, with the exceptions below. The SRAMs are not on the chains, and their read data are unknown until a core reset's sweep has written them. The spare flops are on no chain and hold no state of the design.
+With ``test_mode`` at 1 every domain runs on ``scan_clk`` through its clock mux. ``scan_en`` at 1 shifts the chains, and each flop takes the previous flop's output. ``scan_en`` at 0 for one or more ``scan_clk`` pulses is a capture, in which every flop takes its functional input, with the exceptions below. The SRAMs are not on the chains, and their read data are unknown until a core reset's sweep has written them. The spare flops are on no chain.
 
-Shift and capture are timed alike. ``scan_clk`` runs at 10 ns, and the tester drives every input and strobes every output within 4 ns of its edge. Capture is a sign-off mode from release 1.2 on.
+Shift and capture are timed alike. ``scan_clk`` runs at 10 ns, and the tester drives every input and strobes every output within 4 ns of its edge.
 
-No SRAM read datum reaches a scan flop in capture. Release 1.1 brought this in as an ECO, and release 1.2 has the same change in its RTL. Functional mode is the same as in release 1.0, cycle for cycle.
+No SRAM read datum reaches a scan flop in capture:
 
 .. list-table::
    :header-rows: 1
 
    * - Registers
-     - Capture in release 1.0
-     - Capture from release 1.1 on
+     - Capture
    * - written count of each bank and count pair (12 x 16 flops)
-     - stored field of the SRAM word plus 1, or the written count plus 1 where ``forward`` is 1
      - written count plus 1, saturating at 65,535, whatever ``forward`` holds
    * - flush word of each bank (8 x 64 flops)
-     - SRAM word where ``flush_pending`` is 1, else held
      - held
    * - tracker word of each count pair (4 x 64 flops)
-     - SRAM word where ``tracker_pending`` is 1, else held
      - held
    * - every other flop
      - functional next state
-     - functional next state
 
-From release 1.1 on a capture therefore tests the saturating increment and the forward path from the written-count register, and the key compare that loads the forward register. It does not test the field select of the SRAM word, the SRAM's read data into the forward mux or the read-data wires into the flush and tracker words. A stuck-at fault on one of those wires, such as bit 0 of the stored field, cannot be detected by scan. Capture also leaves the SRAMs' read and write enables free, so a capture with a hit in the increment stage writes the SRAM.
+A capture therefore tests the saturating increment and the forward path from the written-count register, and the key compare that loads the forward register. It does not test the field select of the SRAM word, the SRAM's read data into the forward mux or the read-data wires into the flush and tracker words. A stuck-at fault on one of those wires, such as bit 0 of the stored field, cannot be detected by scan. Capture also leaves the SRAMs' read and write enables free, so a capture with a hit in the increment stage writes the SRAM.
 
 Lane words
 ----------
@@ -173,7 +168,7 @@ Markers and configuration writes are control words. Lane L carries the SPADs of 
 Lane FIFO and drops
 ~~~~~~~~~~~~~~~~~~~
 
-Each lane writes its words into an asynchronous FIFO of ``LANE_FIFO_DEPTH + 10`` entries (14 at the chosen depth of 4). The writer sees a slot that the core has read only about five lane clocks later, so six entries are an allowance for that round trip, and four more are reserved for control words.
+Each lane writes its words into an asynchronous FIFO of ``LANE_FIFO_DEPTH + 10`` entries (14 at the chosen depth of 4). The writer sees a slot that the core has read only about five lane clocks later, so six entries are an allowance for that round trip, and four more are reserved for control words. In the FIFO a type-3 word is a control word on every lane. Types 4 to 15 are written as photons, so beyond the photon limit they are dropped and counted in the lane's photon-drop counter.
 
 - A photon is written only while the writer sees fewer than ``LANE_FIFO_DEPTH + 6`` entries in use. Otherwise it is dropped and counted in the lane's photon-drop counter.
 - A control word may use every entry. One that meets a FIFO with all entries in use waits in a one-word holding register and is written at the first free slot. Photons that arrive meanwhile are dropped and counted.
@@ -185,7 +180,7 @@ With the lane read at full rate, no photon is dropped at any ``LANE_FIFO_DEPTH``
 Lane states and barriers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core reads each lane FIFO at up to one word a cycle. What it does with a word follows the lane's state.
+The core reads each lane FIFO at up to one word a cycle. Configuration words are read at that rate, and a photon or marker that follows one waits three cycles more, so that it meets the new values. What the core does with a word follows the lane's state.
 
 .. list-table::
    :header-rows: 1
@@ -226,10 +221,10 @@ Every discarded photon and marker is counted in the discard counter. Reserved wo
 A barrier is released when every admitted lane waits at a marker and the pipeline holds no hit.
 
 - It is a frame barrier if any admitted lane waits at a frame end, otherwise a subframe barrier. Admitted lanes at different kinds of marker set the marker-mismatch flag of the next trailer.
-- A frame barrier also waits until every discarding lane has joined, or until 64 core cycles have passed since the last admitted lane arrived (since the first lane joined, where no lane is admitted). Joining lanes are admitted at the frame barrier and released with it.
+- A frame barrier also waits until every discarding lane has joined, or until 64 core cycles have passed since the last admitted lane arrived (since the first lane joined, where no lane is admitted). Joining lanes are admitted at the frame barrier and released with it. So is a lane that joins after the barrier has formed, while its tracker or flush still runs.
 - A subframe barrier leaves joining lanes waiting. It is not formed while no lane is admitted.
 
-At a subframe barrier the tracker runs. At a frame barrier the tracker runs and then the flush. The lanes are released when these end. The sender keeps a guard interval after each marker on every lane, in which it sends nothing: 96 lane clocks after a subframe end, and 720 after a frame end. Words that arrive in the guard wait in the FIFO like any others.
+At a subframe barrier the tracker runs. At a frame barrier the tracker runs and then the flush. The lanes are released when these end. After each marker the sender keeps every lane idle for a guard interval, 96 lane clocks after a subframe end and 720 after a frame end. The guard avoids drops. Words sent in it are legal and wait in the FIFO like any others.
 
 The guards are counted in lane clocks, but the work that they cover is counted in core cycles, so each belongs to one core clock:
 
@@ -307,18 +302,18 @@ Other bits of these registers are ignored. A write to any other address is count
 Tracker
 -------
 
-At each barrier the tracker reads and clears the 25 counts of every spot and forms ``C = sum c``, ``Sx = sum c dx`` and ``Sy = sum c dy``. The histograms are untouched. When bit 0 of ``TRACKER_ENABLE`` is 1 and C is not zero, the spot is updated as below, each axis alike. While ``MIN_COUNT`` is 1, C must also be at least 4. Otherwise its window and position stay as they are.
+At each barrier the tracker reads and clears the 25 counts of every spot and forms ``C = sum c``, ``Sx = sum c dx`` and ``Sy = sum c dy``. The histograms are untouched. When bit 0 of ``TRACKER_ENABLE`` is 1 and C is not zero, the spot is updated as below, each axis alike. While ``MIN_COUNT`` is 1, C must also be at least 4. Otherwise its window and position stay as they are. Counts gathered before a ``WINDOW`` write are kept, and the next run takes them against the new centre.
 
 1. The measured offset in 1/16 SPAD is ``q = sign(Sx) floor(16 |Sx| / C)`` (-32 to +32), and the measured position ``m = 16 cx + q``.
-2. The position p is held in 1/128 SPAD, so that shifts up to 3 keep every fraction bit. With ``d = 8 m - p`` and k = ``FILTER_SHIFT``, p becomes ``p + d`` for k = 0 and ``p + sign(d) floor((|d| + 2^(k-1)) / 2^k)`` otherwise.
+2. The position p is held in 1/128 SPAD, so that shifts up to 3 keep every fraction bit. With ``d = 8 m - p`` and k = ``FILTER_SHIFT``, p becomes ``p + d`` for k = 0 and ``p + sign(d) floor((|d| + 2^(k-1)) / 2^k)`` otherwise. p saturates to 0 to 32,767.
 3. With ``e = p - 128 cx``, when ``|e| >= 64`` (half a SPAD) the centre moves to ``cx + sign(e) floor((|e| + 64) / 128)``.
 4. A centre that moves is clamped so that the window's five columns stay inside bands b-1 to b+1: cx to ``[max(0, 32 (b - 1)) + 2, min(255, 32 (b + 2) - 1) - 2]`` and cy to ``[2, 253]``.
 
 Rounding in steps 2 and 3 is symmetric, so a steady offset of +n/16 and one of -n/16 move the window after the same number of subframes. The tracker takes at most 192 core cycles.
 
-``MIN_COUNT`` keeps a window still on fewer than four counts. At a ``FILTER_SHIFT`` of 2, one count at an edge column (``|dx| = 2``) gives ``q = 32`` and ``|e| = 64`` and moves the window one SPAD, so a spot with no return moves on a single dark count in any of the 16 SPADs on an edge row or column. The bit is new in release 1.4, and at its reset value the tracker behaves as in earlier releases.
+``MIN_COUNT`` keeps a window still on fewer than four counts. At a ``FILTER_SHIFT`` of 2, one count at an edge column (``|dx| = 2``) gives ``q = 32`` and ``|e| = 64`` and moves the window one SPAD, so a spot with no return moves on a single dark count in any of the 16 SPADs on an edge row or column.
 
-The tracker copies both bits of ``TRACKER_ENABLE`` when a run starts, so a write takes effect at the next run. A write can arrive during a run, because an off or discarding lane 0 does not wait at the barrier and still executes its configuration words. In test mode the tracker takes ``MIN_COUNT`` as 0.
+The tracker copies ``FILTER_SHIFT`` and both bits of ``TRACKER_ENABLE`` when a run starts, so a write takes effect at the next run. A write can arrive during a run, because an off or discarding lane 0 does not wait at the barrier and still executes its configuration words. In test mode the tracker takes ``MIN_COUNT`` as 0.
 
 Frame stream
 ------------
@@ -361,7 +356,7 @@ The flush reads and clears every histogram word. Histogram word ``1 + 128 k + a`
      - window enable
    * -
      - [47:40], [39:32]
-     - cy, cx (after this frame's tracker run)
+     - cy, cx
    * -
      - [30:16], [14:0]
      - position y, x in 1/128 SPAD
@@ -393,6 +388,8 @@ The flush reads and clears every histogram word. Histogram word ``1 + 128 k + a`
      - [55:0]
      - photon-drop counters of lanes 7 to 4
 
+A position word shows its spot in one state, as the flush reads it after this frame's tracker run. Where a ``WINDOW`` write has not yet reached the tracker's update of the spot, the word gives the written centre and 128 times it as the filtered position.
+
 Unlisted bits are 0. The counters count from one trailer to the next, saturate, and are cleared when the trailer is formed, also for a frame that is not sent. Such a frame still uses up its frame number. A drop is counted once the lane writes its next word, so drops just before a barrier may be reported one frame later.
 
 With ``hist_ready`` held at 1 the frame takes about 1,100 ``dsp_clk`` cycles, and the flush about 1,500 core cycles.
@@ -402,6 +399,8 @@ Resets
 
 Each reset is taken through two flops of its own domain, so both its assertion and its release act on clock edges. A reset must be held for at least 16 cycles of its own clock. Each asynchronous FIFO resets through a handshake: the side in reset stops within two cycles of its clock, and clears its pointer only after the other side has stopped and cleared its own, so neither side ever reads an entry that was not written after the reset.
 
+At power-up ``core_rst_n`` must be asserted before ``dsp_rst_n`` is released. The other resets may come in any order.
+
 .. list-table::
    :header-rows: 1
 
@@ -410,15 +409,15 @@ Each reset is taken through two flops of its own domain, so both its assertion a
      - What the other domains see
    * - ``lane_rst_nL``
      - lane L capture and FIFO. Drops that the lane had not yet reported are lost.
-     - lane L becomes discarding and leaves the barrier until it joins again. Words already in its FIFO are discarded. Words that start on the first two rising edges of ``lane_clkL`` at which ``lane_rst_nL`` is sampled high are ignored, and from the third edge on they are accepted.
+     - lane L becomes discarding and leaves the barrier until it joins again. Words already in its FIFO are cleared without a count. Words that start on the first two rising edges of ``lane_clkL`` at which ``lane_rst_nL`` is sampled high are ignored, and from the third edge on they are accepted.
    * - ``core_rst_n``
-     - all core state, registers to their reset values, and a sweep of 128 cycles writes zero to every histogram and count word
-     - every lane FIFO and the output FIFO's write side reset through their handshakes. Lane words are ignored until the sweep has ended and each lane's FIFO has reopened (within 16 lane clocks of the sweep's end). Lanes then discard until they join at a frame barrier. The dsp side is not reset: it completes the word on ``hist_valid``, pads the open frame with zero words to its full length and ends it with a trailer whose abort flag is set (counters 0, frame number as in its header).
+     - all core state, registers to their reset values, each spot's filtered position to its reset centre, and a sweep of 128 cycles writes zero to every histogram and count word
+     - every lane FIFO and the output FIFO's write side reset through their handshakes. Lane words are ignored until the sweep has ended and each lane's FIFO has reopened (within 16 lane clocks of the sweep's end). Lanes then discard until they join at a frame barrier. The dsp side is not reset: it completes the word on ``hist_valid``, pads the open frame with zero words to its full length and ends it with trailer words 0 to 2, every counter 0, the abort flag alone set, frame number as in its header. A loss flag not yet reported is cleared. The first frame end is sent no earlier than 617 lane clocks after ``core_rst_n`` is released, by which time the dsp side has padded a frame that the reset cut (1,092 ``dsp_clk`` cycles with ``hist_ready`` at 1).
    * - ``dsp_rst_n``
      - the histogram port and the output FIFO's read side
      - ``hist_valid`` is 0 from the second ``dsp_clk`` edge of the reset until the next frame's header. A flush in progress goes on reading and clearing the histograms but sends nothing. When a frame was cut short this way, or words of it were still in the output FIFO, the next frame's trailer has its loss flag set.
 
-``hist_valid`` is 0 while ``dsp_rst_n`` is low, so ``hist_ready`` has no effect in reset or in the first cycle after it. After a core reset the first frame barrier sends a frame, with empty histograms where no lane was admitted before it.
+``hist_valid`` is 0 from the second ``dsp_clk`` edge of the reset through the first edge after its release, so ``hist_ready`` has no effect then. A frame whose last words are taken on the first two edges may still set the loss flag of the next trailer. After a core reset the first frame barrier sends a frame, with empty histograms where no lane was admitted before it.
 
 Where requests meet
 -------------------
@@ -439,7 +438,7 @@ Where requests meet
    * - configuration write against photons
      - as in Configuration registers
    * - configuration write against the tracker
-     - configuration words behind a marker on an admitted lane 0 are read after the barrier is released, so the tracker never sees a window change in its run. An off or discarding lane 0 can write ``TRACKER_ENABLE`` during a run, and the write takes effect at the next run
+     - configuration words behind a marker on an admitted lane 0 are read after the barrier is released. An off or discarding lane 0 does not wait, so its writes can land during a run. A ``WINDOW`` write during a run lands either before the tracker's update of that spot, which then starts from the written centre, or after it. The update never undoes it. A ``TRACKER_ENABLE`` or ``FILTER_SHIFT`` write takes effect at the next run, as in Tracker
    * - markers against photons
      - photons before a marker in a lane's stream are counted before the tracker runs, those after it in the next subframe
    * - a control word meeting a full FIFO
