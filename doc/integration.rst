@@ -3,7 +3,7 @@ Saharsa-MPR integration notes
 
 Saharsa-MPR is delivered as one flat hard block, ``saharsa_mpr``, in ASAP7. The die is 277.45 x 110.97 um (run 017), with one supply net of each kind (``VDD``, ``VSS``) and signals routed on M2 to M7. The block runs ``core_clk`` at 941 ps on the slow corner (SS, 0.63 V, 100 C), takes the eight lanes from the TDC array on its south edge and sends the frame stream to the depth processor from the east end of the same edge. What is seen at the ports is specified in the interface note (Saharsa-MPR interface). These notes add what the chip team needs beyond it.
 
-These notes describe release 1.2. It is a full rebuild of release 1.0's design on the same outline and pins, with release 1.1's test-mode change in the RTL, capture as a third sign-off mode and islands of spare cells. Figures name the run that made them. Most come from release 1.0's final layout (run 017, DEF sha256 9fe0f577d176f4da) and its whole sign-off (run 018). Release 1.2's views carry its own timing, and its sign-off figures are in the release notes (Saharsa-MPR release notes). Figures that rest on the SRAM's typical-only view are marked as estimates.
+These notes describe release 1.4, the tape-out base of both grades. It is release 1.3's routed layout with a metal-only ECO that adds the tracker's minimum count, on the outline and pins of release 1.0. Figures name the run that made them. Most come from release 1.0's final layout (run 017, DEF sha256 9fe0f577d176f4da) and its whole sign-off (run 018). The hand-off views carry the release's own timing, and its sign-off figures are in the release notes (Saharsa-MPR release notes). Figures that rest on the SRAM's typical-only view are marked as estimates.
 
 Pins
 ----
@@ -101,7 +101,7 @@ Every pin is moved onto a track of its layer, so the lanes do not repeat at exac
      - 202.092
      - 205.932
 
-The pins are where they were in run 008. Release 1.2 takes release 1.0's die, rows and sites as fixed values, and ``make check-outline-pins`` holds its outline, its pins and their order to release 1.1's LEF, which equals 1.0's. The LEF view holds the exact shapes.
+The pins are where they were in run 008. The layout keeps release 1.0's die, rows and sites as fixed values, and ``make check-outline-pins`` holds its outline, its pins and their order to release 1.1's LEF, which equals 1.0's. The LEF view holds the exact shapes.
 
 Clocks
 ------
@@ -150,7 +150,7 @@ Low skew inside the block does not make its insertion fit the parent's budget, w
 Resets
 ------
 
-The block has ten reset domains, each with an active-low reset port of its own: ``core_rst_n``, ``dsp_rst_n`` and ``lane_rst_n0`` .. ``lane_rst_n7``. Each is taken through two flops of its own domain, so both its assertion and its release act on that domain's clock edges, and a reset must be held for at least 16 cycles of its own clock. Every clock must run while any reset is asserted. There is no scan reset, and the spare flops have no reset at all (see Spare cells).
+The block has ten reset domains, each with an active-low reset port of its own: ``core_rst_n``, ``dsp_rst_n`` and ``lane_rst_n0`` .. ``lane_rst_n7``. Each is taken through two flops of its own domain, so both its assertion and its release act on that domain's clock edges, and a reset must be held for at least 16 cycles of its own clock. Every clock must run while any reset is asserted. There is no scan reset, and the spare flops have no reset of their own (see Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +160,7 @@ The block has ten reset domains, each with an active-low reset port of its own: 
      - What the rest of the block does
    * - ``lane_rst_nL``
      - lane L's capture registers and FIFO, and drops the lane had not yet reported
-     - the lane becomes discarding and rejoins at a frame barrier. Words in its FIFO are discarded. Words that start on the first two rising edges of ``lane_clkL`` after the release are ignored, and from the third they are accepted.
+     - the lane becomes discarding and rejoins at a frame barrier. Words in its FIFO are cleared without a count. Words that start on the first two rising edges of ``lane_clkL`` after the release are ignored, and from the third they are accepted.
    * - ``core_rst_n``
      - all core state, the configuration registers to their reset values, and every histogram and count word (a sweep of 128 core cycles after the release)
      - every lane FIFO and the output FIFO's write side reset through their handshakes. The dsp side completes the word on ``hist_valid`` and pads the open frame with zero words to its full length, with the abort flag in its trailer.
@@ -168,9 +168,11 @@ The block has ten reset domains, each with an active-low reset port of its own: 
      - the histogram port and the output FIFO's read side
      - ``hist_valid`` is 0 from the second ``dsp_clk`` edge of the reset until the next frame's header. A flush in progress reads and clears the histograms but sends nothing, and the next frame's trailer sets its loss flag.
 
-At power-up each of the ten resets must be asserted at least once, for at least 16 cycles of its own clock, with every clock running. The resets may come in any order and need not overlap. From then on each reset can be asserted alone at any time, as the table describes.
+At power-up each of the ten resets must be asserted at least once, for at least 16 cycles of its own clock, with every clock running. ``core_rst_n`` must be asserted before ``dsp_rst_n`` is released. The other resets may come in any order and need not overlap. From then on each reset can be asserted alone at any time, as the table describes.
 
-The handshake phase registers of the asynchronous FIFOs have no reset of their own. Each side of a FIFO steps its phase to a known value from its own reset and from the other side's reset as its own clock sees it, so both phases are known after the second of the FIFO's two resets, whichever side it was on. The write side of a lane FIFO is reset by ``lane_rst_nL`` and its read side by ``core_rst_n``. The output FIFO is written under ``core_rst_n`` and read under ``dsp_rst_n``. Every crossing between the domains passes through one of these FIFOs or a reset synchronizer, so the block's state is known once all ten resets have been applied. The FIFOs' four-state unit bench shows this for the RTL of commit a20dbca. It starts every register of the lane FIFO and of the output FIFO unknown and applies the write-side and read-side resets in four orders, each reset held for 24 cycles of its own clock:
+This order matters because no register can tell at power-up that the core was never reset. Where ``dsp_rst_n`` is released first, the output FIFO's write side follows the read side's reset back to running, and the frame flush can send words from its power-up state. Such a frame can end with an ordinary trailer, which the depth processor cannot tell from a real one.
+
+The handshake phase registers of the asynchronous FIFOs have no reset of their own. Each side of a FIFO steps its phase to a known value from its own reset and from the other side's reset as its own clock sees it, so both phases are known after the second of the FIFO's two resets, whichever side it was on. The write side of a lane FIFO is reset by ``lane_rst_nL`` and its read side by ``core_rst_n``. The output FIFO is written under ``core_rst_n`` and read under ``dsp_rst_n``. Every crossing between the domains passes through one of these FIFOs or a reset synchronizer, so the block's state is known once all ten resets have been applied with ``core_rst_n`` asserted before ``dsp_rst_n`` is released. The FIFOs' four-state unit bench shows this for each FIFO alone, on the RTL of commit a20dbca. It starts every register of the lane FIFO and of the output FIFO unknown and applies the write-side and read-side resets in four orders, each reset held for 24 cycles of its own clock:
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +198,7 @@ The handshake phase registers of the asynchronous FIFOs have no reset of their o
      - pass
      - pass
 
-In each order 24 words then pass through the FIFO in order and unchanged, with every output known. On the frozen RTL of commit 2da3d9c the same bench left a phase unknown in three orders for the lane FIFO and two for the output FIFO. The four-state check of run 017's final netlist covers one power-up sequence only, with all ten resets low from the start for 20 lane clocks (47 ns), then released one after another within a cycle of their clocks, ``core_rst_n`` first, followed by each reset alone in traffic. It found no unknown control output. The other orders rest on the unit bench of the RTL.
+In each order 24 words then pass through the FIFO in order and unchanged, with every output known. On the frozen RTL of commit 2da3d9c the same bench left a phase unknown in three orders for the lane FIFO and two for the output FIFO. The four-state check of run 017's final netlist covers one power-up sequence only, with all ten resets low from the start for 20 lane clocks (47 ns), then released one after another within a cycle of their clocks, ``core_rst_n`` first, followed by each reset alone in traffic. It found no unknown control output. Other orders that keep the rule rest on the unit bench. Its read-side-first order of the output FIFO releases ``dsp_rst_n`` before ``core_rst_n`` is asserted, which the rule forbids for the block: the FIFO's phases end known, but the frame flush behind its write side is not reset.
 
 Configuration after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -204,10 +206,10 @@ Configuration after a core reset
 After ``core_rst_n`` is released, the sender must wait for the sweep and for the lane FIFOs to reopen. Lane words are ignored until the 128-cycle sweep has ended and each FIFO has reopened, which takes at most 16 lane clocks more. With the synchronizer's two cycles that is about 70 lane clocks at the nominal periods. Then:
 
 1. Configuration writes go on lane 0. They are executed in lane 0's stream order whatever the lane's state, so they may be sent before any lane is admitted. Registers keep their reset values until written, so only the registers that change need a write.
-2. Every lane sends a frame end. Each lane joins on it, and a frame barrier forms once every discarding lane has joined, or 64 core cycles after the first lane joined. The lanes are admitted there.
+2. Every lane sends a frame end. The first frame end is sent no earlier than 617 lane clocks after ``core_rst_n`` is released, by which time the dsp side has padded a frame that the reset cut (1,092 ``dsp_clk`` cycles with ``hist_ready`` at 1). Sent earlier, frame 0's flush waits behind the padding and the lanes are released late, so photons sent after the guard can be dropped. Each lane joins on the frame end, and a frame barrier forms once every discarding lane has joined, or 64 core cycles after the first lane joined. The lanes are admitted there.
 3. The first frame is sent, with empty histograms. The sender sends nothing on any lane for the guard of 720 lane clocks after the frame end (712 where the core clock is the 1.2 GHz grade's, 0.833 ns), and photons count from then on.
 
-Lane 0 must never have more than five control words outstanding (written into its FIFO but not yet read by the core), counted while the lane waits at a barrier too. A burst of configuration writes is therefore at most four words, followed by a photon or a gap long enough for the core to read them. A control word beyond the limit can be lost, which sets the control-loss flag of the next trailer. The register map and the guard intervals are in the interface note, sections "Configuration registers" and "Lane states and barriers". The guards after each marker are 96 lane clocks after a subframe end and 720 after a frame end with the specification's core clock (1.0625 GHz), and 86 and 712 with the 1.2 GHz grade's core clock; each pair belongs to the core clock that the parent runs, with the lane clocks at 2.352 ns.
+Lane 0 must never have more than five control words outstanding (written into its FIFO but not yet read by the core), counted while the lane waits at a barrier too. A burst of configuration writes is therefore at most four words, followed by a photon or a gap long enough for the core to read them. A control word beyond the limit can be lost, which sets the control-loss flag of the next trailer. The register map and the guard intervals of both core clocks are in the interface note, sections "Configuration registers" and "Lane states and barriers".
 
 Port budgets
 ------------
@@ -283,7 +285,7 @@ Sign-off's limits bind the lane windows (``lane_data*`` at 0.350 to 0.826 ns on 
 Scan
 ----
 
-Every flop of the design is a mux-D scan flop (``SDFH``) on one of eight chains. The 55 spare flops (``spare_*``) are the only other flops, and they are on no chain (see Spare cells). While ``test_mode`` is 1 every domain runs on ``scan_clk`` through its clock mux, at 100 MHz. In shift mode ``scan_en`` is 1 as well.
+Every flop of the synthesized netlist is a mux-D scan flop (``SDFH``) on one of eight chains. The 64 spare flops (``spare_*``) are the only other flops, and they are on no chain, the two that hold ``MIN_COUNT`` and its run copy included (see Spare cells). While ``test_mode`` is 1 every domain runs on ``scan_clk`` through its clock mux, at 100 MHz. In shift mode ``scan_en`` is 1 as well.
 
 Which flops a chain holds is set after the first global placement. Falling-edge flops come first, and the rest follow tree by tree from late to early clocks (core, dsp, the eight lane trees, then the lanes' word and capture registers). The whole sequence is cut into eight equal chains, so each chain runs through one or more trees. Once the clock tree stands, each chain is stitched again by clock leaf. The registers on one leaf of the tree follow each other in a single run, and the runs come in the order that their first registers had. The chain keeps its last register, which drives ``scan_out`` and is never a synchronizer's first stage. A hop between two registers of one leaf meets hold without a buffer, so the hold buffers on scan hops fell from 2,994 in run 008 to 373 in run 017.
 
@@ -327,31 +329,31 @@ Which flops a chain holds is set after the first global placement. Falling-edge 
      - 198
      - the other 698 flops of ``lane_clk5``, ``lane_clk6``, ``lane_clk7``, then the lanes' word and rising-edge capture registers
 
-In all 20,858 flops are on the chains, with 1,766 hops between clock leaves (run 017). Each flop's scan input takes the previous flop's QN, so the data invert at every stage. The tree stage writes the chain order, with each flop's edge and the inverters before it, to ``build/layout/4_cts/scan_chains.tsv``. The scan shift check traces the chains of the final netlist afresh from ``scan_in`` to ``scan_out`` and shifts a pattern through every chain with ``test_mode`` and ``scan_en`` at 1 and every reset held at 1. It passed on run 017's final netlist. From release 1.2 on it leaves out the spare flops and prints how many it left out.
+In all 20,858 flops are on the chains, with 1,766 hops between clock leaves (run 017). Each flop's scan input takes the previous flop's QN, so the data invert at every stage. The tree stage writes the chain order, with each flop's edge and the inverters before it, to ``build/layout/4_cts/scan_chains.tsv``. The scan shift check traces the chains of the final netlist afresh from ``scan_in`` to ``scan_out`` and shifts a pattern through every chain with ``test_mode`` and ``scan_en`` at 1 and every reset held at 1. It passed on run 017's final netlist and on run 034's. It leaves out the unused spare cells, prints how many it left out, and takes the two spare flops in use as plain flops.
 
 The scan clock reaches each of the ten muxes through a buffer chain of its own. Delay stages bring the mean arrival of the ``core_clk`` and ``dsp_clk`` registers to one time at the fast corner, and the lane trees are aimed 45 ps earlier, so that the tester's inputs meet hold at the capture registers without buffers on the lane inputs. Delay can only be added, so a lane tree that is already late in its own right leads by less. In run 017 the tree stage estimated leads of 41, 29 and 8 ps for lanes 5, 6 and 7. Shift and capture are timed at SS, TT and FF. The hold margin of shift was +13.0 ps at FF in the flow's report of run 017, and +9.8 ps at FF in sign-off's reading of run 018 (``scan_in[2]`` into the scan input of a matcher register).
 
 Capture
 ~~~~~~~
 
-Capture is the third mode of sign-off, with its own constraints in ``constraints/capture.sdc``. ``test_mode`` stays at 1 and ``scan_en`` is 0 for one or more pulses of ``scan_clk`` at 10 ns, with the tester's window of 0 to 4 ns at the pins as in shift. The resets stay at 1. The clock gates then follow their functional enables, since their test enable is ``scan_en``, and the SRAMs' read and write enables are no longer held off. The parent times capture from the capture-mode Liberty and SDC in ``handoff/1.3`` (see Views). Release 1.1 had timed capture only as an analysis outside sign-off.
+Capture is the third mode of sign-off, with its own constraints in ``constraints/capture.sdc``. ``test_mode`` stays at 1 and ``scan_en`` is 0 for one or more pulses of ``scan_clk`` at 10 ns, with the tester's window of 0 to 4 ns at the pins as in shift. The resets stay at 1. The clock gates then follow their functional enables, since their test enable is ``scan_en``, and the SRAMs' read and write enables are no longer held off. The parent times capture from the capture-mode Liberty and SDC of the hand-off views (see Views).
 
-The SRAMs are not on the chains, and their contents are unknown after power-up until the core reset's sweep has written them. In release 1.0 those unknown read data reached scan flops in every bank and count pair in a capture. Release 1.1 removed them with an ECO, and release 1.2 has the same change in its RTL. While ``test_mode`` is 1 the increment takes the written-count register and never the SRAM word, and the flush and tracker words keep their shifted-in values in capture (see the interface note, Test mode). A pattern tool therefore needs no mask for SRAM read data.
+The SRAMs are not on the chains, and their contents are unknown after power-up until the core reset's sweep has written them. While ``test_mode`` is 1 the increment takes the written-count register and never the SRAM word, and the flush and tracker words keep their shifted-in values in capture (see the interface note, Test mode). A pattern tool therefore needs no mask for SRAM read data.
 
-``make capture-sim`` shows this on release 1.2's routed netlist, and ``make signoff`` runs it. It is a four-state simulation with every SRAM read unknown. It loads the chains with a pattern that opens every SRAM path, captures once and then twice more, and shifts the chains out. It fails if any scan flop is unknown after the first capture or after the two more, or if any bit shifted out is unknown. On release 1.0's netlist the same simulation found 960 scan flops unknown after one capture (192 written count, 512 flush data, 256 tracker data) and 1,207 after two more.
+``make capture-sim`` shows this on the routed netlist, and ``make signoff`` runs it. It is a four-state simulation with every SRAM read unknown. It loads the chains with a pattern that opens every SRAM path, captures once and then twice more, and shifts the chains out. It fails if any scan flop is unknown after the first capture or after the two more, or if any bit shifted out is unknown. On release 1.0's netlist the same simulation found 960 scan flops unknown after one capture (192 written count, 512 flush data, 256 tracker data) and 1,207 after two more.
 
 Capture tests the saturating increment and the forward path from the written-count register. It does not test the field select of the SRAM word, the SRAM's read data into the forward mux or the read-data wires into the flush and tracker words, and faults there must be counted as untestable by scan.
 
 Spare cells
 -----------
 
-Releases 1.2 and 1.3 hold 55 islands of spare cells for a later metal-only ECO, on a grid over the standard-cell area and outside the lane capture fences. Each island has 12 regular-Vt cells: inverters, NAND2, NOR2, AOI22, OAI22, XOR2, a buffer, a plain flop (``DFFHQNx1``) and the tie cell that holds every spare input low. Their outputs are open. Every spare instance is named with the prefix ``spare_``. The plan (Spare cells) gives the grid and the choice of cells.
+The layout holds 55 islands of spare cells for metal-only ECOs, on a grid over the standard-cell area and outside the lane capture fences. Each island has 12 regular-Vt cells: inverters, NAND2, NOR2, AOI22, OAI22, XOR2, a buffer, a plain flop (``DFFHQNx1``) and the tie cell that holds every spare input low. Their outputs are open. Every spare instance is named with the prefix ``spare_``. The plan (Spare cells) gives the grid and the choice of cells.
 
-``handoff/1.4/spare_cells.csv`` lists every spare instance with its cell, island, placement (x and y in um, orientation), for a flop the clock port whose tree reaches it, and, for a spare that release 1.4's ECO uses, the net that it drives (16 cells). A later ECO takes only spares whose ``drives`` column is empty. The views note (Spare-cell table) describes the columns and how the clock is found.
+The spare table (``spare_cells.csv`` among the hand-off views) lists every spare instance with its cell, island, placement (x and y in um, orientation), for a flop the clock port whose tree reaches it, and, for a spare that the ECO uses, the net that it drives (16 cells). A later ECO takes only spares whose ``drives`` column is empty. The views note (Spare-cell table) describes the columns and how the clock is found.
 
-Each spare flop's clock pin is a leaf of the clock tree of its region, on ``core_clk`` or a lane clock, so a register that an ECO builds from it sits on a balanced tree. No island falls in the small ``dsp_clk`` region, so release 1.3 adds a spare flop of its own, with its tie cell, on ``dsp_clk`` in the histogram port region and one on each lane clock in that lane's FIFO region, outside the capture fences (``spare_dsp_clk_*``, ``spare_lane_clk0_*`` to ``spare_lane_clk7_*``). In 1.2 a fix that needs a new ``dsp_clk`` register cannot be made in metal alone; in 1.3 it can.
+Each spare flop's clock pin is a leaf of the clock tree of its region, so a register that an ECO builds from it sits on a balanced tree. No island falls in the small ``dsp_clk`` region, so a spare flop of its own, with its tie cell, stands on ``dsp_clk`` in the histogram port region, and one on each lane clock in that lane's FIFO region, outside the capture fences (``spare_dsp_clk_*``, ``spare_lane_clk0_*`` to ``spare_lane_clk7_*``). A fix that needs a new register on any functional clock can therefore be made in metal alone.
 
-The spare flops are not scan flops and have no reset. No test sets or observes them, so their content is unknown, and the parent's tests must not read them. A register that an ECO builds from a spare flop is not tested by scan.
+The spare flops are not scan flops and have no reset of their own. No test sets or observes an unused one, so its content is unknown, and the parent's tests must not read it. A register that an ECO builds from a spare flop is not tested by scan, and neither are ``MIN_COUNT`` and its run copy.
 
 Power
 -----
@@ -410,7 +412,7 @@ The 12 SRAMs are the kit's ``fakeregfile_128x64`` (1R1W, 128 x 64, bit write mas
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout into ``build/views``, and ``make check-views`` times the block in a small parent from its LEF and Liberty against the block's own timing, in all three modes and, in functional mode, under each grade's core clock. ``make handoff`` keeps the LEF, Liberty and block constraint files of release 1.4, with each grade's functional SDC, and its spare-cell table in ``handoff/1.3``. Release 1.0's LEF and Liberty files stay in ``handoff/lef`` and ``handoff/lib``, release 1.1's in ``handoff/1.1`` and release 1.2's in ``handoff/1.2``. The hand-off views note (Hand-off views) describes each view, the conventions of the timing model and the check in detail.
+``make views`` writes the hand-off views of the final layout into ``build/views``, and ``make check-views`` times the block in a small parent from its LEF and Liberty against the block's own timing, in all three modes and, in functional mode, under each grade's core clock. The current release's LEF, Liberty and block constraint files, with each grade's functional SDC and the spare-cell table, are kept in ``handoff/1.4``. Earlier releases' files stay in ``handoff/lef`` and ``handoff/lib`` (release 1.0), ``handoff/1.1``, ``handoff/1.2`` and ``handoff/1.3``. The hand-off views note (Hand-off views) describes each view, the conventions of the timing model and the check in detail.
 
 .. list-table::
    :header-rows: 1
@@ -449,15 +451,16 @@ Views
      - ``spare_cells.csv``
      - the spare instances for a metal-only ECO (see Spare cells)
 
-On run 017's views the check compared 1,648 figures and found the largest difference 0.878 ps, against a tolerance of 2 ps. From release 1.2 on it compares the capture views as well. The hand-off SDC of each mode stands alone. The mode's constraints take each port budget's clock from ``at_mean_arrival``, which places the budget at the mean register arrival, and the views' SDC gives it written out as the clock and the reference pin that it names on the final layout (see the views note, Block constraints). Where the hold margin is small, as in shift mode, the parent should time the block flat rather than from the Liberty views.
+On the views of run 034 the check compared 3,896 figures, in both grades' functional modes, shift and capture, and found the largest difference 0.798 ps, against a tolerance of 2 ps. The hand-off SDC of each mode stands alone. The mode's constraints take each port budget's clock from ``at_mean_arrival``, which places the budget at the mean register arrival, and the views' SDC gives it written out as the clock and the reference pin that it names on the final layout (see the views note, Block constraints). Where the hold margin is small, as in shift mode, the parent should time the block flat rather than from the Liberty views.
 
 Limitations
 -----------
 
-- At HEAD ``make signoff`` builds release 1.2 and signs it off in the functional, shift and capture modes. Its result is in the release notes. Releases 1.0 and 1.1 were signed off from clean clones of commits 2d9eb64 (run 019) and 2f44d2a (run 023), and each is rebuilt by checking out its commit and running ``make signoff``.
-- In release 1.0 shift mode kept the smallest hold margin in the block at FF, as given under Scan, and functional hold at FF followed with +12.0 ps (run 018).
-- Two mutant survivors of the testbench stay open. Mutant 28 lets lane 4 accept a word one lane clock earlier after a core reset, and mutant 104 lets the histogram port take one more word into its output register in the first cycle of a dsp reset. Both differ from the design only where the interface leaves the outcome free (the edge at which a lane FIFO reopens, ``hist_data`` while ``hist_valid`` is 0), and neither is proved equal to the design.
+- The release is rebuilt by ``make signoff`` at its commit (c87fbdd), which rebuilds release 1.3's layout, makes the metal-only ECO on it and signs it off in both grades in the functional, shift and capture modes. Its result is in the release notes. Each earlier release is rebuilt by checking out its own commit and running ``make signoff``.
+- The interface note gives the behaviour of the RTL, in which two faults of the release's layout are mended. In the layout every pop of lane 0 waits three core cycles after a configuration word, the next configuration word included, so lane 0 reads about one configuration word every four core cycles. A ``WINDOW`` write during a frame barrier can also give a position word with the written centre and the position from before the write.
+- Hold is thin. The worst slack is +9.5 ps in shift and capture at SS (a lane input into its capture flop), and +10.5 ps at FF in all three modes (run 034).
+- Two mutant survivors of the testbench stay open. Mutant 29 lets lane 4 accept a word one lane clock earlier after a core reset, and mutant 104 lets the histogram port take one more word into its output register in the first cycle of a dsp reset. Both differ from the design only where the interface leaves the outcome free (the edge at which a lane FIFO reopens, ``hist_data`` while ``hist_valid`` is 0), and neither is proved equal to the design.
 - The SRAM views are typical-only, with the limits given under SRAM view.
 - Capture leaves the SRAM's read-data paths untested, as described under Scan.
-- The spare flops have no reset and are on no chain, and no spare flop is on ``dsp_clk``, as described under Spare cells.
-- In release 1.0 the design had 63,059 cells at synthesis and 72,880 after routing (run 017). At synthesis that is about a quarter above the plan's 50,000, and the core grew with it to 273.13 x 106.65 um against the plan's first estimate near 230 x 92 um.
+- The spare flops have no reset of their own and are on no chain, as described under Spare cells.
+- The layout's netlist has 63,029 cells at synthesis and 73,404 after routing (run 034). At synthesis that is about a quarter above the plan's 50,000, and the core grew with it to 273.13 x 106.65 um against the plan's first estimate near 230 x 92 um.
