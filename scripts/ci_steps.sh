@@ -71,9 +71,9 @@ if [ "${result[design]}" = pass ]; then
     signoff run $grade_toml --only lock,design,bench --out build/ci/grade > build/ci/grade.log 2>&1 &
     grade_pid=$!
 fi
-# The bench at depths 8 and 16, its bound checks and the mutant proofs, beside the layout steps.
+# The bench with its bound checks at both core periods and at depths 8 and 16, and the mutant proofs, beside the layout steps.
 benches_start=$SECONDS
-make bench-checks bench-depths mutant-proofs mutant-proofs-bad BENCH_DIR=build/ci/bench > build/ci/benches.log 2>&1 &
+make bench-checks bench-1200mhz bench-depths mutant-proofs mutant-proofs-bad BENCH_DIR=build/ci/bench > build/ci/benches.log 2>&1 &
 benches_pid=$!
 # The capture run on each mutant of the test-mode change, beside the layout steps.
 mutants_start=$SECONDS
