@@ -33,6 +33,14 @@ COUNTER_MARGIN = 10
 TRACKER_MARGIN = 10
 JOIN_WAIT = 30
 
+# Such a lane 0 can also write a window while a barrier's tracker and flush run. The tracker takes at most
+# 192 core cycles (77 lane clocks at 0.941 ns), so a write to a spot with counts near a run may meet its
+# update before or after it. The flush reads a spot's window and position only when its word is about to
+# go out, after the 1,025 words ahead of it (545 lane clocks with hist_ready high), so a write within
+# FLUSH_SEEN of a frame barrier shows in that frame. A later one before the release may miss it.
+TRACKER_RUN = 80
+FLUSH_SEEN = 500
+
 # MIN_COUNT: the least C that updates a spot while the bit is set
 MIN_COUNT = 4
 
@@ -193,6 +201,9 @@ class Model:
         self.min_count = 0
         self.tracker_writes = []
         self.last_barrier = None
+        self.window_writes = []
+        self.last_run = None
+        self.open_flush = None
         self.clear_histograms()
         self.clear_counts()
         self.frame_number = 0
@@ -288,11 +299,13 @@ class Model:
             self.note_window(address, time)
             self.centre[address] = [data & 0xFF, data >> 8]
             self.position[address] = [128 * (data & 0xFF), 128 * (data >> 8)]
+            self.window_written(address, time, True)
         elif ADDR_WINDOW_ENABLE <= address < ADDR_WINDOW_ENABLE + 4:
             base = 16 * (address - ADDR_WINDOW_ENABLE)
             for bit in range(16):
                 self.note_window(base + bit, time)
                 self.window_enable[base + bit] = (data >> bit) & 1
+                self.window_written(base + bit, time, False)
         elif address == ADDR_BAND_ENABLE:
             for lane in self.lanes:
                 enable = (data >> lane.number) & 1
@@ -316,6 +329,30 @@ class Model:
             self.min_count = (data >> 1) & 1
         else:
             self.count_reserved(time)
+
+    def window_written(self, spot, time, moved):
+        """A window write by an off or discarding lane 0 against the tracker's update and the flush's read."""
+        if self.lanes[0].state == "admitted":
+            return
+        if moved:
+            self.window_writes = [write for write in self.window_writes if time - write[0] < TRACKER_RUN + JOIN_WAIT] + [(time, spot)]
+            self.check_window_race()
+        if self.open_flush is None:
+            return
+        barrier_time, frame = self.open_flush
+        if time < barrier_time + FLUSH_SEEN:
+            frame.words[POSITION_FIRST + spot] = self.position_word(spot)
+        elif time < barrier_time + FRAME_RELEASE:
+            raise ModelError("write of window %d at %d races the flush's read of it after the barrier at %d" % (spot, time, barrier_time))
+
+    def check_window_race(self):
+        if self.last_run is None:
+            return
+        run_time, kind, counted = self.last_run
+        after = TRACKER_RUN + (JOIN_WAIT if kind == FRAME_END else 0)
+        for write, spot in self.window_writes:
+            if spot in counted and run_time - TRACKER_MARGIN < write < run_time + after:
+                raise ModelError("write of window %d at %d races its update in the tracker run at %d" % (spot, write, run_time))
 
     def check_tracker_race(self):
         if self.last_barrier is None:
@@ -395,12 +432,16 @@ class Model:
             self.flags |= FLAG_MISMATCH
         self.last_barrier = (time, kind)
         self.check_tracker_race()
+        self.last_run = (time, kind, {spot for spot in range(64) if sum(self.counts[spot]) + self.count_unsure[spot]})
+        self.check_window_race()
         self.run_tracker()
+        self.open_flush = None
         if kind == FRAME_END:
             for event in self.counter_events:
                 if event >= time - COUNTER_MARGIN:
                     raise ModelError("counter event at %d too close to the frame barrier at %d" % (event, time))
             self.flush()
+            self.open_flush = (time, self.frames[-1])
             self.quiet_until = time + FRAME_RELEASE + COUNTER_MARGIN
             self.counter_events = []
             release = time + FRAME_RELEASE
@@ -453,11 +494,7 @@ class Model:
                     value |= self.hist[spot][4 * quad + field] << (16 * field)
                 words[HIST_FIRST + 128 * bank + address] = value
         for spot in range(64):
-            cx, cy = self.centre[spot]
-            px, py = self.position[spot]
-            if not (0 <= px < 32768 and 0 <= py < 32768):
-                raise ModelError("position of spot %d out of range" % spot)
-            words[POSITION_FIRST + spot] = (spot << 56) | (self.window_enable[spot] << 48) | (cy << 40) | (cx << 32) | (py << 16) | px
+            words[POSITION_FIRST + spot] = self.position_word(spot)
         flags = self.flags | (FLAG_LOSS if self.pending_loss else 0)
         words[TRAILER_FIRST] = (0xF1 << 56) | (flags << 48) | (self.reserved << 32) | (self.discarded << 16) | self.frame_number
         for part in range(2):
@@ -475,6 +512,13 @@ class Model:
         self.clear_histograms()
         self.clear_counters()
         self.pending_loss = False
+
+    def position_word(self, spot):
+        cx, cy = self.centre[spot]
+        px, py = self.position[spot]
+        if not (0 <= px < 32768 and 0 <= py < 32768):
+            raise ModelError("position of spot %d out of range" % spot)
+        return (spot << 56) | (self.window_enable[spot] << 48) | (cy << 40) | (cx << 32) | (py << 16) | px
 
     def add_unsure_checks(self, frame):
         discard_term = (TRAILER_FIRST, 16, 16)
@@ -646,6 +690,29 @@ def self_test():
         model.run(items, [], 0)
         position = model.frames[1].words[POSITION_FIRST + 9]
         expect((position >> 32) & 0xFF == cx + moved, "TRACKER_ENABLE %04x, C %d: cx %d" % (data, count, (position >> 32) & 0xFF))
+
+    # WINDOW[9] written by an off lane 0 after a frame barrier: in its frame, refused, then in the next frame,
+    # and refused during the tracker run where the spot has counts
+    cx, cy = default_centre(9)
+    for delay, hits, frame in ((100, 0, 1), (FLUSH_SEEN + 50, 0, None), (FRAME_RELEASE + 10, 0, 2), (20, 1, None)):
+        model = Model()
+        items = [(lane, 0, marker_word(FRAME_END), None) for lane in range(8)]
+        items.append((0, 800, config_word(ADDR_BAND_ENABLE, 0xFE), None))
+        items += [(1, 850, photon_word(cx + 1, cy, 0), None)] * hits
+        items += [(lane, 900, marker_word(FRAME_END), None) for lane in range(1, 8)]
+        items.append((0, 900 + delay, config_word(9, ((cy + 2) << 8) | (cx - 1)), None))
+        items += [(lane, 2000, marker_word(FRAME_END), None) for lane in range(1, 8)]
+        try:
+            model.run(items, [], 0)
+        except ModelError:
+            expect(frame is None, "window write %d after the barrier refused" % delay)
+            continue
+        expect(frame is not None, "window write %d after the barrier must be refused" % delay)
+        if frame is not None:
+            word = model.frames[frame].words[POSITION_FIRST + 9] & ((1 << 48) - 1)
+            whole = ((cy + 2) << 40) | ((cx - 1) << 32) | ((128 * (cy + 2)) << 16) | (128 * (cx - 1))
+            expect(word == whole and model.frames[frame - 1].words[POSITION_FIRST + 9] & ((1 << 48) - 1) != whole,
+                   "window write %d after the barrier must show first in frame %d" % (delay, frame))
 
     for text in failures:
         print("FAIL", text)
