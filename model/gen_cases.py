@@ -943,6 +943,128 @@ def mincount(early=False):
     return case
 
 
+# Write times on lane 0 from a frame end on the other lanes, in lane clocks: from just before the marker
+# through the tracker run and the flush, and two after the flush that belong to the next frame.
+SWEEP_OFFSETS = (-8, -3, 0, 2, 4, 7, 10, 14, 18, 23, 28, 34, 40, 47, 54, 62, 70, 79, 90, 104, 120, 140, 165, 195,
+                 230, 270, 315, 365, 420, 480)
+LATE_OFFSETS = (760, 790)
+MOVES = ((1, 0), (0, -1), (-2, 1), (3, -3), (-1, 2), (2, 2), (0, 3), (-3, 0), (1, -2), (-2, -1))
+
+
+def window_sweep(case, seed, photons=True, extra=()):
+    """Lanes 1 to 7 send a frame end while lane 0, off or discarding, writes windows across its barrier.
+
+    Spots written after the tracker run may have counts, which the run uses before the write replaces
+    its result. Returns the writes and the frames in which each must show.
+    """
+    offsets = SWEEP_OFFSETS + LATE_OFFSETS
+    spots = shuffled(range(64), 0x6100 + seed)[:len(offsets)]
+    settled = mpr.TRACKER_RUN + mpr.JOIN_WAIT + 10
+    writes = []
+    case.align()
+    for index, (offset, spot) in enumerate(zip(offsets, spots)):
+        cx, cy = case.model.centre[spot]
+        mx, my = MOVES[(index + seed) % len(MOVES)]
+        writes.append((offset, spot, ((cy + my) << 8) | (cx + mx)))
+        if photons and settled <= offset < mpr.FLUSH_SEEN:
+            dx, dy = ((1, 0), (0, 1), (-1, 0), (0, -1))[index % 4]
+            for count in range(3):
+                case.word(max(1, spot // 8), photon_word(cx + dx, cy + dy, 64 * (index + 8 * count) + seed))
+
+    # the marker after the photons, with room for the writes that go ahead of it
+    case.align(20 - min(offsets))
+    barrier = case.lane_time[1]
+    case.markers(FRAME_END, range(1, 8))
+    case.idle(0, barrier + min(offsets) - case.lane_time[0])
+    for offset, address, data in sorted(writes + list(extra)):
+        case.idle(0, barrier + offset - case.lane_time[0])
+        case.word(0, config_word(address, data))
+    frame = len(case.model.frames)
+    frame_end_guard(case)
+    return [(frame if offset < mpr.FLUSH_SEEN else frame + 1, spot, data) for offset, spot, data in writes]
+
+
+def flush_write():
+    case = Case("flushwrite", 60)
+    start(case)
+    shown = []
+
+    # every position a quarter SPAD off its centre, so that a torn word shows a position of its own
+    case.step()
+    for spot in range(64):
+        cx, cy = case.model.centre[spot]
+        dx, dy = ((1, 0), (0, 1), (-1, 0), (0, -1))[spot % 4]
+        for count in range(4):
+            case.word((cx + dx) >> 5, photon_word(cx + dx, cy + dy, 64 * spot + count))
+    frame_end(case)
+
+    # lane 0 off, one sweep with two window enable words among the writes
+    case.step()
+    case.configure([(mpr.ADDR_BAND_ENABLE, 0xFE)])
+    case.align(70)
+    shown += window_sweep(case, 0)
+    case.step()
+    shown += window_sweep(case, 1, extra=[(250, mpr.ADDR_WINDOW_ENABLE + 1, 0xA55A), (820, mpr.ADDR_WINDOW_ENABLE + 1, 0xFFFF)])
+
+    # lane 0 enabled again discards, so the barrier goes ahead without it after 64 core cycles
+    case.step()
+    case.configure([(mpr.ADDR_BAND_ENABLE, 0xFF)])
+    case.align(70)
+    shown += window_sweep(case, 2)
+    frame_end(case)
+
+    # lane 0 discarding after its own reset
+    case.step()
+    case.lane_reset(0, 20)
+    case.align(70)
+    shown += window_sweep(case, 3)
+    frame_end(case)
+
+    # every lane discarding after a core reset, lanes 1 to 7 joining at the sweep's barrier
+    case.step()
+    case.core_reset_now()
+    case.wait_ns(400)
+    shown += window_sweep(case, 4, photons=False)
+    frame_end(case)
+
+    # each write shows whole, in the frame of its barrier or, after the flush, in the next
+    last = {(frame, spot): data for frame, spot, data in shown}
+    for (frame, spot), data in last.items():
+        word = case.model.frames[frame].words[mpr.POSITION_FIRST + spot]
+        position = ((data >> 8) << 23) | ((data & 0xFF) << 7)
+        if (word >> 32) & 0xFFFF != data or word & 0x7FFF7FFF != position:
+            sys.exit("flushwrite: frame %d does not show the write of window %d whole" % (frame, spot))
+    return case
+
+
+def config_rate():
+    case = Case("configrate", 60)
+    start(case)
+
+    # four writes to unused addresses on consecutive lane clocks and a photon in no window, 80 times
+    case.step()
+    for burst in range(80):
+        case.configure([(0x100 + 4 * burst + index, burst) for index in range(4)], gap=0)
+        case.word(0, photon_word(burst % 32, 32 * (burst % 8), 64 * burst))
+    frame_end(case)
+
+    # The same rate with live registers: a bin offset and three windows of bands 0 and 1 moved to points
+    # that no other window covers, and a photon in the last of them. It lands in the bin of its burst
+    # only with the new offset, and in that spot only with the new window.
+    case.step()
+    for burst in range(80):
+        offset = (97 * burst + 1000) & 0xFFF
+        writes = [(mpr.ADDR_BIN_OFFSET, offset)]
+        for index in range(1, 4):
+            point = 4 * burst + index
+            x, y = 8 + 6 * (point % 40), 32 * (point // 40) + 26 + 5 * (point % 2)
+            writes.append(((3 * burst + index - 1) % 16, (y << 8) | x))
+        case.configure(writes, gap=0)
+        case.word(0, photon_word(x + burst % 2, y, offset + 64 * (burst % 64) + 5))
+    frame_end(case)
+    return case
+
+
 def resets():
     case = Case("resets", 60)
     start(case)
@@ -1132,6 +1254,8 @@ RUNS = {
     "saturate": saturate,
     "guard": guard,
     "mincount": mincount,
+    "flushwrite": flush_write,
+    "configrate": config_rate,
 }
 
 

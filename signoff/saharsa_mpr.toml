@@ -176,3 +176,10 @@ built = "build/views/sdc/saharsa_mpr.capture.sdc"
 [[rebuilt]]
 committed = "handoff/1.5/spare_cells.csv"
 built = "build/views/spare_cells.csv"
+
+# The flushwrite and configrate runs. Since design.json holds sign-off's bound of twelve runs, they
+# stand as an extra bench, which coverage and mutants run. make bench-checks runs them with the others.
+[[extra_bench]]
+top = "saharsa_mpr_tb"
+files = ["tb/saharsa_mpr_tb.sv"]
+plusargs = ["+test=flushwrite", "+test=configrate"]

@@ -185,3 +185,10 @@ built = "build/views/spare_cells.csv"
 top = "saharsa_mpr_tb"
 files = ["tb/saharsa_mpr_tb.sv"]
 plusargs = ["+test=1200mhz/mincount"]
+
+# The flushwrite and configrate runs at the grade's core period. Their case files do not follow the
+# period, so they are read from tests/cases. make bench-1200mhz runs them with the others.
+[[extra_bench]]
+top = "saharsa_mpr_tb"
+files = ["tb/saharsa_mpr_tb.sv"]
+plusargs = ["+test=flushwrite", "+test=configrate"]

@@ -20,19 +20,20 @@ $(BENCH_TASKSET) verilator $(BENCH_FLAGS) $(2) -j $(BENCH_JOBS) -Mdir $(1)/obj -
 endef
 
 # REGULAR RUNS WITH THE BOUND CHECKS
-# Release 1.4's mincount run follows the locked runs.
-BENCH_RUNS_ADDED := +test=mincount
+# The mincount run of release 1.4 and the flushwrite and configrate runs of release 1.5 follow the
+# locked runs, one plusarg each.
+BENCH_RUNS_ADDED := +test=mincount +test=flushwrite +test=configrate
 
 bench-checks:
 	$(call bench_build,$(BENCH_DIR)/built,)
-	{ cat tb/runs.txt; echo $(BENCH_RUNS_ADDED); } > $(BENCH_DIR)/built/runs.txt
+	{ cat tb/runs.txt; printf '%s\n' $(BENCH_RUNS_ADDED); } > $(BENCH_DIR)/built/runs.txt
 	$(BENCH_TASKSET) tb/run_bench.sh $(BENCH_DIR)/built/obj/bench $(BENCH_DIR)/built/runs $(BENCH_DIR)/built/runs.txt tests/cases $(BENCH_PERIOD)
 
 # THE 1.2 GHZ GRADE
 # Runs whose case files follow the core period read tests/cases/1200mhz, and the rest read tests/cases.
 bench-1200mhz:
 	$(call bench_build,$(BENCH_DIR)/1200mhz,)
-	{ cat tb/runs.txt; echo +test=guard; echo $(BENCH_RUNS_ADDED); } > $(BENCH_DIR)/1200mhz/runs.txt
+	{ cat tb/runs.txt; echo +test=guard; printf '%s\n' $(BENCH_RUNS_ADDED); } > $(BENCH_DIR)/1200mhz/runs.txt
 	$(BENCH_TASKSET) tb/run_bench.sh $(BENCH_DIR)/1200mhz/obj/bench $(BENCH_DIR)/1200mhz/runs $(BENCH_DIR)/1200mhz/runs.txt tests/cases/1200mhz 0.833
 
 # EVERY RUN AT OTHER LANE FIFO DEPTHS
@@ -41,7 +42,7 @@ bench-depths: $(addprefix bench-depth,$(BENCH_DEPTHS))
 
 $(addprefix bench-depth,$(BENCH_DEPTHS)): bench-depth%:
 	$(call bench_build,$(BENCH_DIR)/depth$*,-DLANE_FIFO_DEPTH=$*)
-	{ cat tb/runs.txt; echo +test=saturate; echo $(BENCH_RUNS_ADDED); } > $(BENCH_DIR)/depth$*/runs.txt
+	{ cat tb/runs.txt; echo +test=saturate; printf '%s\n' $(BENCH_RUNS_ADDED); } > $(BENCH_DIR)/depth$*/runs.txt
 	$(BENCH_TASKSET) tb/run_bench.sh $(BENCH_DIR)/depth$*/obj/bench $(BENCH_DIR)/depth$*/runs $(BENCH_DIR)/depth$*/runs.txt tests/cases/depth$* $(BENCH_PERIOD)
 
 # MUTANT PROOFS
