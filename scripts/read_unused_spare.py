@@ -11,7 +11,8 @@ NET = "unused_spare_output"
 
 def choose(cells, table, prefix):
     """A cell outside the spares that reads a used spare's output, that pin, and an unused spare
-    of the same cell and island, which stands in for the used one."""
+    of the same cell and island, which stands in for the used one. With no such spare, a reader of
+    a kept cell's output and an unused spare of that cell's master."""
     readers = {}
     for name, (master, pins) in cells.items():
         if not name.startswith(prefix):
@@ -28,7 +29,21 @@ def choose(cells, table, prefix):
                         if not net and name in cells and cells[name][0] == master and islands[name] == islands[used])
         if outputs and readers.get(table[used]) and others:
             return sorted(readers[table[used]])[0], others[0], outputs[0]
-    raise BenchError("no cell outside the spares reads a used spare that has an unused twin in its island")
+
+    # With no spare in use, a reader of a kept cell's output moves onto an unused spare of that cell.
+    unused = {}
+    for name in sorted(name for name, net in table.items() if not net and name in cells):
+        unused.setdefault(cells[name][0], name)
+    for name, (master, pins) in sorted(cells.items()):
+        if name.startswith(prefix) or master not in unused:
+            continue
+        outputs = [(pin, net) for pin, net in pins.items() if pin in OUTPUT_PINS and readers.get(net)]
+        spare_pins = cells[unused[master]][1]
+        if outputs and not any(pin in spare_pins for pin, _ in outputs):
+            pin, net = outputs[0]
+            return sorted(readers[net])[0], unused[master], pin
+    raise BenchError("no cell outside the spares reads a used spare that has an unused twin in its island, "
+                     "nor a kept cell's output that an unused spare of its master could drive")
 
 
 def main():
