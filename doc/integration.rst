@@ -3,7 +3,7 @@ Saharsa-MPR integration notes
 
 Saharsa-MPR is delivered as one flat hard block, ``saharsa_mpr``, in ASAP7. The die is 277.45 x 110.97 um (run 017), with one supply net of each kind (``VDD``, ``VSS``) and signals routed on M2 to M7. The block runs ``core_clk`` at 941 ps on the slow corner (SS, 0.63 V, 100 C), takes the eight lanes from the TDC array on its south edge and sends the frame stream to the depth processor from the east end of the same edge. What is seen at the ports is specified in the interface note (Saharsa-MPR interface). These notes add what the chip team needs beyond it.
 
-These notes describe release 1.4, the tape-out base of both grades. It is release 1.3's routed layout with a metal-only ECO that adds the tracker's minimum count, on the outline and pins of release 1.0. Figures name the run that made them. Most come from release 1.0's final layout (run 017, DEF sha256 9fe0f577d176f4da) and its whole sign-off (run 018). The hand-off views carry the release's own timing, and its sign-off figures are in the release notes (Saharsa-MPR release notes). Figures that rest on the SRAM's typical-only view are marked as estimates.
+These notes describe release 1.5, the tape-out base of both grades. It is laid out from its RTL on the outline and pins of release 1.0. Figures name the run that made them. Most come from release 1.0's final layout (run 017, DEF sha256 9fe0f577d176f4da) and its whole sign-off (run 018). The hand-off views carry the release's own timing, and its sign-off figures are in the release notes (Saharsa-MPR release notes). Figures that rest on the SRAM's typical-only view are marked as estimates.
 
 Pins
 ----
@@ -285,7 +285,7 @@ Sign-off's limits bind the lane windows (``lane_data*`` at 0.350 to 0.826 ns on 
 Scan
 ----
 
-Every flop of the synthesized netlist is a mux-D scan flop (``SDFH``) on one of eight chains. The 64 spare flops (``spare_*``) are the only other flops, and they are on no chain, the two that hold ``MIN_COUNT`` and its run copy included (see Spare cells). While ``test_mode`` is 1 every domain runs on ``scan_clk`` through its clock mux, at 100 MHz. In shift mode ``scan_en`` is 1 as well.
+Every flop of the synthesized netlist is a mux-D scan flop (``SDFH``) on one of eight chains. The 64 spare flops (``spare_*``) are the only other flops, and they are on no chain (see Spare cells). While ``test_mode`` is 1 every domain runs on ``scan_clk`` through its clock mux, at 100 MHz. In shift mode ``scan_en`` is 1 as well.
 
 Which flops a chain holds is set after the first global placement. Falling-edge flops come first, and the rest follow tree by tree from late to early clocks (core, dsp, the eight lane trees, then the lanes' word and capture registers). The whole sequence is cut into eight equal chains, so each chain runs through one or more trees. Once the clock tree stands, each chain is stitched again by clock leaf. The registers on one leaf of the tree follow each other in a single run, and the runs come in the order that their first registers had. The chain keeps its last register, which drives ``scan_out`` and is never a synchronizer's first stage. A hop between two registers of one leaf meets hold without a buffer, so the hold buffers on scan hops fell from 2,994 in run 008 to 373 in run 017.
 
@@ -329,7 +329,7 @@ Which flops a chain holds is set after the first global placement. Falling-edge 
      - 198
      - the other 698 flops of ``lane_clk5``, ``lane_clk6``, ``lane_clk7``, then the lanes' word and rising-edge capture registers
 
-In all 20,858 flops are on the chains, with 1,766 hops between clock leaves (run 017). Each flop's scan input takes the previous flop's QN, so the data invert at every stage. The tree stage writes the chain order, with each flop's edge and the inverters before it, to ``build/layout/4_cts/scan_chains.tsv``. The scan shift check traces the chains of the final netlist afresh from ``scan_in`` to ``scan_out`` and shifts a pattern through every chain with ``test_mode`` and ``scan_en`` at 1 and every reset held at 1. It passed on run 017's final netlist and on run 034's. It leaves out the unused spare cells, prints how many it left out, and takes the two spare flops in use as plain flops.
+In all 20,858 flops are on the chains, with 1,766 hops between clock leaves (run 017). Each flop's scan input takes the previous flop's QN, so the data invert at every stage. The tree stage writes the chain order, with each flop's edge and the inverters before it, to ``build/layout/4_cts/scan_chains.tsv``. The scan shift check traces the chains of the final netlist afresh from ``scan_in`` to ``scan_out`` and shifts a pattern through every chain with ``test_mode`` and ``scan_en`` at 1 and every reset held at 1. It passed on run 017's final netlist and on run 036's. It leaves out the unused spare cells and prints how many it left out.
 
 The scan clock reaches each of the ten muxes through a buffer chain of its own. Delay stages bring the mean arrival of the ``core_clk`` and ``dsp_clk`` registers to one time at the fast corner, and the lane trees are aimed 45 ps earlier, so that the tester's inputs meet hold at the capture registers without buffers on the lane inputs. Delay can only be added, so a lane tree that is already late in its own right leads by less. In run 017 the tree stage estimated leads of 41, 29 and 8 ps for lanes 5, 6 and 7. Shift and capture are timed at SS, TT and FF. The hold margin of shift was +13.0 ps at FF in the flow's report of run 017, and +9.8 ps at FF in sign-off's reading of run 018 (``scan_in[2]`` into the scan input of a matcher register).
 
@@ -349,11 +349,11 @@ Spare cells
 
 The layout holds 55 islands of spare cells for metal-only ECOs, on a grid over the standard-cell area and outside the lane capture fences. Each island has 12 regular-Vt cells: inverters, NAND2, NOR2, AOI22, OAI22, XOR2, a buffer, a plain flop (``DFFHQNx1``) and the tie cell that holds every spare input low. Their outputs are open. Every spare instance is named with the prefix ``spare_``. The plan (Spare cells) gives the grid and the choice of cells.
 
-The spare table (``spare_cells.csv`` among the hand-off views) lists every spare instance with its cell, island, placement (x and y in um, orientation), for a flop the clock port whose tree reaches it, and, for a spare that the ECO uses, the net that it drives (16 cells). A later ECO takes only spares whose ``drives`` column is empty. The views note (Spare-cell table) describes the columns and how the clock is found.
+The spare table (``spare_cells.csv`` among the hand-off views) lists every spare instance with its cell, island, placement (x and y in um, orientation), for a flop the clock port whose tree reaches it, and, for a spare that an ECO uses, the net that it drives. Every spare of release 1.5 is unused. An ECO takes only spares whose ``drives`` column is empty. The views note (Spare-cell table) describes the columns and how the clock is found.
 
 Each spare flop's clock pin is a leaf of the clock tree of its region, so a register that an ECO builds from it sits on a balanced tree. No island falls in the small ``dsp_clk`` region, so a spare flop of its own, with its tie cell, stands on ``dsp_clk`` in the histogram port region, and one on each lane clock in that lane's FIFO region, outside the capture fences (``spare_dsp_clk_*``, ``spare_lane_clk0_*`` to ``spare_lane_clk7_*``). A fix that needs a new register on any functional clock can therefore be made in metal alone.
 
-The spare flops are not scan flops and have no reset of their own. No test sets or observes an unused one, so its content is unknown, and the parent's tests must not read it. A register that an ECO builds from a spare flop is not tested by scan, and neither are ``MIN_COUNT`` and its run copy.
+The spare flops are not scan flops and have no reset of their own. No test sets or observes an unused one, so its content is unknown, and the parent's tests must not read it. A register that an ECO builds from a spare flop is not tested by scan.
 
 Power
 -----
@@ -412,7 +412,7 @@ The 12 SRAMs are the kit's ``fakeregfile_128x64`` (1R1W, 128 x 64, bit write mas
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout into ``build/views``, and ``make check-views`` times the block in a small parent from its LEF and Liberty against the block's own timing, in all three modes and, in functional mode, under each grade's core clock. The current release's LEF, Liberty and block constraint files, with each grade's functional SDC and the spare-cell table, are kept in ``handoff/1.4``. Earlier releases' files stay in ``handoff/lef`` and ``handoff/lib`` (release 1.0), ``handoff/1.1``, ``handoff/1.2`` and ``handoff/1.3``. The hand-off views note (Hand-off views) describes each view, the conventions of the timing model and the check in detail.
+``make views`` writes the hand-off views of the final layout into ``build/views``, and ``make check-views`` times the block in a small parent from its LEF and Liberty against the block's own timing, in all three modes and, in functional mode, under each grade's core clock. The current release's LEF, Liberty and block constraint files, with each grade's functional SDC and the spare-cell table, are kept in ``handoff/1.5``. Earlier releases' files stay in ``handoff/lef`` and ``handoff/lib`` (release 1.0), ``handoff/1.1``, ``handoff/1.2``, ``handoff/1.3`` and ``handoff/1.4``. The hand-off views note (Hand-off views) describes each view, the conventions of the timing model and the check in detail.
 
 .. list-table::
    :header-rows: 1
@@ -451,16 +451,15 @@ Views
      - ``spare_cells.csv``
      - the spare instances for a metal-only ECO (see Spare cells)
 
-On the views of run 034 the check compared 3,896 figures, in both grades' functional modes, shift and capture, and found the largest difference 0.798 ps, against a tolerance of 2 ps. The hand-off SDC of each mode stands alone. The mode's constraints take each port budget's clock from ``at_mean_arrival``, which places the budget at the mean register arrival, and the views' SDC gives it written out as the clock and the reference pin that it names on the final layout (see the views note, Block constraints). Where the hold margin is small, as in shift mode, the parent should time the block flat rather than from the Liberty views.
+On the views of run 036 the check compared 3,896 figures, in both grades' functional modes, shift and capture, and found the largest difference 0.917 ps, against a tolerance of 2 ps. The hand-off SDC of each mode stands alone. The mode's constraints take each port budget's clock from ``at_mean_arrival``, which places the budget at the mean register arrival, and the views' SDC gives it written out as the clock and the reference pin that it names on the final layout (see the views note, Block constraints). Where the hold margin is small, as in shift mode, the parent should time the block flat rather than from the Liberty views.
 
 Limitations
 -----------
 
-- The release is rebuilt by ``make signoff`` at its commit (c87fbdd), which rebuilds release 1.3's layout, makes the metal-only ECO on it and signs it off in both grades in the functional, shift and capture modes. Its result is in the release notes. Each earlier release is rebuilt by checking out its own commit and running ``make signoff``.
-- The interface note gives the behaviour of the RTL, in which two faults of the release's layout are mended. In the layout every pop of lane 0 waits three core cycles after a configuration word, the next configuration word included, so lane 0 reads about one configuration word every four core cycles. A ``WINDOW`` write during a frame barrier can also give a position word with the written centre and the position from before the write.
-- Hold is thin. The worst slack is +9.5 ps in shift and capture at SS (a lane input into its capture flop), and +10.5 ps at FF in all three modes (run 034).
+- The release is rebuilt by ``make signoff`` at its commit, which lays the block out from its RTL and signs it off in both grades in the functional, shift and capture modes. Its result is in the release notes. Each earlier release is rebuilt by checking out its own commit and running ``make signoff``.
+- Hold is thin. The worst slack is +10.5 ps at FF in all three modes (a tracker divider's scan input), and +18.8 ps in shift and capture at SS (run 036).
 - Two mutant survivors of the testbench stay open. Mutant 29 lets lane 4 accept a word one lane clock earlier after a core reset, and mutant 104 lets the histogram port take one more word into its output register in the first cycle of a dsp reset. Both differ from the design only where the interface leaves the outcome free (the edge at which a lane FIFO reopens, ``hist_data`` while ``hist_valid`` is 0), and neither is proved equal to the design.
 - The SRAM views are typical-only, with the limits given under SRAM view.
 - Capture leaves the SRAM's read-data paths untested, as described under Scan.
 - The spare flops have no reset of their own and are on no chain, as described under Spare cells.
-- The layout's netlist has 63,029 cells at synthesis and 73,404 after routing (run 034). At synthesis that is about a quarter above the plan's 50,000, and the core grew with it to 273.13 x 106.65 um against the plan's first estimate near 230 x 92 um.
+- The layout's netlist has 63,062 cells at synthesis and 73,759 after routing (run 036). At synthesis that is about a quarter above the plan's 50,000, and the core grew with it to 273.13 x 106.65 um against the plan's first estimate near 230 x 92 um.

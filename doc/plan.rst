@@ -450,7 +450,7 @@ Release 1.5 mends two faults of 1.4's RTL, each in a case that the interface not
 - Position words: a ``WINDOW`` write reaches the tracker's position ring only at the spot's next update, but the flush took the position from the ring and the centre from the window table, so a write after the spot's update in a frame barrier's run, or during the flush, gave a word with the new centre and the old position. Each tracker engine now gives the flush its spots' pending resets, 64 bits in all, and the flush reads 128 times the centre where one is set, the rule that the engine already applies to its own update.
 - Lane 0's read rate: ``lane_reader`` held every pop for three cycles after a configuration word, the next configuration word included, so lane 0 read about one configuration word in four cycles and a burst of four with a photon behind it overflowed a FIFO of depth 4. Only a photon or a marker must meet the new values, so only they wait out the three cycles.
 
-The read-rate mend is two gates, but the position mend needs a 64-way select of the pending flags and 30 two-way selects in the flush's fetch stage, about 93 two-way selects, and 64 new wires from the engines in the tracker region to the flush. Synthesis gives 258 more cells than for 1.4's RTL (63,074 against 62,816). An island holds ten gates, of which the AOI22, the OAI22 and the two NAND2 make at most three two-way selects, so the change would take over 30 of the 55 islands across the tracker and flush regions, with long wires between them at 0.833 ns. We therefore lay 1.5 out anew with the flow and settings that closed 1.3, against the 1.2 GHz grade's core period, on 1.1's outline, pins and pin order, so a parent's abstract does not change. The spare islands and spare flops are placed again and are all unused. The ECO stage of 1.4 and its files (``eco/``, ``flow/metal_eco.tcl``, ``scripts/eco_netlist.py``) are outside the build and run at 1.4's commit.
+The read-rate mend is two gates, but the position mend needs a 64-way select of the pending flags and 30 two-way selects in the flush's fetch stage, about 93 two-way selects, and 64 new wires from the engines in the tracker region to the flush. Synthesis gives 246 more cells than for 1.4's RTL (63,062 against 62,816, SRAMs not counted). An island holds ten gates, of which the AOI22, the OAI22 and the two NAND2 make at most three two-way selects, so the change would take over 30 of the 55 islands across the tracker and flush regions, with long wires between them at 0.833 ns. We therefore lay 1.5 out anew with the flow and settings that closed 1.3, against the 1.2 GHz grade's core period, on 1.1's outline, pins and pin order, so a parent's abstract does not change. The spare islands and spare flops are placed again and are all unused. The ECO stage of 1.4 and its files (``eco/``, ``flow/metal_eco.tcl``, ``scripts/eco_netlist.py``) are outside the build and run at 1.4's commit.
 
 Budgets
 -------
