@@ -1,6 +1,172 @@
 Saharsa-MPR release notes
 =========================
 
+Release 1.5
+-----------
+
+Release 1.5 mends two faults of release 1.4, each in a case that the interface note makes legal, and lays the block out again from its RTL on the outline, pins and pin order of 1.1. A ``WINDOW`` write by an off or discarding lane 0 during a frame barrier could give a position word with the written centre and the position from before the write. Lane 0 read a configuration word only every fourth core cycle, so a burst of four writes with a photon behind it overflowed the lane FIFO. The plan ("Release 1.5") gives the mends and why they take a new layout rather than a metal-only ECO.
+
+Release record
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Commit of the release
+     - to come: the commit that the clean clone and the release runs read
+   * - RTL
+     - ``rtl/`` at commit e0b7cdb, 63,062 cells at synthesis (SRAMs not counted)
+   * - Layout
+     - run 036, final DEF sha256 ``509a9d5abc85e3cbfa6b75ac69fe9cad0fb7a42ca4aeb80d1bab8b88ec593518``
+   * - Whole sign-offs on that layout, last lines
+     - ``SIGNOFF PASS saharsa_mpr: 30 passed; not applicable: frozen, antenna, levels, record`` and ``SIGNOFF PASS saharsa_mpr_1200mhz: 30 passed; not applicable: frozen, antenna, levels, record`` (run 036, each with ``--record``)
+   * - Project's checks (``make checks``, ``make checks-bad``)
+     - 8 passed and 16 passed, 0 failed (run 036)
+   * - Test-mode checks (``make test-mode-checks``)
+     - 10 passed, 0 failed (run 036)
+   * - ``make signoff`` on a clean clone of the release commit with an empty build folder
+     - to come (run 037)
+   * - ``signoff run ... --release`` of both configurations on that clone, last lines
+     - to come (run 037)
+   * - Items in ``tb/pending``
+     - none
+
+The change
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - What it is
+     - Where it is checked
+   * - position word after a ``WINDOW`` write
+     - each tracker engine gives the flush its spots' pending resets (64 bits), and the flush reads 128 times the written centre as the position of a spot whose write has not reached the tracker's update
+     - the ``flushwrite`` run in both grades: 82 (0.941 ns) and 89 (0.833 ns) position words wrong on 1.4's RTL, none on 1.5's
+   * - lane 0's configuration read rate
+     - configuration and reserved words are read at one a cycle; only a photon or a marker waits three cycles after a configuration word
+     - the ``configrate`` run in both grades: on 1.4's RTL 261 (0.941 ns) and 292 (0.833 ns) of 320 writes executed, the control-loss flag set and over 70 of 80 photons dropped; on 1.5's every write executed, no flag, no drop
+   * - layout
+     - a new layout with the flow and settings of 1.3, against the 1.2 GHz grade's core period; every mask changes, and the abstract is 1.1's byte for byte
+     - both grades' whole sign-offs; the own outline and pin check against 1.1's LEF
+
+Figures
+~~~~~~~
+
+From the sign-offs and own checks of run 036. SRAM paths and power are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4
+     - 1.5 at 1.0625 GHz
+     - 1.5 at 1.2 GHz
+   * - setup, worst: func SS / shift SS / capture SS
+     - +33.4 (1.0625 GHz), +29.0 (1.2 GHz) / +337.4 / +337.4 ps
+     - +30.3 (lane 1's FIFO word into ``photon_bin``, a crossing timed by its 600 ps bound) / +372.1 / +372.1 ps
+     - the same
+   * - hold, worst: func FF / shift FF / capture FF
+     - +10.5 / +10.5 / +10.5 ps
+     - +10.5 / +10.5 / +10.5 ps
+     - the same
+   * - hold, shift and capture SS
+     - +9.5 ps
+     - +18.8 ps
+     - the same
+   * - throughput on the workload
+     - 3,200 / 2,833
+     - 3,200
+     - 2,833 (goal 2,830)
+   * - power on the workload, TT
+     - 115.0 / 125.5 mW
+     - 114.8 mW
+     - 125.3 mW
+   * - IR drop, VDD / VSS
+     - 2.30% / 2.20%, 2.52% / 2.44%
+     - 2.32% / 2.30%
+     - 2.54% / 2.55%
+   * - cells after routing / SLVT share / registers
+     - 73,404 / 8.29% / 20,860
+     - 73,759 / 9.56% / 20,860
+     - the same layout
+   * - core_clk insertion / skew, SS
+     - 316.2 / 34.2 ps
+     - 310.6 / 33.7 ps
+     - the same layout
+   * - lane capture insertion (worst lane) / Gray pointer delay, SS
+     - 114.6 / 427.0 ps
+     - 115.2 / 389.7 ps
+     - the same layout
+   * - ``test_mode`` and ``scan_en`` net slew, SS (limit 320 ps)
+     - 220.9 ps
+     - 300.8 ps
+     - the same layout
+
+Views
+~~~~~
+
+``make views`` writes the views of the final layout, and ``make handoff`` copies them into ``handoff/1.5``, where both configurations' ``rebuilt`` entries compare them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``handoff/1.5``
+     - sha256
+   * - abstract (equal to 1.1's to 1.4's)
+     - ``lef/saharsa_mpr.lef``
+     - ``14b66bc1793c8a4232b13b8d2f90434c55d079c13913150cf6873e255af0f2ae``
+   * - timing, functional, SS (both grades)
+     - ``lib/saharsa_mpr_slow.lib``
+     - ``6e620070218c74870c6262552c9d124c90f2c07fe06d05f6eda523bada54019e``
+   * - timing, functional, TT (both grades)
+     - ``lib/saharsa_mpr_typical.lib``
+     - ``df702c889765cf704d11817ea3b2b790b98837a4fb7c197a6cae0a89f7d629ca``
+   * - timing, functional, FF (both grades)
+     - ``lib/saharsa_mpr_fast.lib``
+     - ``2603d239bb0e51a9728a812f4e9acabc5721b68f82f40385f828345120d3df0d``
+   * - timing, shift, SS
+     - ``lib/saharsa_mpr_shift_slow.lib``
+     - ``b7abfbe428107a2196a92e01ca6898611695c522ba6a886e6172750279dfb15c``
+   * - timing, shift, FF
+     - ``lib/saharsa_mpr_shift_fast.lib``
+     - ``7b7fd42e7f29cc5d1ec5eef933959b15c262a1866e9df0f21df16f48f6bc7e39``
+   * - timing, capture, SS
+     - ``lib/saharsa_mpr_capture_slow.lib``
+     - ``2ea23921d61c83567cb81624dbc6f0efe5a6acc284b4d50aa219354dcbf00f45``
+   * - timing, capture, FF
+     - ``lib/saharsa_mpr_capture_fast.lib``
+     - ``5c036f72acc7b48fdd4383d78bd259c046b88a1f167b6b777105dc29e774fe5b``
+   * - constraints, functional mode at 1.0625 GHz, standalone
+     - ``sdc/saharsa_mpr.func.sdc``
+     - ``0c3aaf876149462201c564322ddff36e1e6d69a7c6755b8d36a2bb7a0049a965``
+   * - constraints, functional mode at 1.2 GHz, standalone
+     - ``sdc/saharsa_mpr.func_1200mhz.sdc``
+     - ``03936c5643fa8350fc271473907f9f2cdd155ba4e66cb9387652b7147d461dd5``
+   * - constraints, shift mode, standalone
+     - ``sdc/saharsa_mpr.shift.sdc``
+     - ``67130c4788d1b955126155387305f4fcc02534325d7d3f93ca298d51cfdce5ae``
+   * - constraints, capture mode, standalone
+     - ``sdc/saharsa_mpr.capture.sdc``
+     - ``5609141e341090e9ad34347ca818754022034852f76de032bb86e9b29568fa0e``
+   * - spare-cell table, none used
+     - ``spare_cells.csv``
+     - ``2e16218193bb7cb48b905a8b8c2671f11c150b4c77b3e28e2b11c0bff8d7111d``
+
+The GDS, netlists and SPEF of the layout are written by ``make views`` and not committed. Every mask of the GDS differs from 1.4's.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- ``flushwrite`` and ``configrate`` in both grades and the 1.2 GHz grade's ``mincount`` are extra benches, because each design JSON has sign-off's bound of twelve runs; sign-off's ``bench`` check does not run them, and a release leaves them out. Mutant 10 (the flush's select of a pending centre) falls to ``flushwrite`` alone.
+- ``flushwrite`` writes no window between 500 and 750 lane clocks after a frame end, where the flush's read of the spot races the write, and none during the tracker run to a spot with counts.
+- ``MIN_COUNT``'s run copy reads 0 in test mode, so scan does not test its path into the engines.
+- Hold is the thinnest margin: +10.5 ps at FF in every mode. The ``test_mode`` and ``scan_en`` nets meet their slew limit with 19 ps to spare at SS.
+- The limitations of 1.3 on capture (review finding E5), mutant survivors 29 and 104, and the SRAM's typical-only view stand.
+
 Release 1.4
 -----------
 
