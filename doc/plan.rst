@@ -440,7 +440,7 @@ c07_r4    NAND2x1, NAND2x1                   engine 2's zero test
 c09_r4    NAND2x1, NAND2x1                   engine 3's zero test
 ========  =================================  ===========================================
 
-The connections stand in ``eco/min_count_connections.csv``, one row per pin. The ECO stage (``flow/metal_eco.tcl``, ``make -f flow/flow.mk metal-eco``) checks the start DEF's sha256, takes each used spare's inputs off its island's tie net and connects its output, moves the eight zero-test inputs onto the new nets, routes the touched nets incrementally, and stops if any instance, fill and taps included, changed master, place or orientation. Both spare flops are already sinks of the ``core_clk`` tree, so the tree does not change. A timing miss would be mended with nearby spare buffers and inverters and with routing, never with a new cell. The spare table of 1.4 gives, for each used spare, the net that it drives, so that a later ECO does not take it again, and the project's scan checks, simulations and equivalence copies leave out exactly the unused spares.
+The connections stand in ``eco/min_count_connections.csv``, one row per pin. The ECO stage (``flow/metal_eco.tcl``, ``make -f flow/flow.mk metal-eco`` at commit c87fbdd) checks the start DEF's sha256, takes each used spare's inputs off its island's tie net and connects its output, moves the eight zero-test inputs onto the new nets, routes the touched nets incrementally, and stops if any instance, fill and taps included, changed master, place or orientation. Both spare flops are already sinks of the ``core_clk`` tree, so the tree does not change. A timing miss would be mended with nearby spare buffers and inverters and with routing, never with a new cell. The spare table of 1.4 gives, for each used spare, the net that it drives, so that a later ECO does not take it again, and the project's scan checks, simulations and equivalence copies leave out exactly the unused spares.
 
 Release 1.5: two mends on a new layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

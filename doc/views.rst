@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-The block is handed to chip integration as a hard macro. ``make views`` writes every view from the final database of the layout flow into ``build/views`` (for release 1.4, ``make views LAYOUT_DIR=build/layout_1.4``, the ECO layout), and ``make check-views`` times the block in a small parent from its LEF and Liberty and compares the result with the block's own timing. The LEF, the Liberty files, the block constraints and the spare-cell table of release 1.4 are also kept in ``handoff/1.4``, where both sign-off configurations compare them with the ones just built. Release 1.0's LEF and Liberty files stay in ``handoff/lef`` and ``handoff/lib``, release 1.1's in ``handoff/1.1`` and release 1.2's in ``handoff/1.2``. Release 1.3 serves two grades, the specification's core clock of 1.0625 GHz and 1.2 GHz: one Liberty set serves both, since the block's timing at its pins does not depend on the core period, and each grade has its own standalone functional SDC, ``saharsa_mpr.func.sdc`` and ``saharsa_mpr.func_1200mhz.sdc``.
+The block is handed to chip integration as a hard macro. ``make views`` writes every view from the final database of the layout flow into ``build/views``, and ``make check-views`` times the block in a small parent from its LEF and Liberty and compares the result with the block's own timing. The LEF, the Liberty files, the block constraints and the spare-cell table of release 1.5 are also kept in ``handoff/1.5``, where both sign-off configurations compare them with the ones just built. Release 1.0's LEF and Liberty files stay in ``handoff/lef`` and ``handoff/lib``, and those of releases 1.1 to 1.4 in ``handoff/1.1`` to ``handoff/1.4``. From release 1.3 the block serves two grades, the specification's core clock of 1.0625 GHz and 1.2 GHz: one Liberty set serves both, since the block's timing at its pins does not depend on the core period, and each grade has its own standalone functional SDC, ``saharsa_mpr.func.sdc`` and ``saharsa_mpr.func_1200mhz.sdc``.
 
 ``LAYOUT_DIR`` and ``VIEWS_DIR`` select another final database and folder, as in ``make views LAYOUT_DIR=build/other/layout VIEWS_DIR=build/other/views``, with the same rules (``FINAL_DEF`` may be given instead of ``LAYOUT_DIR``). The target never starts a layout stage. It takes the final DEF as it stands and stops if that file is missing.
 
@@ -351,4 +351,4 @@ The clock is found by tracing the flop's ``CLK`` net back to an input port, thro
 Hand-off copy
 -------------
 
-``make handoff`` copies the LEF, the seven Liberty views, the four block constraint files and the spare table from ``build/views`` into ``handoff/1.4``, and stops if one of them is missing. Sign-off compares each committed file with the one just built. The block constraint files name the final DEF by its sha256, so a committed copy matches only the layout that it came from. The copies of releases 1.0 to 1.3 are left as they are.
+``make handoff`` copies the LEF, the seven Liberty views, the four block constraint files and the spare table from ``build/views`` into ``handoff/1.5``, and stops if one of them is missing. Sign-off compares each committed file with the one just built. The block constraint files name the final DEF by its sha256, so a committed copy matches only the layout that it came from. The copies of releases 1.0 to 1.4 are left as they are.
