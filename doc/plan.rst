@@ -3,9 +3,9 @@ Saharsa-MPR plan
 
 Saharsa-MPR is the macropixel router of one ninth of the projector's 576 dots. It takes photon events from the TDC array block on eight source-synchronous lanes, finds the spot window that each SPAD falls in, and counts the hit into that spot's time histogram and into a per-SPAD count. After each subframe a tracker moves the windows that have drifted, and at each frame end the histograms stream out to the depth processor. The block is one flat level, ``saharsa_mpr``, built in ASAP7 for 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C). What is seen at the ports is specified in the interface note. This note gives the structure, the clocking and the floorplan, and derives the main sizes and margins.
 
-Release 1.4 is the base for tape-out in both grades. It is release 1.3's routed layout with a metal-only ECO that adds the tracker's minimum count (section "Release 1.4: a metal-only ECO for the tracker's minimum count"), and it rebuilds from its own commit (c87fbdd).
+Release 1.5 is the base for tape-out in both grades. It mends two faults of 1.4's RTL and is laid out anew from its RTL (section "Release 1.5: two mends on a new layout"), and it rebuilds from its own commit (1403f94).
 
-The releases before it set up that base. Release 1.1 added cells in placed rows, so its tape-out needed new base masks anyway, and we used that spin for a base that a parent can tape out and later mend in metal only. Release 1.2 is a full rebuild of 1.0's design with three changes: release 1.1's test-mode change is in the RTL, capture is a third sign-off mode, and islands of spare cells are placed for a metal-only ECO. Release 1.3 lays out 1.2's netlist once more, against a 1.2 GHz core clock (0.833 ns), so that one macro serves the specification's grade (1.0625 GHz) and a faster one (section "One layout for two grades"). It also adds a spare flop of its own on ``dsp_clk`` and on each lane clock (section "Spare cells"). The outline, the pins and their order stay those of 1.0 and 1.1 throughout, so a parent's abstract does not change. Releases 1.0 to 1.3 rebuild from their own commits (2d9eb64, 2f44d2a, b4eed37 and 20c2b96).
+The releases before it set up that base. Release 1.1 added cells in placed rows, so its tape-out needed new base masks anyway, and we used that spin for a base that a parent can tape out and later mend in metal only. Release 1.2 is a full rebuild of 1.0's design with three changes: release 1.1's test-mode change is in the RTL, capture is a third sign-off mode, and islands of spare cells are placed for a metal-only ECO. Release 1.3 lays out 1.2's netlist once more, against a 1.2 GHz core clock (0.833 ns), so that one macro serves the specification's grade (1.0625 GHz) and a faster one (section "One layout for two grades"). It also adds a spare flop of its own on ``dsp_clk`` and on each lane clock (section "Spare cells"). Release 1.4 adds the tracker's minimum count as a metal-only ECO on 1.3's routed layout (section "Release 1.4: a metal-only ECO for the tracker's minimum count"). The outline, the pins and their order stay those of 1.0 and 1.1 throughout, so a parent's abstract does not change. Releases 1.0 to 1.4 rebuild from their own commits (2d9eb64, 2f44d2a, b4eed37, 20c2b96 and c87fbdd).
 
 Data flow
 ---------

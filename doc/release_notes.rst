@@ -15,7 +15,7 @@ Release record
    * - Item
      - Value
    * - Commit of the release
-     - to come: the commit that the clean clone and the release runs read
+     - 1403f94
    * - RTL
      - ``rtl/`` at commit e0b7cdb, 63,062 cells at synthesis (SRAMs not counted)
    * - Layout
@@ -27,9 +27,9 @@ Release record
    * - Test-mode checks (``make test-mode-checks``)
      - 10 passed, 0 failed (run 036)
    * - ``make signoff`` on a clean clone of the release commit with an empty build folder
-     - to come (run 037)
+     - exact rebuild of the layout by ``make synth``, ``make -f flow/flow.mk final`` and ``make views`` (DEF ``509a9d5a``, 10.5 minutes), own checks 8 of 8 and test-mode checks 10 of 10 there; the plain whole sign-offs were not run again on the clone, since the release runs make every check that they make (run 037)
    * - ``signoff run ... --release`` of both configurations on that clone, last lines
-     - to come (run 037)
+     - ``SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels`` (64 minutes) and ``SIGNOFF PASS saharsa_mpr_1200mhz: 31 passed; not applicable: frozen, antenna, levels`` (112 minutes), each with ``lock`` 3 of 3, ``rebuilt`` 13 of 13, ``record`` 18 of 18 and all eight planted faults caught; the extra runs are not part of a release run, so its mutants check reads 27 of 30 (run 037)
    * - Items in ``tb/pending``
      - none
 

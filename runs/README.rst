@@ -4,7 +4,7 @@ Runs
 Each row is a run of the layout flow from the placed database that decided something. Slack
 is the worst over both corners of the functional mode and, from run 004 on, the fast corner
 of shift mode (both corners from run 008 on), in ps, on extracted wires where the route was
-reached. From run 010 on they come from the flow's report of each corner alone in its session, over SS, TT and FF. Overflow counts the global route's gcell edges short of tracks. Area is the cell area that the flow reports, macros included. Run 000 is the first synthesis, timed with ideal clocks, and run 006 is sign-off's own reading, worst over every mode and corner. Runs 020 to 022 are the ECO stage of release 1.1 on run 017's routed database, with the slack of the stage's own timing after the ECO. The stage reports no cell area, so those rows give sign-off's, which counts cells alone. From run 024 on the rows are release 1.2, with three modes, and the overflow is the global route's edges short of tracks after its last iteration. Run 032 is release 1.3, laid out against the 1.2 GHz grade's core period; its slack columns are sign-off's, which both grades share there.  Run 034 is release 1.4, the metal-only ECO on run 032's layout, which adds no cell, so its area is 1.3's; run 035 is its two release runs. Run 036 is release 1.5, a new layout from its RTL, laid out like run 032 against the 1.2 GHz grade's core period; its slack columns are sign-off's, which both grades share.
+reached. From run 010 on they come from the flow's report of each corner alone in its session, over SS, TT and FF. Overflow counts the global route's gcell edges short of tracks. Area is the cell area that the flow reports, macros included. Run 000 is the first synthesis, timed with ideal clocks, and run 006 is sign-off's own reading, worst over every mode and corner. Runs 020 to 022 are the ECO stage of release 1.1 on run 017's routed database, with the slack of the stage's own timing after the ECO. The stage reports no cell area, so those rows give sign-off's, which counts cells alone. From run 024 on the rows are release 1.2, with three modes, and the overflow is the global route's edges short of tracks after its last iteration. Run 032 is release 1.3, laid out against the 1.2 GHz grade's core period; its slack columns are sign-off's, which both grades share there.  Run 034 is release 1.4, the metal-only ECO on run 032's layout, which adds no cell, so its area is 1.3's; run 035 is its two release runs. Run 036 is release 1.5, a new layout from its RTL, laid out like run 032 against the 1.2 GHz grade's core period; its slack columns are sign-off's, which both grades share. Run 037 is its clean-clone rebuild and two release runs.
 
 .. list-table::
    :header-rows: 1
@@ -351,3 +351,12 @@ reached. From run 010 on they come from the flow's report of each corner alone i
      - 0
      - 16,760
      - `036_release_1_5.rst <036_release_1_5.rst>`_
+   * - 037
+     - release 1.5's clean-clone rebuild (DEF ``509a9d5a`` exact) and release runs: ``--release`` SIGNOFF PASS in both grades (31 passed each, ``lock`` 3 of 3, faults 8 of 8 each), figures equal to run 036's; sign-off's figures
+     - +30.3
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 16,760
+     - `037_release_1_5.rst <037_release_1_5.rst>`_

@@ -4,13 +4,13 @@ Saharsa-MPR is the spot-tracking macropixel router of a stacked SPAD depth senso
 
 ![Layout of saharsa_mpr, release 1.5](doc/layout.png)
 
-**Status: release 1.5 signs off in both grades in this work tree (run 036): on the new layout (final DEF `509a9d5a`), `signoff run signoff/saharsa_mpr.toml --record` ended in `SIGNOFF PASS saharsa_mpr: 30 passed; not applicable: frozen, antenna, levels, record` and `signoff run signoff/saharsa_mpr_1200mhz.toml --record` in `SIGNOFF PASS saharsa_mpr_1200mhz: 30 passed; not applicable: frozen, antenna, levels, record`, in `func`, `shift` and `capture` at SS, TT and FF. Its clean-clone rebuild and `--release` runs are still to come, so release 1.4 (c87fbdd) stays the tape-out base until they pass.** Setup +30.3 ps and hold +10.5 ps in both grades; own checks 8 of 8 and their bad inputs 16 of 16, test-mode checks 10 of 10 (run 036); `tb/pending` is empty. The two mends of release 1.5 fail the runs `flushwrite` and `configrate` on 1.4's RTL and pass them in both grades at lane FIFO depths 4, 8 and 16.
+**Status: release 1.5 released in both grades, the tape-out base of both, replacing 1.4. On the clean clone of the release commit 1403f94, `signoff run signoff/saharsa_mpr.toml --release` ended in `SIGNOFF PASS saharsa_mpr: 31 passed; not applicable: frozen, antenna, levels` and `signoff run signoff/saharsa_mpr_1200mhz.toml --release` in `SIGNOFF PASS saharsa_mpr_1200mhz: 31 passed; not applicable: frozen, antenna, levels`, each with `lock` 3 of 3, `rebuilt` 13 of 13, `record` 18 of 18 and all eight planted faults caught (run 037).** Release 1.5 is a new layout from its RTL (run 036, final DEF `509a9d5a`); the clone rebuilt it exactly from an empty build folder and passed the own checks (8 of 8) and test-mode checks (10 of 10) there. In this work tree both whole sign-offs with `--record` passed too (run 036, 30 passed each), in `func`, `shift` and `capture` at SS, TT and FF. Setup +30.3 ps and hold +10.5 ps in both grades, the release runs printing the same figures; own checks' bad inputs 16 of 16; `tb/pending` is empty. The two mends fail the runs `flushwrite` and `configrate` on 1.4's RTL and pass them in both grades at lane FIFO depths 4, 8 and 16. CI passed 12 of 12 steps from a clean clone with an empty HOME. A release run leaves the extra runs out (see Open).
 
-Release 1.4 (commit c87fbdd) was released in both grades as a metal-only ECO on release 1.3's routed layout, adding the tracker's `MIN_COUNT`; both `--release` runs ended in SIGNOFF PASS (32 passed each, run 035). Release 1.3 (20c2b96) laid out 1.2's netlist against the 1.2 GHz grade's core period and added a spare flop on `dsp_clk` and on each lane clock. Release 1.2 (b4eed37) rebuilt the block with release 1.1's test-mode change in the RTL, capture as a third sign-off mode (`func`, `shift`, `capture`) and 55 islands of spare cells, on the outline, pins and pin order of 1.0 and 1.1. Every release since 1.1 keeps that outline, those pins and their order, and the block LEF is byte for byte 1.1's. Releases are named by commit, none is tagged:
+Release 1.4 (commit c87fbdd, superseded by 1.5 as the tape-out base) was released in both grades as a metal-only ECO on release 1.3's routed layout, adding the tracker's `MIN_COUNT`; both `--release` runs ended in SIGNOFF PASS (32 passed each, run 035). Release 1.3 (20c2b96) laid out 1.2's netlist against the 1.2 GHz grade's core period and added a spare flop on `dsp_clk` and on each lane clock. Release 1.2 (b4eed37) rebuilt the block with release 1.1's test-mode change in the RTL, capture as a third sign-off mode (`func`, `shift`, `capture`) and 55 islands of spare cells, on the outline, pins and pin order of 1.0 and 1.1. Every release since 1.1 keeps that outline, those pins and their order, and the block LEF is byte for byte 1.1's. Releases are named by commit, none is tagged:
 
 | Release | Commit | Rebuild and sign-off |
 |---|---|---|
-| 1.5 | (to come) | `make signoff` at that commit (or HEAD): synthesis of `rtl/` to GDS, the views, `signoff run` of both configurations, `make checks`, `make test-mode-checks` |
+| 1.5 | 1403f94 | `make signoff` at that commit (or HEAD): synthesis of `rtl/` to GDS, the views, `signoff run` of both configurations, `make checks`, `make test-mode-checks` |
 | 1.4 | c87fbdd | `git checkout c87fbdd && make signoff`: release 1.3's RTL (`rtl/` with `eco/min_count.patch` taken out again) to 1.3's routed layout (DEF `c6570607`), the metal-only ECO, 1.4's views, both sign-offs and the own checks. The ECO's files (`eco/`, `flow/metal_eco.tcl`, `scripts/eco_netlist.py`, `tools/eco_equiv.mk`) stay in the tree outside the build and CI, and run at that commit |
 | 1.3 | 20c2b96 | `git checkout 20c2b96 && make signoff`: synthesis to GDS and views, `signoff run` of `signoff/saharsa_mpr.toml` and of `signoff/saharsa_mpr_1200mhz.toml`, `make checks`, `make test-mode-checks` |
 | 1.2 | b4eed37 | `git checkout b4eed37 && make signoff`: synthesis to GDS and views, `signoff run signoff/saharsa_mpr.toml`, `make checks`, `make test-mode-checks` |
@@ -23,7 +23,7 @@ The picture (release 1.5, run 036) shows the four bank-pair tiles of SRAMs (slat
 
 ## Targets
 
-Release 1.5 is the layout of run 036, signed off against the specification's limits (1.0625 GHz) and the 1.2 GHz grade's locked limits. Where a figure depends on the grade, both are given; release 1.4's figure follows in brackets (run 034). Figures marked *est.* rest on the SRAM's typical-only views.
+Release 1.5 is the layout of run 036, signed off against the specification's limits (1.0625 GHz) and the 1.2 GHz grade's locked limits. Where a figure depends on the grade, both are given; release 1.4's figure follows in brackets (run 034). Figures marked *est.* rest on the SRAM's typical-only views. The release runs of both grades (run 037) printed the same setup, hold, power, throughput and cell figures.
 
 | Target | Limit | Measured, release 1.5 (1.4) | Source |
 |---|---|---|---|
